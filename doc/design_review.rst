@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone,
+once for ordinary operation, once for limits, errors and mode changes, and
+once for the budgets. A second reading of the plan added four cases (R1 to
+R4). Each row gives the failing case as found, the fix now in the
+specification, and the test or run that covers it. Bench runs are named by
+their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - The ICH search runs one group ahead, so with a full history the best
+       entry for group n can sit at index 31 when group n-1 is coded in
+       P-mode and evicts entries 29 to 31. The stale index names an entry
+       that no longer exists.
+     - serious
+     - The search keeps the best of entries 0 to 28 and the three tail
+       entries apart; the loop chooses among the survivors, remapped, and
+       the previous group's new colors.
+     - ``test=ich`` (case ``ich_evict``), ``test=workload``
+   * - O2
+     - The three-pixel prediction and quantization chain is serial, about
+       nine dependent carry chains, and does not fit one phase.
+     - serious
+     - QP-independent work moves to the search stage; the loop's middle
+       register is placed from a synthesized trial of the loop path.
+     - loop trial record in the run records; placed slack within 5% of the
+       period
+   * - O3
+     - The ICH error test needs the group's own QP, which is written at the
+       edge where the search ends.
+     - serious
+     - The test is monotone in QP: the search keeps the error, and the loop
+       compares its bit length with ``QP >> 1``.
+     - ``test=ich`` (case ``ich_qp_step``)
+   * - O4
+     - The throughput goal cannot be read from the 1080p60 workload, whose
+       input delivers a group every 2.14 core cycles.
+     - serious
+     - A separate throughput run drives ``pix_clk`` at 12.0 ns and reads the
+       line cycle count from the ring.
+     - ``test=throughput``, goal ``bench_group_interval_cycles``
+   * - L1
+     - A toggle crossing fires falsely when one side is reset: a ring reset
+       starts BIST, a core soft reset restarts it after release, and the
+       configuration survives only for an even number of updates.
+     - serious
+     - Toggle receivers load their edge register from the synchronizer
+       while in reset and are cleared by ``rst_n`` alone; configuration,
+       soft-reset and start bits are cleared by ``rst_n`` alone.
+     - ``test=reset_core``, ``test=reset_ring``
+   * - L2
+     - A ring reset began with a configuration update: an abandoned shift
+       followed by eight high cycles of ``ring_load`` committed misaligned
+       bits.
+     - serious
+     - Staging on the rising edge, commit only after exactly one high
+       cycle, nothing for two to seven, ring reset at eight or more.
+     - ``test=reset_ring``
+   * - L3
+     - BIST started during video left the input FIFO's port A writing on
+       ``pix_clk`` while ``A_BIST_EN`` switched its clock, and rate buffer
+       BIST data reached the stream pins.
+     - serious
+     - BIST is accepted only while both soft resets are held, else
+       ``bist_refused``; soft resets force functional memory enables low;
+       three idle cycles around ``*_BIST_EN``.
+     - ``test=bist``
+   * - L4
+     - The first ring access after ``rst_n`` lost two or three leading bits,
+       depending on the synchronizer.
+     - minor
+     - The ring ignores its inputs at the first three edges after release.
+     - ``test=reset_chip``
+   * - B1
+     - Rotated line buffers turn their vertical Metal4 supply pins
+       horizontal, parallel to the Metal5 straps, and cannot join the grid.
+     - serious
+     - Every macro is unrotated or mirrored, pin edge north or south.
+     - floorplan check in CI; signoff macros and grid checks
+   * - B2
+     - The divided clock sat about 1 ns after the core leaves, beyond the
+       0.6 ns skew limit.
+     - serious
+     - Divider and test mux at the ``core_clk`` root; the ``div_clk`` tree
+       is balanced to the core leaves.
+     - clock insertion and skew script on the routed design, every corner
+   * - B3
+     - The rate buffer's BIST read was timed from the wrong clock, because
+       ``B_DOUT`` arcs exist only from ``B_CLK``.
+     - serious
+     - Every port that BIST reads is on ``core_clk`` in function too.
+     - bist-mode timing at the slow corner in signoff
+   * - B4
+     - The virus ran below the full input rate, so a bench run at the
+       minimum line length drew about 13% more power.
+     - serious
+     - The virus is 24 back-to-back lines at 148.5 Mpixel/s, and the
+       interface states this burst allowance.
+     - ``test=workload``; power comparison over every bench run
+   * - B5
+     - SRAM input hold was not budgeted: about 1,000 macro pins each need
+       about 0.65 ns of delay.
+     - minor
+     - Budgeted as hold-repair delay cells in the area and cell estimate.
+     - hold slack at both corners in signoff; area at the floorplan
+   * - R1
+     - Two permitted bursts overflow the rate buffer: lines of 2,152
+       periods after a burst drain nothing, so a second burst brings the
+       backlog to about 79 kbit against 65,536 bits.
+     - serious
+     - The interface states a running deficit of at most 5,568 pixel
+       periods in place of a burst count.
+     - ``test=bursts``
+   * - R2
+     - A commit that coincides with the core's frame-start sample can load
+       a mixture of two configurations, and the two domains could code one
+       frame with different settings.
+     - serious
+     - The pixel domain copies the held configuration into a shadow after
+       the synchronized toggle, applies it at ``pix_vs`` and sends it to the
+       core as the frame's header word.
+     - ``test=frames`` (commit in mid-frame)
+   * - R3
+     - Soft resets released by a commit in mid-BIST let the FIFO write side
+       take pixels while its macros are under BIST control.
+     - serious
+     - BIST holds the datapath in reset from acceptance until its closing
+       idle cycles, whatever the ring bits say.
+     - ``test=bist`` (release commit in mid-run)
+   * - R4
+     - A pixel-domain reset left a partial slice in the engine and rate
+       buffer that the receiver could not delimit.
+     - serious
+     - Either soft reset clears the whole datapath on all its clocks;
+       ``stream_valid`` stays low in reset and the first valid word after
+       it starts a frame.
+     - ``test=reset_pix``

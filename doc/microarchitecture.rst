@@ -1,0 +1,214 @@
+Microarchitecture
+=================
+
+This document gives the units of ``dsc_core`` and the signals between them.
+Types are those of ``dsc_pkg``. Every unit is one module in a file of its
+name under ``rtl/``, and the flow keeps the hierarchy so that the floorplan
+finds each unit's cells by name.
+
+Hierarchy
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Contents
+   * - (top)
+     - ``dsc_chip``
+     - pad ring, ``u_core``
+   * - ``u_core``
+     - ``dsc_core``
+     - clock divider and test muxes, reset synchronizers, scan output
+       muxes, the six units
+   * - ``u_core/u_pixel_in``
+     - ``dsc_pixel_in``
+     - capture, color conversion, input FIFO (``u_in_fifo_lo``,
+       ``u_in_fifo_hi``), header parsing, regrouping into supergroups
+   * - ``u_core/u_predictor``
+     - ``dsc_predictor``
+     - line buffers (``u_line_buf_y``, ``u_line_buf_co``,
+       ``u_line_buf_cg``), previous-line window, filtered values, BP SADs
+       and decision, flatness, group issue
+   * - ``u_core/u_ich``
+     - ``dsc_ich``
+     - history entries, ``ICH_EVALUATORS`` evaluators, best-entry search,
+       update
+   * - ``u_core/u_quant``
+     - ``dsc_quant``
+     - the loop: QP limit, MMAP and BP prediction, quantization,
+       reconstruction, MPP, ICH selection, mode decision, bit count
+   * - ``u_core/u_rate``
+     - ``dsc_rate``
+     - rate control (``dsc_rate_control``), element assembly, balance
+       FIFOs (``u_ss_fifo_y``, ``u_ss_fifo_co``, ``u_ss_fifo_cg``),
+       multiplexer and its decoder model, rate buffer (``u_rate_buf_lo``,
+       ``u_rate_buf_hi``), gearbox, output registers on ``div_clk``
+   * - ``u_core/u_mbist``
+     - ``dsc_mbist``
+     - register ring, configuration, soft resets, BIST controller, status
+       crossings
+
+Memory wrappers
+---------------
+
+Each macro sits in a wrapper of its type, which also holds that memory's
+BIST command register, comparator and record. The wrapper registers the
+broadcast ``bist_cmd_t`` once, drives the macro's ``*_BIST_*`` pins from
+that register (``*_BIST_CLK`` on ``core_clk``), registers the macro's read
+data, and compares it one cycle later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Macro
+     - Functional ports
+   * - ``dsc_sram_sp1024``
+     - ``RM_IHPSG13_1P_1024x32_c2_bm_bist``
+     - ``clk``, ``enable``, ``write``, ``address[9:0]``, ``wdata[31:0]``,
+       ``rdata[31:0]``
+   * - ``dsc_sram_tp256``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - ``wclk``, ``wenable``, ``waddress[7:0]``, ``wdata[31:0]``;
+       ``rclk``, ``renable``, ``raddress[7:0]``, ``rdata[31:0]``
+   * - ``dsc_sram_tp1024``
+     - ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+     - as ``dsc_sram_tp256`` with 10-bit addresses
+
+Every wrapper also has ``bist_clk`` (``core_clk``), ``bist_rst_n`` (the core
+domain's chip reset, which soft resets do not assert), ``bist_cmd`` and
+``bist_result``, and the parameter ``MEMORY`` (its ring record number). Read
+data is in ``rdata`` two clock edges after the edge that samples the
+request. ``rclk`` is ``core_clk`` on every two-port wrapper; ``wclk`` is
+``pix_clk`` on the input FIFO and ``core_clk`` elsewhere.
+
+Pixel input to predictor
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``sg_valid``, ``sg_ready``
+     - 1, 1
+     - handshake, one supergroup per transfer
+   * - ``sg_pixels``
+     - 312
+     - twelve pixels, pixel ``i`` in bits ``26i+25:26i`` as
+       {Y[7:0], Co[8:0], Cg[8:0]}
+   * - ``sg_line_first``, ``sg_line_last``
+     - 1, 1
+     - first and last supergroup of a line
+   * - ``sg_slice_first_line``, ``sg_slice_last_line``
+     - 1, 1
+     - the line is the first or last of its slice
+   * - ``sg_bpp_sel``, ``sg_slice_lines``
+     - 2, 12
+     - the frame's ``bpp_sel`` and the line count of the current slice
+
+Engine to rate unit
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``grp_ready``
+     - 1
+     - the rate unit has room for one more group beyond those in flight;
+       the predictor starts a group only while it is high
+   * - ``rc_init``, ``rc_bpp_sel``, ``rc_slice_lines``
+     - 1, 2, 12
+     - one-cycle pulse at least one group slot before a slice's first loop
+       slot: rate control loads ``V = 0``, ``QP_rc = 2`` and the slice's
+       ``U`` and ``B``
+   * - ``grp_done``, ``grp_bits``
+     - 1, 8
+     - pulse in the loop's second cycle with the group's coded bits,
+       flatness bit included; rate control updates at that edge
+   * - ``rc_qp``, ``rc_fullness``, ``rc_limit``
+     - 4, 15, 15
+     - registered ``QP_rc``, ``V`` and ``min(8192, U) + B`` (signed) for the
+       next group; a group is forced to MPP when
+       ``rc_fullness + cost + f > rc_limit``
+   * - ``rc_pad``
+     - 5
+     - padding bits of the group of the last ``grp_done``, valid from the
+       following cycle until the next ``grp_done``
+   * - ``sym_valid``, ``sym``
+     - 1, ``group_sym_t``
+     - the group's symbols, in the cycle after its ``grp_done``
+
+Predictor to loop
+-----------------
+
+The predictor starts a group's loop slot with ``grp_start`` and holds every
+``grp_*`` value for that slot. It starts group ``n`` only when ``grp_ready``
+is high, two or more cycles after the previous start, and when the source
+pixels of group ``n+1`` are present (unless ``n`` is the last group of its
+slice), because the ICH search for group ``n+1`` runs in slot ``n`` and must
+see the history before group ``n``'s update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``grp_start``
+     - 1
+     - first cycle of group ``n``'s loop slot
+   * - ``grp_src``
+     - 78
+     - source pixels, pixel ``p`` in bits ``26p+25:26p``
+   * - ``grp_b``, ``grp_c``, ``grp_fb``, ``grp_fc``
+     - 3 x 3 x 9 each
+     - ``b``, ``c``, ``fb`` and ``fc`` of pixel ``p`` and component ``c`` at
+       index ``[p][c]``, signed 9 bits (Y zero-extended)
+   * - ``grp_bp_use``, ``grp_bp_offset``
+     - 1, 4
+     - BP decision and offset (3 to 10)
+   * - ``grp_first_line``
+     - 1
+     - the line is the first of its slice
+   * - ``grp_line_first``, ``grp_line_last``
+     - 1, 1
+     - group 0 or group 639 of a line
+   * - ``grp_flat_present``, ``grp_flat``
+     - 1, 1
+     - first group of a supergroup, and the supergroup's flatness
+   * - ``grp_slice_first``, ``grp_slice_last``
+     - 1, 1
+     - first and last group of the slice
+   * - ``grp_bpp_sel``, ``grp_slice_lines``
+     - 2, 12
+     - carried to the symbols
+   * - ``ich_src_valid``, ``ich_src``, ``ich_src_slice_first``
+     - 1, 78, 1
+     - with ``grp_start`` of group ``n``: the source pixels of group
+       ``n+1``, and whether it starts a slice (its search then finds
+       nothing)
+   * - ``recon_valid``, ``recon_pixels``
+     - 1, 78
+     - from the loop, the cycle after ``grp_done``: the group's
+       reconstructed pixels, for the line buffer write
+
+The predictor drives ``rc_init`` with the slice's ``bpp_sel`` and line
+count once the previous slice's last ``grp_done`` has passed, and starts
+the slice's first group no earlier than two cycles after it.
+
+Memory BIST
+-----------
+
+``dsc_mbist`` broadcasts one registered ``bist_cmd_t`` to every wrapper and
+collects ten ``bist_result_t`` records. The units pass them through their
+ports (``bist_cmd`` in, ``bist_result`` out, one record per wrapper that
+they hold). ``dsc_mbist`` also drives ``datapath_rst_n`` for each domain,
+which combines the soft resets and the BIST hold, and the pixel domain's
+configuration shadow.
