@@ -214,13 +214,17 @@ the budget. With the group's coded bits ``bits_n`` (the flatness bit
 included)::
 
     U_n  = (N - 1 - n)(B - 12) - 384
-    A_n  = min(8192, U_n) - V + B             (allowance of group n)
+    C_n  = min(8192, U_n)                     (ceiling of group n)
+    A_n  = C_n - V + B                        (allowance of group n)
     V'   = V + bits_n - B
     pad  = max(0, -1024 - V')                 (zero bits added to Y)
     V    = V' + pad
-    QP_rc = min(15, max(0, (V + 1024) >> 9))  (for group n+1)
+    QP_rc = min(15, max(0, (V - C_(n+1) + 9216) >> 9))   (for group n+1)
 
-``QP_rc`` is 2 at a slice's start. The allowance always admits a forced
+At a slice's start ``QP_rc`` follows the same rule with ``V = 0`` and
+``C_0``, which gives 2 in any slice of three lines or more. Measuring the
+fullness against the falling ceiling raises QP ahead of the slice's end, so
+that few groups need to be forced there. The allowance always admits a forced
 midpoint group, because ``V`` never exceeds ``min(8192, U)``. A slice
 therefore never codes more than ``N B - 384`` bits, and ``V`` stays within
 -1024 to 8192. The padding bits are zeros appended to the group's Y
