@@ -109,9 +109,11 @@ core supply pads and three ``IOVDD``/``IOVSS`` pairs. Inputs use
 Pixel input
 -----------
 
-A frame starts at a rising edge of ``pix_vs``. Its lines follow, each a run
-of exactly 960 words with ``pix_de`` high, and a frame holds exactly
-``picture_height`` lines. ``pix_vs`` and ``pix_de`` are never high in the
+A frame starts at a rising edge of ``pix_vs``. Its lines follow, each
+exactly 960 words with ``pix_de`` high, and a frame holds exactly
+``picture_height`` lines. A line starts where ``pix_de`` rises, or at the
+961st word when ``pix_de`` stays high, so lines may run back to back with no
+blanking between them. ``pix_vs`` and ``pix_de`` are never high in the
 same cycle. Each word carries two pixels, left pixel in bits 23:0.
 
 The pixel domain takes a frame only when the configuration in force at its
@@ -163,7 +165,14 @@ one high cycle, the control fields of the staging register become the held
 configuration, a BIST start is requested if bit 29 is set, and the whole
 shift register is loaded with the current configuration and status. A high
 pulse of two to seven cycles does nothing. Eight or more high cycles reset
-the ring (below).
+the ring (below). Only the edge that ends a one-cycle pulse loads the shift
+register. The edge that ends a longer pulse, or a ring reset, shifts as
+usual, so a host's next shift stays aligned.
+
+The status read at a commit is the state that the commit leaves:
+``bist_busy``, ``bist_done`` and ``bist_refused`` already show that commit's
+start request, and the configuration fields read back the values just
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -248,7 +257,8 @@ the ring (below).
      - read
      - 0
      - core cycles from the first to the last group start of the most
-       recently completed line (639 group intervals)
+       recently completed line (639 group intervals); kept over soft
+       resets
    * - 54 + 25m + 0
      - ``fail[m]``
      - read
@@ -303,7 +313,8 @@ and nothing else happens. An accepted start clears ``bist_refused``,
 cycles. From acceptance until three core cycles after the macros'
 ``*_BIST_EN`` falls, the datapath stays in reset whatever the soft-reset
 bits say, so a commit that clears them in mid-run takes effect only after
-the run. A run takes 61,440 operation cycles plus the idle cycles, about
+the run. The release then follows the run's end through the ring domain,
+a few ``ring_clk`` cycles later. A run takes 61,440 operation cycles plus the idle cycles, about
 0.58 ms.
 
 Resets
@@ -354,9 +365,10 @@ Ordering where requests meet
        core takes it from the frame's header word
    * - a commit lands on the same ``pix_clk`` edge as ``pix_vs``
      - the frame takes either the old or the new configuration as a whole,
-       never a mixture: the pixel domain's shadow is copied four cycles
-       after the synchronized toggle, and two commits are at least two
-       ``ring_clk`` cycles (80 ns) apart, longer than the copy
+       never a mixture: the pixel domain's shadow is copied at the fourth
+       ``pix_clk`` edge after the toggle is first sampled (at most about
+       67 ns), and two commits are at least two ``ring_clk`` cycles (80 ns)
+       apart
    * - BIST start requested while video runs or a run is busy
      - refused, ``bist_refused`` set, stream undisturbed
    * - soft reset released by a commit in mid-BIST
@@ -364,8 +376,11 @@ Ordering where requests meet
    * - a commit during a ring reset
      - no commit: the reset clears the staging register
    * - line buffer read and write in one group slot
-     - the read of the next group is in phase 0, the write of the
-       reconstructed group in phase 1, at a lower address
+     - the read of a previous-line group is in phase 0 and the write of a
+       reconstructed group in phase 1; a group is always read before its
+       address is written, and at a line's end the reads of the next
+       line's first groups and the writes of the line's last groups never
+       meet on one address
    * - input FIFO full when a word arrives
      - the word is dropped and ``input_error`` set
    * - balance FIFO or rate buffer without room for a group

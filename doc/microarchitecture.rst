@@ -79,9 +79,10 @@ data, and compares it one cycle later.
 
 Every wrapper also has ``bist_clk`` (``core_clk``), ``bist_rst_n`` (the core
 domain's chip reset, which soft resets do not assert), ``bist_cmd`` and
-``bist_result``, and the parameter ``MEMORY`` (its ring record number). Read
-data is in ``rdata`` two clock edges after the edge that samples the
-request. ``rclk`` is ``core_clk`` on every two-port wrapper; ``wclk`` is
+``bist_result``, and the parameter ``MEMORY`` (its ring record number). The
+macro presents read data after the edge that samples the request, and the
+wrapper registers it at the next edge, so ``rdata`` can be sampled at the
+second edge after the request and holds until the next read. ``rclk`` is ``core_clk`` on every two-port wrapper; ``wclk`` is
 ``pix_clk`` on the input FIFO and ``core_clk`` elsewhere.
 
 Pixel input to predictor
@@ -110,6 +111,11 @@ Pixel input to predictor
      - 2, 12
      - the frame's ``bpp_sel`` and the line count of the current slice
 
+A supergroup's data and marks hold while ``sg_valid`` is high and
+``sg_ready`` low, because the predictor computes flatness from the offered
+supergroup over two cycles before it accepts it. To keep the engine at full
+rate, the next supergroup must be offered within five cycles of an accept.
+
 Engine to rate unit
 -------------------
 
@@ -126,8 +132,8 @@ Engine to rate unit
    * - ``rc_init``, ``rc_bpp_sel``, ``rc_slice_lines``
      - 1, 2, 12
      - one-cycle pulse at least one group slot before a slice's first loop
-       slot: rate control loads ``V = 0``, ``QP_rc = 2`` and the slice's
-       ``U`` and ``B``
+       slot: rate control loads ``V = 0``, the slice's ``U`` and ``B``, and
+       ``QP_rc`` from the ceiling rule
    * - ``grp_done``, ``grp_bits``
      - 1, 8
      - pulse in the loop's second cycle with the group's coded bits,
@@ -209,6 +215,14 @@ Memory BIST
 ``dsc_mbist`` broadcasts one registered ``bist_cmd_t`` to every wrapper and
 collects ten ``bist_result_t`` records. The units pass them through their
 ports (``bist_cmd`` in, ``bist_result`` out, one record per wrapper that
-they hold). ``dsc_mbist`` also drives ``datapath_rst_n`` for each domain,
-which combines the soft resets and the BIST hold, and the pixel domain's
-configuration shadow.
+they hold). ``dsc_mbist`` also drives ``datapath_release``, a ring-domain register
+that is low while either soft-reset bit is set or a BIST run is accepted or
+busy. ``dsc_core`` feeds it into the first stage of the datapath reset
+synchronizer of each of the core, pixel and divided-clock domains, so the
+datapath reset asserts and releases on each domain's own clock, within two
+of its edges. In test mode the synchronizers are bypassed by ``rst_n``.
+
+The held configuration reaches the pixel domain as levels with an update
+toggle that flips at every commit. The pixel domain's receiver and shadow
+are reset by ``rst_n`` alone, so the shadow follows commits made while the
+datapath is in reset.

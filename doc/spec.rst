@@ -277,8 +277,9 @@ slice. Every element holds at least one bit, so the requested bits have
 been coded by then, except at the end of a slice, where a substream's last
 word is completed with zeros. The slice's mux words are then followed by
 zero words up to a slice size of ``S = 1920 H bpp`` bits (``30 H bpp``
-words). The encoder keeps the element lengths of the last 128 groups for
-this model.
+words). A group's requests depend only on the element lengths before it, so the
+encoder can run the model as each group is coded and delay only the three
+request bits by 127 groups.
 
 Output stream
 -------------

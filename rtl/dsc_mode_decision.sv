@@ -1,0 +1,147 @@
+module dsc_mode_decision (
+  input  logic [2:0][2:0][10:0] scaled,
+  input  logic [2:0][2:0] level,
+  input  logic [2:0][3:0] predicted,
+  input  logic flat_present,
+  input  logic ich_allowed,
+  input  logic signed [15:0] allowance,
+  output logic [1:0] mode,
+  output logic forced,
+  output logic [7:0] bits,
+  output logic [2:0][3:0] size,
+  output logic [2:0][4:0] zig
+);
+
+  import dsc_pkg::*;
+
+  // A residual scaled by the step fits w bits when its bits from w-1 up are
+  // all equal. The group takes the first width that all three pixels fit.
+  logic [2:0][2:0][11:0] fit;
+  logic [2:0][11:0] fit_group;
+  logic [2:0][11:0] first_fit;
+
+  for (genvar p = 0; p < 3; p++) begin : g_pixel
+    for (genvar c = 0; c < 3; c++) begin : g_component
+      assign fit[p][c][0] = (scaled[p][c] == 11'd0);
+      for (genvar w = 1; w < 12; w++) begin : g_width
+        assign fit[p][c][w] = (&scaled[p][c][10:w-1]) | ~(|scaled[p][c][10:w-1]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      fit_group[c] = fit[0][c] & fit[1][c] & fit[2][c];
+      first_fit[c] = fit_group[c] & ~{fit_group[c][10:0], 1'b0};
+    end
+  end
+
+  // Cost of each size from the predicted size, then moved up by the level so
+  // that it is indexed by the width of the scaled residual. Both inputs are
+  // settled early in the cycle.
+  logic [2:0][10:0][5:0] cost_size;
+  logic [2:0][17:0][5:0] cost_extended;
+  logic [2:0][17:0][5:0] cost_one;
+  logic [2:0][17:0][5:0] cost_two;
+  logic [2:0][17:0][5:0] cost_four;
+  logic [2:0][5:0] cost;
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      for (int j = 0; j < 11; j++) begin
+        if (4'(j) >= predicted[c]) begin
+          cost_size[c][j] = 6'(5 * j + 1) - {1'b0, predicted[c], 1'b0};
+        end else begin
+          cost_size[c][j] = 6'(j) + {1'b0, predicted[c], 1'b0};
+        end
+      end
+      cost_extended[c] = {cost_size[c], {7{cost_size[c][0]}}};
+      cost_one[c] = level[c][0] ? cost_extended[c] : cost_extended[c] >> 6;
+      cost_two[c] = level[c][1] ? cost_one[c] : cost_one[c] >> 12;
+      cost_four[c] = level[c][2] ? cost_two[c] : cost_two[c] >> 24;
+      cost[c] = 6'd0;
+      for (int w = 0; w < 12; w++) begin
+        if (first_fit[c][w]) begin
+          cost[c] = cost[c] | cost_four[c][w];
+        end
+      end
+    end
+  end
+
+  // size and prefix for the symbols
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      logic [3:0] width;
+      width = 4'd0;
+      for (int w = 0; w < 12; w++) begin
+        if (first_fit[c][w]) begin
+          width = width | 4'(w);
+        end
+      end
+      size[c] = (width > 4'(level[c])) ? width - 4'(level[c]) : 4'd0;
+      if (size[c] >= predicted[c]) begin
+        zig[c] = {size[c] - predicted[c], 1'b0};
+      end else begin
+        zig[c] = {predicted[c] - size[c], 1'b0} - 5'd1;
+      end
+    end
+  end
+
+  // The other modes' costs do not depend on the residuals, so P-mode is
+  // judged by comparing the sum of the three costs with what is left.
+  logic [7:0] bits_p;
+  logic [7:0] bits_m;
+  logic [7:0] bits_ich;
+  logic [7:0] bits_other;
+  logic other_ich;
+  logic signed [15:0] other_signed;
+  logic signed [9:0] room_other;
+  logic signed [15:0] room_budget;
+  logic signed [9:0] room_fit;
+  logic signed [9:0] margin_other;
+  logic signed [9:0] margin_fit;
+  logic p_wins;
+  logic p_fits;
+  logic other_fits;
+
+  assign bits_m = 8'd2 + 8'(flat_present) + 8'd3 * (8'd26 - 8'(level[0]) - 8'(level[1]) - 8'(level[2]));
+  assign bits_ich = 8'd17 + 8'(flat_present);
+  assign other_ich = ich_allowed && bits_ich <= bits_m;
+  assign bits_other = other_ich ? bits_ich : bits_m;
+  assign other_signed = {8'd0, bits_other};
+  assign other_fits = other_signed <= allowance;
+
+  assign room_other = 10'(bits_other) - 10'd1 - 10'(flat_present);
+  assign room_budget = allowance - 16'sd1 - 16'(flat_present);
+
+  always_comb begin
+    if (room_budget > 16'sd255) begin
+      room_fit = 10'sd255;
+    end else if (room_budget < -16'sd1) begin
+      room_fit = -10'sd1;
+    end else begin
+      room_fit = 10'(room_budget);
+    end
+  end
+
+  assign margin_other = room_other - 10'(cost[0]) - 10'(cost[1]) - 10'(cost[2]);
+  assign margin_fit = room_fit - 10'(cost[0]) - 10'(cost[1]) - 10'(cost[2]);
+  assign p_wins = !margin_other[9];
+  assign p_fits = !margin_fit[9];
+  assign bits_p = 8'd1 + 8'(flat_present) + 8'(cost[0]) + 8'(cost[1]) + 8'(cost[2]);
+
+  always_comb begin
+    forced = p_wins ? !p_fits : !other_fits;
+    if (forced) begin
+      mode = MODE_MPP;
+      bits = 8'd11 + 8'(flat_present);
+    end else if (p_wins) begin
+      mode = MODE_P;
+      bits = bits_p;
+    end else begin
+      mode = other_ich ? MODE_ICH : MODE_MPP;
+      bits = bits_other;
+    end
+  end
+
+endmodule

@@ -1,0 +1,166 @@
+module dsc_rate_control (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               rc_init,
+  input  logic [1:0]         rc_bpp_sel,
+  input  logic [11:0]        rc_slice_lines,
+  input  logic               grp_done,
+  input  logic [7:0]         grp_bits,
+  output logic [3:0]         rc_qp,
+  output logic signed [14:0] rc_fullness,
+  output logic signed [14:0] rc_limit,
+  output logic [4:0]         rc_pad
+);
+
+  logic               init_load;
+  logic [1:0]         bpp_sel;
+  logic [4:0]         budget;
+  logic [3:0]         step;
+  logic [2:0]         init_factor;
+  logic [17:0]        lines_product;
+  logic [17:0]        headroom_high;
+  logic [6:0]         headroom_low;
+  logic signed [26:0] headroom_first;
+  logic signed [14:0] ceiling_first;
+  logic signed [26:0] headroom;
+  logic signed [26:0] headroom_step;
+  logic signed [14:0] ceiling_step;
+  logic signed [14:0] ceiling_next;
+  logic signed [15:0] qp_base;
+  logic signed [15:0] qp_first_sum;
+  logic signed [15:0] qp_floor_sum;
+  logic signed [14:0] fullness_base;
+  logic signed [14:0] fullness_sum;
+  logic signed [14:0] floor_base;
+  logic               qp_wrap;
+  logic               floor_wrap;
+  logic               floor_always;
+  logic               floor_near;
+  logic               floor;
+  logic [3:0]         qp_first;
+  logic [3:0]         qp_floor;
+  logic [3:0]         qp_stay;
+  logic [3:0]         qp_carry;
+  logic [3:0]         qp_next;
+
+  // QP_rc from V - C + 9216, limited to 0 to 15
+  function automatic logic [3:0] clamp_qp(input logic signed [15:0] sum);
+    if (sum < 0) begin
+      clamp_qp = 4'd0;
+    end else if (sum >= 16'sd7680) begin
+      clamp_qp = 4'd15;
+    end else begin
+      clamp_qp = sum[12:9];
+    end
+  endfunction
+
+  // slice setup
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_load <= 1'b0;
+    end else begin
+      init_load <= rc_init;
+    end
+  end
+
+  always_comb begin
+    case (bpp_sel)
+      2'd0: begin
+        budget = 5'd18;
+        step = 4'd6;
+      end
+      2'd1: begin
+        budget = 5'd21;
+        step = 4'd9;
+      end
+      default: begin
+        budget = 5'd24;
+        step = 4'd12;
+      end
+    endcase
+  end
+
+  // U of the first group is (640 L - 1)(B - 12) - 384, which is
+  // 128 (5 L (B - 12) - 4) + 128 - (B - 12); the product 5 L (B - 12) is
+  // taken in the rc_init cycle and the rest follows in the next
+  always_comb begin
+    case (rc_bpp_sel)
+      2'd0: init_factor = 3'd2;
+      2'd1: init_factor = 3'd3;
+      default: init_factor = 3'd4;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rc_init) begin
+      bpp_sel <= rc_bpp_sel;
+      lines_product <= (18'(rc_slice_lines) * 18'd15) * 18'(init_factor);
+    end
+  end
+
+  assign headroom_high = lines_product - 18'd4;
+  assign headroom_low = 7'(8'd128 - 8'(step));
+  assign headroom_first = {2'b00, headroom_high, headroom_low};
+  assign ceiling_first = headroom_high >= 18'd64 ? 15'sd8192 : 15'({headroom_high[5:0], headroom_low});
+  assign qp_first_sum = 16'sd9216 - 16'(ceiling_first);
+  assign qp_first = clamp_qp(qp_first_sum);
+
+  // ceiling of the next group, ready one cycle after each update
+  assign headroom_step = headroom - 27'(step);
+  assign ceiling_step = headroom_step >= 27'sd8192 ? 15'sd8192 : 15'(headroom_step);
+
+  always_ff @(posedge clk) begin
+    ceiling_next <= ceiling_step;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      headroom <= '0;
+      rc_limit <= '0;
+    end else if (init_load) begin
+      headroom <= headroom_first;
+      rc_limit <= ceiling_first + 15'(budget);
+    end else if (grp_done) begin
+      headroom <= headroom_step;
+      rc_limit <= ceiling_next + 15'(budget);
+    end
+  end
+
+  // grp_bits arrives late in the loop's second cycle, so everything that
+  // does not depend on it is prepared from registers: the QP candidates
+  // with and without a carry out of the low nine bits, and the floor test
+  // as a carry out of eight bits
+  assign fullness_base = rc_fullness - 15'(budget);
+  assign qp_base = 16'(fullness_base) - 16'(ceiling_next) + 16'sd9216;
+  assign qp_stay = clamp_qp({qp_base[15:9], 9'b0});
+  assign qp_carry = clamp_qp({qp_base[15:9] + 7'd1, 9'b0});
+  assign qp_floor_sum = 16'sd8192 - 16'(ceiling_next);
+  assign qp_floor = clamp_qp(qp_floor_sum);
+  assign floor_base = fullness_base + 15'sd1024;
+  assign floor_always = floor_base[14] && floor_base[13:8] != 6'b111111;
+  assign floor_near = floor_base[14] && floor_base[13:8] == 6'b111111;
+
+  assign fullness_sum = fullness_base + 15'(grp_bits);
+  assign qp_wrap = 10'(qp_base[8:0]) + 10'(grp_bits) >= 10'd512;
+  assign floor_wrap = 9'(floor_base[7:0]) + 9'(grp_bits) >= 9'd256;
+  assign floor = floor_always || (floor_near && !floor_wrap);
+  assign qp_next = floor ? qp_floor : (qp_wrap ? qp_carry : qp_stay);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rc_fullness <= '0;
+      rc_qp <= 4'd2;
+      rc_pad <= '0;
+    end else if (rc_init) begin
+      rc_fullness <= '0;
+      rc_pad <= '0;
+    end else if (init_load) begin
+      rc_qp <= qp_first;
+    end else if (grp_done) begin
+      rc_fullness <= floor ? -15'sd1024 : fullness_sum;
+      rc_qp <= qp_next;
+      rc_pad <= floor ? 5'(-fullness_sum) : 5'd0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,23 @@
+module dsc_sync2 #(
+  parameter int WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] first_stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_stage <= RESET_VALUE;
+      q <= RESET_VALUE;
+    end else begin
+      first_stage <= d;
+      q <= first_stage;
+    end
+  end
+
+endmodule

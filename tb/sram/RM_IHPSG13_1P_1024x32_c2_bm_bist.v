@@ -1,0 +1,67 @@
+module RM_IHPSG13_1P_1024x32_c2_bm_bist (
+  input A_CLK,
+  input A_MEN,
+  input A_WEN,
+  input A_REN,
+  input [9:0] A_ADDR,
+  input [31:0] A_DIN,
+  input A_DLY,
+  output [31:0] A_DOUT,
+  input [31:0] A_BM,
+  input A_BIST_CLK,
+  input A_BIST_EN,
+  input A_BIST_MEN,
+  input A_BIST_WEN,
+  input A_BIST_REN,
+  input [9:0] A_BIST_ADDR,
+  input [31:0] A_BIST_DIN,
+  input [31:0] A_BIST_BM
+);
+
+  // BIST pins take over the port, clock included
+  wire clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
+  wire enable = A_BIST_EN ? A_BIST_MEN : A_MEN;
+  wire write = A_BIST_EN ? A_BIST_WEN : A_WEN;
+  wire read = A_BIST_EN ? A_BIST_REN : A_REN;
+  wire [9:0] address = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
+  wire [31:0] data = A_BIST_EN ? A_BIST_DIN : A_DIN;
+  wire [31:0] mask = A_BIST_EN ? A_BIST_BM : A_BM;
+
+  reg [31:0] memory [0:1023];
+  reg [31:0] read_data;
+
+  function automatic logic [31:0] merge(logic [31:0] old, logic [31:0] value, logic [31:0] bits);
+    return (old & ~bits) | (value & bits);
+  endfunction
+
+  // fault injection
+  string instance_path;
+  int unsigned seen_serial = 0;
+  logic [dsc_fault_pkg::FAULTS-1:0] fault_hits = '0;
+
+  initial instance_path = $sformatf("%m");
+
+  function automatic logic [31:0] sensed(int word, logic [31:0] value);
+    if (seen_serial != dsc_fault_pkg::fault_serial) begin
+      seen_serial = dsc_fault_pkg::fault_serial;
+      fault_hits = dsc_fault_pkg::hits_for(instance_path);
+    end
+    if (fault_hits == '0)
+      return value;
+    return dsc_fault_pkg::corrupt(fault_hits, word, value);
+  endfunction
+
+  // a read during a write returns the new word
+  always @(posedge clock) begin
+    if (enable && write) begin
+      memory[address] <= merge(memory[address], data, mask);
+      if (read)
+        read_data <= sensed(address, merge(memory[address], data, mask));
+    end else if (enable && read) begin
+      read_data <= sensed(address, memory[address]);
+    end
+  end
+
+  assign A_DOUT = read_data;
+
+endmodule
