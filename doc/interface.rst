@@ -344,7 +344,9 @@ because resetting one side alone would leave a partial frame in the other
 that the receiver could not delimit. While the datapath is in reset, every
 functional memory enable is low, ``pix_de`` and ``pix_vs`` are ignored and
 ``stream_valid`` is low. When the reset ends, the encoder waits for the next
-``pix_vs`` and takes it with the configuration then held. The first valid
+rising edge of ``pix_vs`` and takes that frame with the configuration then
+held. A ``pix_vs`` that is already high when the reset ends is not a rising
+edge. The first valid
 stream word after the reset starts that frame.
 
 After ``rst_n`` is released, the ring ignores ``ring_load`` and ``ring_in``

@@ -219,10 +219,12 @@ included)::
     V'   = V + bits_n - B
     pad  = max(0, -1024 - V')                 (zero bits added to Y)
     V    = V' + pad
-    QP_rc = min(15, max(0, (V - C_(n+1) + 9216) >> 9))   (for group n+1)
+    QP_rc(n+1) = min(15, max(0, (V(n-1) - C_(n+1) + 9216) >> 9))
 
-At a slice's start ``QP_rc`` follows the same rule with ``V = 0`` and
-``C_0``, which gives 2 in any slice of three lines or more. Measuring the
+where ``V(n-1)`` is the fullness after group ``n-1``, one group before the
+update above, so the QP of a group never waits for the previous group's bit
+count. ``V(-1)`` and ``V(-2)`` are 0, which gives ``QP_rc`` of 2 for the
+first groups of any slice of three lines or more. Measuring the
 fullness against the falling ceiling raises QP ahead of the slice's end, so
 that few groups need to be forced there. The allowance always admits a forced
 midpoint group, because ``V`` never exceeds ``min(8192, U)``. A slice

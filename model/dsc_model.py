@@ -543,12 +543,14 @@ class Encoder:
                 pad = max(0, V_FLOOR - v_next)
                 if pad and pad > budget - bits:
                     raise SpecError("padding %d above B - bits at group %d" % (pad, n))
+                # QP of group n+1 follows V after group n-1, so the loop never waits for this update
+                v_before = v
                 v = v_next + pad
                 if v > min(V_CEILING, u) or v < V_FLOOR:
                     raise SpecError("V = %d outside its bounds at group %d" % (v, n))
                 elements[0] += "0" * pad
                 qp_rc_used = qp_rc
-                qp_rc = rate_qp(v, slice_groups, n + 1, budget)
+                qp_rc = rate_qp(v_before, slice_groups, n + 1, budget)
 
                 for s in range(3):
                     if len(elements[s]) > ELEMENT_MAX:
@@ -773,8 +775,8 @@ def decode_slice(bits, bpp, lines, recon):
             pad = max(0, V_FLOOR - v_next)
             if pad and y.take(pad) != "0" * pad:
                 raise SpecError("padding bits not zero at group %d" % n)
-            v = v_next + pad
             qp_rc = rate_qp(v, slice_groups, n + 1, budget)
+            v = v_next + pad
             used[0] += pad
             for s in range(3):
                 fullness[s] -= used[s]

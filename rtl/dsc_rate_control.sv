@@ -26,21 +26,16 @@ module dsc_rate_control (
   logic signed [26:0] headroom_step;
   logic signed [14:0] ceiling_step;
   logic signed [14:0] ceiling_next;
-  logic signed [15:0] qp_base;
   logic signed [15:0] qp_first_sum;
-  logic signed [15:0] qp_floor_sum;
+  logic signed [15:0] qp_late_sum;
   logic signed [14:0] fullness_base;
   logic signed [14:0] fullness_sum;
   logic signed [14:0] floor_base;
-  logic               qp_wrap;
   logic               floor_wrap;
   logic               floor_always;
   logic               floor_near;
   logic               floor;
   logic [3:0]         qp_first;
-  logic [3:0]         qp_floor;
-  logic [3:0]         qp_stay;
-  logic [3:0]         qp_carry;
   logic [3:0]         qp_next;
 
   // QP_rc from V - C + 9216, limited to 0 to 15
@@ -126,25 +121,19 @@ module dsc_rate_control (
     end
   end
 
-  // grp_bits arrives late in the loop's second cycle, so everything that
-  // does not depend on it is prepared from registers: the QP candidates
-  // with and without a carry out of the low nine bits, and the floor test
-  // as a carry out of eight bits
+  // grp_bits arrives late in the loop's second cycle, so the floor test is
+  // prepared from registers as a carry out of eight bits
   assign fullness_base = rc_fullness - 15'(budget);
-  assign qp_base = 16'(fullness_base) - 16'(ceiling_next) + 16'sd9216;
-  assign qp_stay = clamp_qp({qp_base[15:9], 9'b0});
-  assign qp_carry = clamp_qp({qp_base[15:9] + 7'd1, 9'b0});
-  assign qp_floor_sum = 16'sd8192 - 16'(ceiling_next);
-  assign qp_floor = clamp_qp(qp_floor_sum);
   assign floor_base = fullness_base + 15'sd1024;
   assign floor_always = floor_base[14] && floor_base[13:8] != 6'b111111;
   assign floor_near = floor_base[14] && floor_base[13:8] == 6'b111111;
 
   assign fullness_sum = fullness_base + 15'(grp_bits);
-  assign qp_wrap = 10'(qp_base[8:0]) + 10'(grp_bits) >= 10'd512;
   assign floor_wrap = 9'(floor_base[7:0]) + 9'(grp_bits) >= 9'd256;
   assign floor = floor_always || (floor_near && !floor_wrap);
-  assign qp_next = floor ? qp_floor : (qp_wrap ? qp_carry : qp_stay);
+  // QP of the group after next follows V before this update
+  assign qp_late_sum = 16'(rc_fullness) - 16'(ceiling_next) + 16'sd9216;
+  assign qp_next = clamp_qp(qp_late_sum);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
