@@ -120,8 +120,9 @@ The pixel domain takes a frame only when the configuration in force at its
 ``pix_vs`` has ``enable`` set, and when it is out of reset. A frame that
 starts while it is disabled or in reset is ignored to its end. A line of
 another length, a frame of another line count, or a full input FIFO sets
-the sticky ``input_error`` flag. What the stream then carries is not
-specified until the next soft reset, which restarts the encoder cleanly.
+the sticky ``input_error`` flag. Every word coded before the error
+is still sent unchanged. What the stream carries after it is not specified
+until the next soft reset, which restarts the encoder cleanly.
 
 Input timing at 8 bits per pixel:
 
@@ -346,7 +347,9 @@ functional memory enable is low, ``pix_de`` and ``pix_vs`` are ignored and
 ``stream_valid`` is low. When the reset ends, the encoder waits for the next
 rising edge of ``pix_vs`` and takes that frame with the configuration then
 held. A ``pix_vs`` that is already high when the reset ends is not a rising
-edge. The first valid
+edge. The end of a soft reset reaches the pixel domain a few ``pix_clk``
+cycles after the commit that releases it, so ``pix_vs`` must be seen low
+after that before its rise counts. The first valid
 stream word after the reset starts that frame.
 
 After ``rst_n`` is released, the ring ignores ``ring_load`` and ``ring_in``

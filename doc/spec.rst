@@ -497,8 +497,9 @@ Crossings
      - held registers, qualified by a synchronized done flag; single status
        bits through two-flop synchronizers
 
-A toggle receiver loads its edge register from its synchronizer's output
-while its own domain is in reset, so no edge appears when the reset ends.
+Every toggle and its receiver are reset by ``rst_n`` alone, never by a
+soft reset or a ring reset, so both sides always hold the same value and no
+edge appears when a reset ends.
 
 Memory BIST
 -----------
@@ -538,7 +539,10 @@ The controller broadcasts each operation as a registered command, and each
 memory wrapper registers it again before the macro's BIST pins, so the
 command has a full cycle to cross the die. Read data is registered beside
 the macro and compared in the wrapper one cycle later. The controller waits
-three idle core cycles before ``*_BIST_EN`` rises and after it falls.
+three idle core cycles before ``*_BIST_EN`` rises and after it falls. The
+macros' datasheets require one cycle without an operation on either side of
+a change of ``*_BIST_EN``, which the project's SRAM models check, so two of
+the three cycles are margin.
 
 Each wrapper keeps a fail flag, the first failing address, its background
 and element, and a fail count that saturates at 255, all readable on the

@@ -18,6 +18,10 @@ SUSTAINED = 2152
 DEFICIT_LIMIT = 5568
 RECOVERY_PERIOD = SUSTAINED + DEFICIT_LIMIT // RECOVERY_LINES
 
+# rate buffer and link, for the overrun check
+RATE_BUFFER_BITS = 65536
+PIPELINE_MARGIN_BITS = 64 * model.MUX_WORD
+
 
 def random_picture(lines, seed):
     rng = np.random.default_rng(seed)
@@ -57,6 +61,86 @@ def mixed_picture(lines, seed):
     # noise
     picture[:, 1440:] = rng.integers(0, 256, (lines, WIDTH - 1440, 3))
     return picture
+
+
+def near_flat_line(seed):
+    # one supergroup for each component, pixel position, extreme (highest or
+    # lowest) and spread of 2 or 3 in that component: the extreme is unique,
+    # another pixel holds the opposite one, and the other components spread
+    # by at most 1, so the supergroup is flat exactly when the spread is 2
+    rng = np.random.default_rng(seed)
+    blocks = []
+    expected = []
+    cases = [(c, p, high, spread) for c in range(3) for p in range(12) for high in (True, False) for spread in (2, 3)]
+    rng.shuffle(cases)
+    while len(cases) < model.SUPERGROUPS:
+        cases.append((int(rng.integers(0, 3)), int(rng.integers(0, 12)), bool(rng.integers(0, 2)), 2))
+    for c, p, high, spread in cases:
+        while True:
+            base = model.rgb_to_ycocg(rng.integers(24, 232, 3))
+            offsets = rng.integers(0, 2, (12, 3))
+            others = [q for q in range(12) if q != p]
+            offsets[:, c] = rng.integers(1, spread, 12)
+            offsets[p, c] = spread
+            offsets[others[int(rng.integers(0, 11))], c] = 0
+            if not high:
+                offsets[:, c] = -offsets[:, c]
+            ycocg = base + offsets
+            rgb = model.ycocg_to_rgb(ycocg)
+            if rgb.min() >= 0 and rgb.max() <= 255 and np.array_equal(model.rgb_to_ycocg(rgb), ycocg):
+                break
+        blocks.append(rgb)
+        expected.append(spread == 2)
+    line = np.concatenate(blocks)
+    require(model.flatness(model.rgb_to_ycocg(line)) == expected, "near-flat line has the wrong flatness")
+    return line
+
+
+def palette_picture(lines, colors, seed):
+    # pixels drawn from a small palette, with short runs of one color, so
+    # that ICH groups use three different entries at changing indices
+    rng = np.random.default_rng(seed)
+    palette = rng.integers(0, 256, (colors, 3))
+    picture = np.zeros((lines, WIDTH, 3), dtype=np.int64)
+    for line in range(lines):
+        x = 0
+        while x < WIDTH:
+            run = int(rng.integers(4, 13)) if rng.random() < 0.15 else 1
+            picture[line, x:x + run] = palette[int(rng.integers(0, colors))]
+            x += run
+    return picture
+
+
+def low_qp_picture(lines, seed):
+    # flat runs pull V down to its floor, so that the short runs of small
+    # noise between them are coded at QP 0 and 1 with odd and even residuals
+    rng = np.random.default_rng(seed)
+    picture = np.zeros((lines, WIDTH, 3), dtype=np.int64)
+    for line in range(lines):
+        x = 0
+        while x < WIDTH:
+            base = rng.integers(40, 216, 3)
+            flat = min(3 * int(rng.integers(8, 20)), WIDTH - x)
+            picture[line, x:x + flat] = base
+            x += flat
+            noisy = min(3 * int(rng.integers(4, 10)), WIDTH - x)
+            picture[line, x:x + noisy] = base + rng.integers(-2, 3, (noisy, 3))
+            x += noisy
+    return picture
+
+
+def odd_residuals_at_qp0(picture, bpp_sel, slice_height):
+    # components and pixel positions that carry an odd P-mode residual at QP 0
+    capture = Capture()
+    model.Encoder(bpp_sel, slice_height, trace=capture).encode_frame(picture)
+    found = set()
+    for text in capture.lines:
+        fields = dict(item.split("=", 1) for item in text.split()[1:])
+        if fields["qp"] == "0" and fields["mode"] == "P":
+            for i, value in enumerate(int(v) for v in fields["value"].split(",")):
+                if value % 2:
+                    found.add((i % 3, i // 3))
+    return found
 
 
 def eviction_picture(lines, seed):
@@ -131,6 +215,25 @@ def encode_records(picture, bpp_sel, slice_height):
     return records
 
 
+def overrun_words(picture, bpp_sel, slice_height):
+    # stream words coded while the rate buffer still had room, when every
+    # line comes back to back: the model's backlog drained at the link rate,
+    # less a margin for the encoder's pipeline
+    class Backlog(model.Encoder):
+        def drain(self, time, bits):
+            super().drain(time, bits)
+            if self.backlog <= RATE_BUFFER_BITS - PIPELINE_MARGIN_BITS and self.safe_bits == self.emitted_bits:
+                self.safe_bits += bits
+            self.emitted_bits += bits
+
+    encoder = Backlog(bpp_sel, slice_height, line_starts=line_starts([BACK_TO_BACK] * picture.shape[0]))
+    encoder.safe_bits = 0
+    encoder.emitted_bits = 0
+    encoder.encode_frame(picture)
+    require(encoder.statistics.backlog_max > RATE_BUFFER_BITS, "overrun timing does not fill the rate buffer")
+    return encoder.safe_bits // model.OUTPUT_WORD
+
+
 def burst_periods():
     return [BACK_TO_BACK] * BURST_LINES + [RECOVERY_PERIOD] * RECOVERY_LINES + [BACK_TO_BACK] * BURST_LINES
 
@@ -189,15 +292,22 @@ def main():
     require(statistics.modes["forced"] > 0, "workload has no forced midpoint group")
     build(args.out, "throughput", [random_picture(4, 2)], 2, 4)
 
-    # one frame per rate, every mode in each
+    # one frame per rate, every mode in each, with a line of near-flat
+    # supergroups; at 7 bits per pixel the slices are 3, 3 and 2 lines
     scene = mixed_picture(8, 3)
+    scene[5] = near_flat_line(7)
     for bpp_sel in range(3):
         name = "frames_bpp%d" % model.bpp_of(bpp_sel)
-        statistics = build(args.out, name, [scene], bpp_sel, 4)
+        statistics = build(args.out, name, [scene], bpp_sel, 3 if bpp_sel == 1 else 4)
         # forced midpoint groups need a slice that runs out of budget; the workload has them
         for mode, count in statistics.modes.items():
             require(mode == "forced" or count > 0, "%s has no %s group" % (name, mode))
         require(statistics.flat_supergroups > 0, "%s has no flat supergroup" % name)
+
+    # the lowest QPs, reached on each slice's first line
+    picture = low_qp_picture(4, 11)
+    build(args.out, "frames_low_qp", [picture], 2, 2)
+    require(len(odd_residuals_at_qp0(picture, 2, 2)) == 9, "frames_low_qp lacks odd residuals at QP 0")
 
     # history eviction: 27 of the 32 episodes reach the case
     statistics = build(args.out, "ich_evict", [eviction_picture(2, 4)], 2, 2)
@@ -207,12 +317,25 @@ def main():
     statistics = build(args.out, "ich_qp_step", [qp_step_picture(4, 2, 2, 5)], 2, 2)
     require(statistics.qp_step_rate_groups >= 1, "ich_qp_step holds no QP step case")
 
+    # history reordering: a palette of 24 colors
+    statistics = build(args.out, "ich_palette", [palette_picture(4, 24, 9)], 1, 4)
+    require(statistics.modes["ICH"] >= 500, "ich_palette holds too few ICH groups")
+
     # two bursts of 24 back-to-back lines. the four recovery lines between
     # them last 3544 pixel periods (1772 pix_clk cycles) each, which clears
     # the deficit as the 116 lines of 2200 periods of the full case would
     periods = burst_periods()
     require(deficit_peak(periods) <= DEFICIT_LIMIT, "burst timing breaks the deficit rule")
-    build(args.out, "bursts", [random_picture(len(periods), 6)], 2, 8, line_starts=line_starts(periods))
+    bursts = random_picture(len(periods), 6)
+    build(args.out, "bursts", [bursts], 2, 8, line_starts=line_starts(periods))
+
+    # the same lines all back to back overrun the rate buffer; the stream
+    # words coded before it fills must still be exact
+    words = overrun_words(bursts, 2, 8)
+    with open(os.path.join(args.out, "bursts.overrun"), "w") as handle:
+        handle.write(HEADER)
+        handle.write("%x\n" % words)
+    print("bursts: %d stream words coded before the rate buffer fills when every line comes back to back" % words)
     print("bursts: %d lines, line periods %s pixel periods, deficit peak %d"
           % (len(periods), ",".join(str(p) for p in periods[BURST_LINES - 1:BURST_LINES + RECOVERY_LINES + 1]),
              deficit_peak(periods)))

@@ -225,10 +225,29 @@ module dsc_chip_tb;
     slots++;
   endfunction
 
-  // stream monitor
+  // stream words of a case coded before the rate buffer fills when every
+  // line comes back to back
+  int overrun_words = 0;
+
+  function automatic void load_overrun(string name);
+    logic [31:0] values [1];
+    string path;
+    path = {case_dir, "/", name, ".overrun"};
+    if (count_words(path) != 1)
+      fail($sformatf("%s does not hold one value", path));
+    $readmemh(path, values);
+    overrun_words = int'(values[0]);
+    if (overrun_words < 1 || overrun_words > slot_stream_frame[slots - 1])
+      fail($sformatf("%s holds %0d words, beyond the frame", path, overrun_words));
+  endfunction
+
+  // stream monitor; words from check_end on are ignored
   bit monitor_on = 1'b0;
   bit stream_quiet = 1'b0;
+  string quiet_reason = "the datapath is held in reset";
   int expect_index = 0;
+  int check_end = STREAM_DEPTH;
+  int stream_end = 0;
 
   function automatic string word_place(int index);
     for (int s = 0; s < slots; s++) begin
@@ -242,7 +261,7 @@ module dsc_chip_tb;
   endfunction
 
   always @(negedge stream_clk) begin
-    if (monitor_on && stream_valid === 1'b1) begin
+    if (monitor_on && stream_valid === 1'b1 && expect_index < check_end) begin
       if (expect_index >= stream_total)
         fail($sformatf("stream word %05h after the last expected word", stream_data));
       else if (stream_data !== stream_words[expect_index])
@@ -253,7 +272,7 @@ module dsc_chip_tb;
 
   always @(negedge core_clk) begin
     if (stream_quiet && stream_valid !== 1'b0)
-      fail("stream_valid high while the datapath is held in reset");
+      fail($sformatf("stream_valid high while %s", quiet_reason));
   end
 
   function automatic void monitor_restart(int slot);
@@ -287,6 +306,7 @@ module dsc_chip_tb;
   int extra_lines = 0;
   int frames_sent = 0;
   int pix_line = -1;
+  bit frame_vs = 1'b1;
 
   always @(posedge pix_clk)
     pix_cycles++;
@@ -328,7 +348,7 @@ module dsc_chip_tb;
     int line_start;
     base = slot_pix_base[slot] + frame * slot_pix_frame[slot];
     repeat (4)
-      pix_cycle(1'b0, 1'b1, blank_word());
+      pix_cycle(1'b0, frame_vs, blank_word());
     repeat (16)
       pix_cycle(1'b0, 1'b0, blank_word());
 
@@ -551,9 +571,9 @@ module dsc_chip_tb;
       fail("bist_busy set at the end of the run");
     if (frames_coded && status.line_cycles < MIN_LINE_CYCLES)
       fail($sformatf("line_cycles reads %0d, below %0d", status.line_cycles, MIN_LINE_CYCLES));
-    if (expect_index != stream_total)
-      fail($sformatf("%0d stream words received of %0d", expect_index, stream_total));
-    pass($sformatf("%s: %0d stream words checked, peak deficit %0d pixel periods", test_name, stream_total, deficit_peak));
+    if (expect_index != stream_end)
+      fail($sformatf("%0d stream words received of %0d", expect_index, stream_end));
+    pass($sformatf("%s: %0d stream words checked, peak deficit %0d pixel periods", test_name, stream_end, deficit_peak));
   endtask
 
   task automatic chip_reset();
@@ -599,11 +619,25 @@ module dsc_chip_tb;
     finish_run(1'b1);
   endtask
 
-  // each next configuration is committed halfway through the frame before
+  // a frame sent while enable is 0 is ignored; then each next configuration
+  // is committed halfway through the frame before
   task automatic test_frames();
     int commits;
+    int first;
     commits = 0;
+    config_word = case_config(0);
+    config_word.enable = 1'b0;
+    ring_write(config_word);
+    settle();
+    quiet_reason = "a frame is sent with enable at 0";
+    stream_quiet = 1'b1;
+    send_frame(0, 0, 140);
+    #20000.0;
+    stream_quiet = 1'b0;
+    quiet_reason = "the datapath is held in reset";
+
     configure(0);
+    first = frames_sent;
     fork
       for (int slot = 0; slot < slots; slot++) begin
         wait (commits >= slot);
@@ -611,11 +645,11 @@ module dsc_chip_tb;
         send_frame(slot, 0, 140);
       end
       for (int slot = 1; slot < slots; slot++) begin
-        wait (frames_sent == slot - 1);
+        wait (frames_sent == first + slot - 1);
         wait_line(slot_picture_height[slot - 1] / 2, 100);
         config_word = case_config(slot);
         ring_write(config_word);
-        if (frames_sent != slot - 1)
+        if (frames_sent != first + slot - 1)
           fail("configuration commit did not land inside the frame");
         commits++;
       end
@@ -741,21 +775,49 @@ module dsc_chip_tb;
     check_bist_idle(status, bist_primed);
     if (status.input_error)
       fail("input_error set by the frame cut short by the soft reset");
+  endtask
+
+  task automatic send_last_frame();
     stream_quiet = 1'b0;
     send_frame(1, 0, 140);
     wait_stream(stream_total);
     finish_run(1'b1);
   endtask
 
+  // pix_vs already high when the reset ends is no frame start, so the lines
+  // that follow without a new rising edge must be ignored
+  task automatic vs_high_at_release();
+    ring_image_t status;
+    config_word.pix_soft_reset = 1'b1;
+    ring_write(config_word);
+    #(SOFT_RESET_GRACE_NS);
+    pix_cycle(1'b0, 1'b1, blank_word());
+    config_word.pix_soft_reset = 1'b0;
+    ring_write(config_word);
+    quiet_reason = "lines are sent after a pix_vs that was high at the reset release";
+    settle();
+    frame_vs = 1'b0;
+    send_frame(1, 0, 140);
+    frame_vs = 1'b1;
+    #20000.0;
+    read_status(status);
+    if (status.input_error)
+      fail("input_error set by lines outside a frame");
+    quiet_reason = "the datapath is held in reset";
+  endtask
+
   task automatic test_reset_core();
     run_bist_once();
     configure(0);
     soft_reset_in_frame(1'b1, 0, 1'b1);
+    send_last_frame();
   endtask
 
   task automatic test_reset_pix();
     configure(0);
     soft_reset_in_frame(1'b0, 1, 1'b0);
+    vs_high_at_release();
+    send_last_frame();
   endtask
 
   task automatic test_reset_ring();
@@ -851,26 +913,9 @@ module dsc_chip_tb;
     finish_run(1'b1);
   endtask
 
-  task automatic test_bist_fault();
-    ring_image_t status;
+  function automatic void check_records(ring_image_t status);
     memory_record_t expected;
     bit any_fail;
-
-    // a stuck cell, a short between bits 0 and 16 that only the last
-    // background exposes, and a stuck data bit that saturates the count
-    dsc_fault_pkg::inject_stuck(0, "u_rate_buf_hi", 679, 13, 1'b1);
-    dsc_fault_pkg::inject_bridge(1, "u_in_fifo_hi", 156, 0, 16);
-    dsc_fault_pkg::inject_stuck(2, "u_ss_fifo_co", -1, 31, 1'b0);
-
-    config_word = '0;
-    config_word.bpp_sel = 2'd2;
-    config_word.picture_height = 12'd1080;
-    config_word.slice_height = 12'd108;
-    config_word.core_soft_reset = 1'b1;
-    config_word.pix_soft_reset = 1'b1;
-    start_bist();
-    wait_bist_done(500000.0, status);
-
     any_fail = 1'b0;
     for (int m = 0; m < MEMORIES; m++) begin
       expected = march_record(m);
@@ -889,6 +934,50 @@ module dsc_chip_tb;
                  memory_name(m), status.record[m].address, status.record[m].background,
                  status.record[m].element, status.record[m].count);
     end
+  endfunction
+
+  task automatic test_bist_fault();
+    ring_image_t status;
+    config_word = '0;
+    config_word.bpp_sel = 2'd2;
+    config_word.picture_height = 12'd1080;
+    config_word.slice_height = 12'd108;
+    config_word.core_soft_reset = 1'b1;
+    config_word.pix_soft_reset = 1'b1;
+
+    // one fault in every memory: stuck cells and shorts between two bits,
+    // which only a background that sets the bits apart exposes, at odd and
+    // even addresses that use the high address bits
+    dsc_fault_pkg::inject_stuck(0, "u_line_buf_y", 682, 5, 1'b1);
+    dsc_fault_pkg::inject_stuck(1, "u_line_buf_co", 853, 30, 1'b0);
+    dsc_fault_pkg::inject_bridge(2, "u_line_buf_cg", 1023, 3, 4);
+    dsc_fault_pkg::inject_stuck(3, "u_in_fifo_lo", 170, 0, 1'b1);
+    dsc_fault_pkg::inject_bridge(4, "u_in_fifo_hi", 85, 0, 16);
+    dsc_fault_pkg::inject_stuck(5, "u_ss_fifo_y", 254, 12, 1'b0);
+    dsc_fault_pkg::inject_stuck(6, "u_ss_fifo_co", 129, 31, 1'b1);
+    dsc_fault_pkg::inject_bridge(7, "u_ss_fifo_cg", 16, 2, 6);
+    dsc_fault_pkg::inject_stuck(8, "u_rate_buf_lo", 513, 20, 1'b1);
+    dsc_fault_pkg::inject_bridge(9, "u_rate_buf_hi", 764, 8, 24);
+    start_bist();
+    wait_bist_done(500000.0, status);
+    check_records(status);
+
+    // a second run with a fault in every word of every memory, so that
+    // every count saturates
+    dsc_fault_pkg::clear();
+    for (int m = 0; m < MEMORIES; m++) begin
+      if (m % 3 == 2)
+        dsc_fault_pkg::inject_bridge(m, memory_name(m), -1, m, m + 16);
+      else
+        dsc_fault_pkg::inject_stuck(m, memory_name(m), -1, 3 * m, m % 2 == 0);
+    end
+    start_bist();
+    wait_bist_done(500000.0, status);
+    for (int m = 0; m < MEMORIES; m++) begin
+      if (status.record[m].count != 8'd255)
+        fail($sformatf("%s: %0d failing reads with a fault in every word", memory_name(m), status.record[m].count));
+    end
+    check_records(status);
     dsc_fault_pkg::clear();
     finish_run(1'b0);
   endtask
@@ -944,6 +1033,20 @@ module dsc_chip_tb;
     send_frame(0, 0, 140);
     pix_period = 13.468;
     recover_from_error("a full input FIFO", 1'b1, 2);
+
+    // every line back to back overruns the rate buffer, the engine waits and
+    // the input FIFO fills; the words coded before the rate buffer could be
+    // full must still be exact
+    configure(3);
+    monitor_restart(3);
+    check_end = slot_stream_base[3] + overrun_words;
+    send_frame(3, 0, 0);
+    wait_stream(check_end);
+    monitor_on = 1'b0;
+    check_end = STREAM_DEPTH;
+    config_word = case_config(0);
+    recover_from_error("a rate buffer overrun", 1'b0, 0);
+    stream_end = slot_stream_base[0] + slot_stream_frame[0];
     finish_run(1'b1);
   endtask
 
@@ -986,10 +1089,12 @@ module dsc_chip_tb;
         load_case("frames_bpp6");
         load_case("frames_bpp7");
         load_case("frames_bpp8");
+        load_case("frames_low_qp");
       end
       "ich": begin
         load_case("ich_evict");
         load_case("ich_qp_step");
+        load_case("ich_palette");
       end
       "reset_chip": begin
         load_case("frames_bpp8");
@@ -1014,17 +1119,20 @@ module dsc_chip_tb;
         load_case("frames_bpp6");
         bist_runs = 1;
       end
-      "bist_fault": bist_runs = 1;
+      "bist_fault": bist_runs = 2;
       "bursts": load_case("bursts");
       "input_error": begin
         deficit_checked = 1'b0;
         load_case("throughput");
         load_case("throughput");
         load_case("throughput");
+        load_case("bursts");
+        load_overrun("bursts");
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
+    stream_end = stream_total;
     watchdog_ns = run_budget_ns(bist_runs);
     clocks_on = 1'b1;
     chip_reset();

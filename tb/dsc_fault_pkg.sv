@@ -1,6 +1,6 @@
 package dsc_fault_pkg;
 
-  localparam int FAULTS = 4;
+  localparam int FAULTS = 10;
 
   typedef enum int {
     STUCK_AT,
@@ -8,13 +8,13 @@ package dsc_fault_pkg;
   } fault_kind_t;
 
   // fault table, written by the testbench
-  bit fault_enable [FAULTS] = '{1'b0, 1'b0, 1'b0, 1'b0};
-  fault_kind_t fault_kind [FAULTS] = '{STUCK_AT, STUCK_AT, STUCK_AT, STUCK_AT};
-  string fault_path [FAULTS] = '{"", "", "", ""};
-  int fault_address [FAULTS] = '{0, 0, 0, 0};
-  int fault_bit [FAULTS] = '{0, 0, 0, 0};
-  int fault_partner [FAULTS] = '{0, 0, 0, 0};
-  bit fault_value [FAULTS] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  bit fault_enable [FAULTS] = '{default: 1'b0};
+  fault_kind_t fault_kind [FAULTS] = '{default: STUCK_AT};
+  string fault_path [FAULTS] = '{default: ""};
+  int fault_address [FAULTS] = '{default: 0};
+  int fault_bit [FAULTS] = '{default: 0};
+  int fault_partner [FAULTS] = '{default: 0};
+  bit fault_value [FAULTS] = '{default: 1'b0};
 
   // the memory models match their paths again whenever this changes
   int unsigned fault_serial = 0;

@@ -99,6 +99,56 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
     end
   end
 
+  // the RM_IHPSG13_2P_1024x32_c2_bm_bist datasheet (operation tables) allows no
+  // read, write or write-through one cycle before and after *_BIST_EN
+  // changes: *_MEN and *_BIST_MEN must be low. a clock is checked only once
+  // its port has been idle with *_BIST_EN low, so that nothing is judged
+  // before the chip reset has acted
+  bit a_function_armed = 1'b0;
+  logic a_function_mode = 1'b0;
+  bit a_function_access = 1'b0;
+  bit a_bist_armed = 1'b0;
+  logic a_bist_mode = 1'b0;
+  bit a_bist_access = 1'b0;
+  bit b_function_armed = 1'b0;
+  logic b_function_mode = 1'b0;
+  bit b_function_access = 1'b0;
+  bit b_bist_armed = 1'b0;
+  logic b_bist_mode = 1'b0;
+  bit b_bist_access = 1'b0;
+
+  always @(posedge A_CLK) begin
+    if (a_function_armed && A_BIST_EN !== a_function_mode && (A_MEN !== 1'b0 || a_function_access))
+      $error("A_MEN high in the cycle before or after A_BIST_EN changes (datasheet, operation tables)");
+    a_function_armed = a_function_armed || (A_BIST_EN === 1'b0 && a_function_mode === 1'b0 && A_MEN === 1'b0 && !a_function_access);
+    a_function_mode = A_BIST_EN;
+    a_function_access = A_MEN !== 1'b0;
+  end
+
+  always @(posedge A_BIST_CLK) begin
+    if (a_bist_armed && A_BIST_EN !== a_bist_mode && (A_BIST_MEN !== 1'b0 || a_bist_access))
+      $error("A_BIST_MEN high in the cycle before or after A_BIST_EN changes (datasheet, operation tables)");
+    a_bist_armed = a_bist_armed || (A_BIST_EN === 1'b0 && a_bist_mode === 1'b0 && A_BIST_MEN === 1'b0 && !a_bist_access);
+    a_bist_mode = A_BIST_EN;
+    a_bist_access = A_BIST_MEN !== 1'b0;
+  end
+
+  always @(posedge B_CLK) begin
+    if (b_function_armed && B_BIST_EN !== b_function_mode && (B_MEN !== 1'b0 || b_function_access))
+      $error("B_MEN high in the cycle before or after B_BIST_EN changes (datasheet, operation tables)");
+    b_function_armed = b_function_armed || (B_BIST_EN === 1'b0 && b_function_mode === 1'b0 && B_MEN === 1'b0 && !b_function_access);
+    b_function_mode = B_BIST_EN;
+    b_function_access = B_MEN !== 1'b0;
+  end
+
+  always @(posedge B_BIST_CLK) begin
+    if (b_bist_armed && B_BIST_EN !== b_bist_mode && (B_BIST_MEN !== 1'b0 || b_bist_access))
+      $error("B_BIST_MEN high in the cycle before or after B_BIST_EN changes (datasheet, operation tables)");
+    b_bist_armed = b_bist_armed || (B_BIST_EN === 1'b0 && b_bist_mode === 1'b0 && B_BIST_MEN === 1'b0 && !b_bist_access);
+    b_bist_mode = B_BIST_EN;
+    b_bist_access = B_BIST_MEN !== 1'b0;
+  end
+
   assign A_DOUT = a_read_data;
   assign B_DOUT = b_read_data;
 
