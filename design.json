@@ -17,6 +17,7 @@
     "rtl/dsc_ich.sv",
     "rtl/dsc_mbist.sv",
     "rtl/dsc_midpoint.sv",
+    "rtl/dsc_mmap_last.sv",
     "rtl/dsc_mmap_setup.sv",
     "rtl/dsc_mmap_start.sv",
     "rtl/dsc_mmap_step.sv",

@@ -8,7 +8,7 @@ module dsc_best_entry #(
   output logic [8:0] best_error
 );
 
-  // Binary tree over 32 leaves in index order; unused leaves are invalid. The
+  // binary tree over 32 leaves in index order; unused leaves are invalid. The
   // right branch wins only with a strictly smaller error, so the lowest index
   // wins a tie.
   logic [62:0] node_valid;

@@ -25,7 +25,7 @@ module dsc_color_error (
   assign co_difference = pixel_co - color_co;
   assign cg_difference = pixel_cg - color_cg;
 
-  // Each difference becomes 2|d| when positive and 2|d| - 1 when negative,
+  // each difference becomes 2|d| when positive and 2|d| - 1 when negative,
   // which needs no negation and keeps the order of the magnitudes. The
   // largest key rounded up by one half is the largest magnitude.
   assign luma_key = {luma_difference[8:0] ^ {9{luma_difference[9]}}, luma_difference[9]};

@@ -24,7 +24,7 @@ module dsc_history_select (
     );
   end
 
-  // Four candidates in rank order. After a push they are the three new
+  // four candidates in rank order. After a push they are the three new
   // colors and the best entry, which moved up by three. After a move to the
   // front they are the best entry and the three tail entries, in their old
   // order, renumbered below.
@@ -71,12 +71,10 @@ module dsc_history_select (
   assign chosen_error = take_right ? pair_high_error : pair_low_error;
   assign chosen_index = take_right ? pair_high_index : pair_low_index;
 
-  // An entry passes when its error has no bit at or above QP >> 1.
+  // error test at QP >> 1
   assign pass = chosen_valid && ((chosen_error >> level) == 9'd0);
 
-  // Renumbering after a move to the front of i2, then i1 and i0 where they
-  // differ from the ones before. Other entries move down by the number of
-  // moved entries above them.
+  // renumbering after a move to the front
   logic [4:0] first;
   logic [4:0] second;
   logic [4:0] third;

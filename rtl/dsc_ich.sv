@@ -26,7 +26,7 @@ module dsc_ich #(
 
   assign search_enable = ich_src_valid & !ich_src_slice_first;
 
-  // Search for the next group against the history before this group's
+  // search for the next group against the history before this group's
   // update. The entries 0 to 28 give one best entry per pixel, and the three
   // tail entries, which a push would evict, are reported on their own.
   if (ICH_EVALUATORS >= 96) begin : g_single
@@ -73,7 +73,7 @@ module dsc_ich #(
       end
     end
   end else begin : g_double
-    // Half the entries in each cycle of the slot. The second half is searched
+    // half the entries in each cycle of the slot. The second half is searched
     // with the source pixels taken at the slot start, since the predictor
     // moves on to the next group's pixels after that.
     logic phase;
@@ -169,10 +169,8 @@ module dsc_ich #(
     assign ich_color[p] = entry[ich_index[p]];
   end
 
-  // Update at the end of the loop. A push puts the group's pixels 2, 1, 0 in
-  // front. A move to the front takes the entries of pixels 2, 1, 0 in that
-  // order, skipping repeats, and every other entry moves down by the number
-  // of moved entries above it.
+  // update at the end of the loop; after a move to the front every other
+  // entry moves down by the number of moved entries above it
   logic [4:0] first;
   logic [4:0] second;
   logic [4:0] third;
@@ -211,8 +209,8 @@ module dsc_ich #(
       end else begin
         entry_next[k] = entry[k];
         valid_next[k] = entry_valid[k];
-        for (int shift = 1; shift <= k; shift++) begin
-          if (!moved[k - shift] && above[k - shift] == 2'(shift)) begin
+        for (int shift = 1; shift < 3; shift++) begin
+          if (shift <= k && !moved[k - shift] && above[k - shift] == 2'(shift)) begin
             entry_next[k] = entry[k - shift];
             valid_next[k] = entry_valid[k - shift];
           end

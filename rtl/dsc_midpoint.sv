@@ -15,13 +15,13 @@ module dsc_midpoint #(
   logic signed [10:0] limited;
   logic signed [10:0] offset;
 
-  // The midpoint is a multiple of every step, so the reconstruction is the
+  // the midpoint is a multiple of every step, so the reconstruction is the
   // rounded source cut at the level, one step lower for a negative residual
   // whose rounded low bits are all zero.
   assign negative = CHROMA ? source[8] : !source[7];
   assign high = (negative && level != 3'd0 && up_low == 7'd0) ? down_floor : up_floor;
 
-  // The sample has bd - level bits, so the top is one step below 256. Only
+  // the sample has bd - level bits, so the top is one step below 256. Only
   // the top can be exceeded.
   always_comb begin
     if (!high[10] && high[9:8] != 2'b00) begin

@@ -11,7 +11,10 @@ module dsc_mmap_setup #(
   output logic signed [10:0] gradient,
   output logic signed [10:0] source_gradient,
   output logic signed [8:0] recon_b,
-  output logic signed [10:0] high_b
+  output logic signed [10:0] high_b,
+  output logic signed [10:0] scaled_b,
+  output logic signed [10:0] up,
+  output logic signed [10:0] up_gradient
 );
 
   logic signed [10:0] limit;
@@ -60,5 +63,13 @@ module dsc_mmap_setup #(
     .recon(recon_b),
     .high(high_b)
   );
+
+  // terms for a pixel that finishes after the middle register
+  logic signed [10:0] pred_b_wide;
+
+  assign pred_b_wide = pred_b;
+  assign scaled_b = high_b - (pred_b_wide & ~{4'b0000, mask});
+  assign up = up_floor | {4'b0000, up_low};
+  assign up_gradient = up - gradient;
 
 endmodule

@@ -19,7 +19,7 @@ module dsc_mmap_step #(
   output logic signed [10:0] high
 );
 
-  // A block-predicted group takes its prediction through the path of the
+  // a block-predicted group takes its prediction through the path of the
   // left neighbour, which then wins the selection.
   logic signed [8:0] near;
   logic signed [10:0] sum;

@@ -14,11 +14,8 @@ module dsc_mode_decision (
 
   import dsc_pkg::*;
 
-  // A residual scaled by the step fits w bits when its bits from w-1 up are
-  // all equal. The group takes the first width that all three pixels fit.
+  // widths that every pixel's scaled residual fits
   logic [2:0][2:0][11:0] fit;
-  logic [2:0][11:0] fit_group;
-  logic [2:0][11:0] first_fit;
 
   for (genvar p = 0; p < 3; p++) begin : g_pixel
     for (genvar c = 0; c < 3; c++) begin : g_component
@@ -29,65 +26,56 @@ module dsc_mode_decision (
     end
   end
 
-  always_comb begin
-    for (int c = 0; c < 3; c++) begin
-      fit_group[c] = fit[0][c] & fit[1][c] & fit[2][c];
-      first_fit[c] = fit_group[c] & ~{fit_group[c][10:0], 1'b0};
-    end
-  end
-
-  // Cost of each size from the predicted size, then moved up by the level so
+  // cost of each size from the predicted size, then moved up by the level so
   // that it is indexed by the width of the scaled residual. Both inputs are
   // settled early in the cycle.
-  logic [2:0][10:0][5:0] cost_size;
-  logic [2:0][17:0][5:0] cost_extended;
-  logic [2:0][17:0][5:0] cost_one;
-  logic [2:0][17:0][5:0] cost_two;
-  logic [2:0][17:0][5:0] cost_four;
   logic [2:0][5:0] cost;
 
-  always_comb begin
-    for (int c = 0; c < 3; c++) begin
+  for (genvar c = 0; c < 3; c++) begin : g_component
+    logic [11:0] fit_group;
+    logic [11:0] first_fit;
+    logic [10:0][5:0] cost_size;
+    logic [17:0][5:0] cost_extended;
+    logic [17:0][5:0] cost_one;
+    logic [17:0][5:0] cost_two;
+    logic [17:0][5:0] cost_four;
+    logic [3:0] width;
+
+    assign fit_group = fit[0][c] & fit[1][c] & fit[2][c];
+    assign first_fit = fit_group & ~{fit_group[10:0], 1'b0};
+
+    always_comb begin
       for (int j = 0; j < 11; j++) begin
         if (4'(j) >= predicted[c]) begin
-          cost_size[c][j] = 6'(5 * j + 1) - {1'b0, predicted[c], 1'b0};
+          cost_size[j] = 6'(5 * j + 1) - {1'b0, predicted[c], 1'b0};
         end else begin
-          cost_size[c][j] = 6'(j) + {1'b0, predicted[c], 1'b0};
-        end
-      end
-      cost_extended[c] = {cost_size[c], {7{cost_size[c][0]}}};
-      cost_one[c] = level[c][0] ? cost_extended[c] : cost_extended[c] >> 6;
-      cost_two[c] = level[c][1] ? cost_one[c] : cost_one[c] >> 12;
-      cost_four[c] = level[c][2] ? cost_two[c] : cost_two[c] >> 24;
-      cost[c] = 6'd0;
-      for (int w = 0; w < 12; w++) begin
-        if (first_fit[c][w]) begin
-          cost[c] = cost[c] | cost_four[c][w];
+          cost_size[j] = 6'(j) + {1'b0, predicted[c], 1'b0};
         end
       end
     end
-  end
 
-  // size and prefix for the symbols
-  always_comb begin
-    for (int c = 0; c < 3; c++) begin
-      logic [3:0] width;
+    assign cost_extended = {cost_size, {7{cost_size[0]}}};
+    assign cost_one = level[c][0] ? cost_extended : cost_extended >> 6;
+    assign cost_two = level[c][1] ? cost_one : cost_one >> 12;
+    assign cost_four = level[c][2] ? cost_two : cost_two >> 24;
+
+    always_comb begin
+      cost[c] = 6'd0;
       width = 4'd0;
       for (int w = 0; w < 12; w++) begin
-        if (first_fit[c][w]) begin
+        if (first_fit[w]) begin
+          cost[c] = cost[c] | cost_four[w];
           width = width | 4'(w);
         end
       end
-      size[c] = (width > 4'(level[c])) ? width - 4'(level[c]) : 4'd0;
-      if (size[c] >= predicted[c]) begin
-        zig[c] = {size[c] - predicted[c], 1'b0};
-      end else begin
-        zig[c] = {predicted[c] - size[c], 1'b0} - 5'd1;
-      end
     end
+
+    // size and prefix for the symbols
+    assign size[c] = (width > 4'(level[c])) ? width - 4'(level[c]) : 4'd0;
+    assign zig[c] = (size[c] >= predicted[c]) ? 5'({size[c] - predicted[c], 1'b0}) : 5'({predicted[c] - size[c], 1'b0}) - 5'd1;
   end
 
-  // The other modes' costs do not depend on the residuals, so P-mode is
+  // the other modes' costs do not depend on the residuals, so P-mode is
   // judged by comparing the sum of the three costs with what is left.
   logic [7:0] bits_p;
   logic [7:0] bits_m;

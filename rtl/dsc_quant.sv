@@ -42,21 +42,21 @@ module dsc_quant (
 
   import dsc_pkg::*;
 
-  function automatic logic signed [8:0] component(input logic [25:0] pixel, input int c);
-    if (c == 0) begin
-      return {1'b0, pixel[25:18]};
-    end else if (c == 1) begin
-      return pixel[17:9];
+  function automatic logic signed [8:0] component(input logic [25:0] value, input int part);
+    if (part == 0) begin
+      return {1'b0, value[25:18]};
+    end else if (part == 1) begin
+      return value[17:9];
     end
-    return pixel[8:0];
+    return value[8:0];
   endfunction
 
-  function automatic logic [6:0] step_mask(input logic [2:0] level);
-    return 7'((8'd1 << level) - 8'd1);
+  function automatic logic [6:0] step_mask(input logic [2:0] depth);
+    return 7'((8'd1 << depth) - 8'd1);
   endfunction
 
-  function automatic logic [6:0] step_half(input logic [2:0] level);
-    return 7'((8'd1 << level) >> 1);
+  function automatic logic [6:0] step_half(input logic [2:0] depth);
+    return 7'((8'd1 << depth) >> 1);
   endfunction
 
   logic second;
@@ -71,8 +71,7 @@ module dsc_quant (
 
   assign grp_done = second;
 
-  // Loop state: the current line's last ten reconstructed pixels (the newest
-  // first), predicted sizes, and the previous group's mode and indices.
+  // loop state: the line's last ten reconstructed pixels, newest first
   logic [9:0][25:0] line;
   logic [2:0][3:0] predicted;
   logic previous_ich;
@@ -98,10 +97,14 @@ module dsc_quant (
 
   // block prediction from the current line
   logic [2:0][25:0] bp_pixel;
+  logic [2:0][2:0][8:0] source_part;
+  logic [2:0][2:0][8:0] bp_part;
 
-  always_comb begin
-    for (int p = 0; p < 3; p++) begin
-      bp_pixel[p] = line[grp_bp_offset - 4'(p) - 4'd1];
+  for (genvar p = 0; p < 3; p++) begin : g_part
+    assign bp_pixel[p] = line[grp_bp_offset - 4'(p) - 4'd1];
+    for (genvar c = 0; c < 3; c++) begin : g_component
+      assign source_part[p][c] = component(grp_src[26*p +: 26], c);
+      assign bp_part[p][c] = component(bp_pixel[p], c);
     end
   end
 
@@ -116,6 +119,9 @@ module dsc_quant (
   logic [1:0][2:0][10:0] setup_source_gradient;
   logic [1:0][2:0][8:0] setup_recon_b;
   logic [1:0][2:0][10:0] setup_high_b;
+  logic [1:0][2:0][10:0] setup_scaled_b;
+  logic [1:0][2:0][10:0] setup_up;
+  logic [1:0][2:0][10:0] setup_up_gradient;
 
   for (genvar c = 0; c < 3; c++) begin : g_first
     always_comb begin
@@ -135,8 +141,8 @@ module dsc_quant (
       .mask(mask[c]),
       .first_line(grp_first_line),
       .bp_use(grp_bp_use),
-      .bp_prediction(component(bp_pixel[0], c)),
-      .source(component(grp_src[25:0], c)),
+      .bp_prediction(bp_part[0][c]),
+      .source(source_part[0][c]),
       .left(left[c]),
       .above(grp_b[0][c]),
       .above_left(grp_c[0][c]),
@@ -157,7 +163,7 @@ module dsc_quant (
       ) u_setup (
         .half(half[c]),
         .mask(mask[c]),
-        .source(component(grp_src[26*p +: 26], c)),
+        .source(source_part[p][c]),
         .above(grp_b[p][c]),
         .filtered_above(grp_fb[p][c]),
         .pred_c(pred_b[p-1][c]),
@@ -165,7 +171,10 @@ module dsc_quant (
         .gradient(setup_gradient[p-1][c]),
         .source_gradient(setup_source_gradient[p-1][c]),
         .recon_b(setup_recon_b[p-1][c]),
-        .high_b(setup_high_b[p-1][c])
+        .high_b(setup_high_b[p-1][c]),
+        .scaled_b(setup_scaled_b[p-1][c]),
+        .up(setup_up[p-1][c]),
+        .up_gradient(setup_up_gradient[p-1][c])
       );
     end
 
@@ -176,8 +185,8 @@ module dsc_quant (
       .mask(mask[c]),
       .first_line(grp_first_line),
       .bp_use(grp_bp_use),
-      .bp_prediction(component(bp_pixel[1], c)),
-      .source(component(grp_src[51:26], c)),
+      .bp_prediction(bp_part[1][c]),
+      .source(source_part[1][c]),
       .pred_b(pred_b[1][c]),
       .pred_c(pred_b[0][c]),
       .gradient(setup_gradient[0][c]),
@@ -217,78 +226,79 @@ module dsc_quant (
     );
   end
 
-  // Middle register of the loop. Pixel 2 starts the second cycle from the
-  // reconstruction of pixel 1 and from its own setup, both taken here.
+  // middle register of the loop, from which pixel 2 starts the second cycle
   logic [2:0][2:0] held_level;
+  logic [2:0][6:0] held_half;
+  logic [2:0][6:0] held_mask;
   logic [2:0][8:0] held_recon_first;
   logic [2:0][8:0] held_recon_second;
   logic [2:0][10:0] held_scaled_first;
   logic [2:0][10:0] held_high_second;
   logic [2:0][8:0] held_prediction_second;
+  logic [2:0][8:0] held_near;
   logic [2:0][8:0] held_pred_b;
   logic [2:0][8:0] held_pred_c;
   logic [2:0][10:0] held_gradient;
   logic [2:0][10:0] held_source_gradient;
+  logic [2:0][10:0] held_up;
+  logic [2:0][10:0] held_up_gradient;
   logic [2:0][8:0] held_recon_b;
-  logic [2:0][10:0] held_high_b;
+  logic [2:0][10:0] held_scaled_b;
   logic [2:0][4:0] held_index;
   logic held_ich_allowed;
 
   always_ff @(posedge clk) begin
     if (grp_start) begin
       held_level <= level;
+      held_half <= half;
+      held_mask <= mask;
       held_recon_first <= recon[0];
       held_recon_second <= recon[1];
       held_scaled_first <= scaled_first;
       held_high_second <= high[1];
       held_prediction_second <= prediction[1];
+      held_near <= grp_bp_use ? bp_part[2] : recon[1];
       held_pred_b <= pred_b[2];
       held_pred_c <= pred_b[1];
       held_gradient <= setup_gradient[1];
       held_source_gradient <= setup_source_gradient[1];
+      held_up <= setup_up[1];
+      held_up_gradient <= setup_up_gradient[1];
       held_recon_b <= setup_recon_b[1];
-      held_high_b <= setup_high_b[1];
+      held_scaled_b <= setup_scaled_b[1];
       held_index <= select_index;
       held_ich_allowed <= &select_pass;
     end
   end
 
   // second cycle: pixel 2
-  logic [2:0][6:0] held_half;
-  logic [2:0][6:0] held_mask;
-  logic [2:0][8:0] prediction_third;
   logic [2:0][8:0] recon_third;
-  logic [2:0][10:0] high_third;
   logic [2:0][2:0][10:0] scaled;
 
   for (genvar c = 0; c < 3; c++) begin : g_third
-    assign held_half[c] = step_half(held_level[c]);
-    assign held_mask[c] = step_mask(held_level[c]);
-
-    dsc_mmap_step #(
+    dsc_mmap_last #(
       .CHROMA(c != 0)
     ) u_third (
       .half(held_half[c]),
       .mask(held_mask[c]),
       .first_line(grp_first_line),
       .bp_use(grp_bp_use),
-      .bp_prediction(component(bp_pixel[2], c)),
-      .source(component(grp_src[77:52], c)),
+      .source(source_part[2][c]),
+      .near(held_near[c]),
       .pred_b(held_pred_b[c]),
       .pred_c(held_pred_c[c]),
       .gradient(held_gradient[c]),
       .source_gradient(held_source_gradient[c]),
+      .up(held_up[c]),
+      .up_gradient(held_up_gradient[c]),
       .recon_b(held_recon_b[c]),
-      .high_b(held_high_b[c]),
-      .left(held_recon_second[c]),
-      .prediction(prediction_third[c]),
+      .scaled_b(held_scaled_b[c]),
       .recon(recon_third[c]),
-      .high(high_third[c])
+      .scaled(scaled[2][c])
     );
 
     assign scaled[0][c] = held_scaled_first[c];
     assign scaled[1][c] = held_high_second[c] - (11'(signed'(held_prediction_second[c])) & ~{4'b0000, held_mask[c]});
-    assign scaled[2][c] = high_third[c] - (11'(signed'(prediction_third[c])) & ~{4'b0000, held_mask[c]});
   end
 
   // mode decision
@@ -330,7 +340,7 @@ module dsc_quant (
       dsc_round u_round (
         .half(held_half[c]),
         .mask(held_mask[c]),
-        .source(component(grp_src[26*p +: 26], c)),
+        .source(source_part[p][c]),
         .up_floor(up_floor),
         .down_floor(down_floor),
         .up_low(up_low)
@@ -340,7 +350,7 @@ module dsc_quant (
         .CHROMA(c != 0)
       ) u_midpoint (
         .level(held_level[c]),
-        .source(component(grp_src[26*p +: 26], c)),
+        .source(source_part[p][c]),
         .up_floor(up_floor),
         .down_floor(down_floor),
         .up_low(up_low),
@@ -348,32 +358,29 @@ module dsc_quant (
         .recon(recon_midpoint[p][c])
       );
 
-      assign forced_low[p][c] = (c == 0) ? (component(grp_src[26*p +: 26], c) <= 9'sd64) : (component(grp_src[26*p +: 26], c) <= -9'sd128);
+      assign forced_low[p][c] = (c == 0) ? (signed'(source_part[p][c]) <= 9'sd64) : (signed'(source_part[p][c]) <= -9'sd128);
     end
   end
 
   // group reconstruction and symbols
   logic [2:0][2:0][8:0] recon_p;
   logic [2:0][2:0][8:0] recon_group;
+  logic [77:0] pixels_group;
   logic [2:0][2:0][9:0] value;
   logic [2:0][2:0][9:0] residual;
   logic [2:0][3:0] size_group;
   logic [2:0][4:0] zig_group;
 
-  always_comb begin
-    for (int p = 0; p < 3; p++) begin
-      for (int c = 0; c < 3; c++) begin
-        residual[p][c] = 10'(signed'(scaled[p][c]) >>> held_level[c]);
-      end
-    end
-  end
+  assign recon_p = {recon_third, held_recon_second, held_recon_first};
 
-  always_comb begin
-    recon_p[0] = held_recon_first;
-    recon_p[1] = held_recon_second;
-    recon_p[2] = recon_third;
-    for (int p = 0; p < 3; p++) begin
-      for (int c = 0; c < 3; c++) begin
+  for (genvar p = 0; p < 3; p++) begin : g_group
+    for (genvar c = 0; c < 3; c++) begin : g_component
+      logic signed [10:0] scaled_signed;
+
+      assign scaled_signed = scaled[p][c];
+      assign residual[p][c] = 10'(scaled_signed >>> held_level[c]);
+
+      always_comb begin
         if (forced) begin
           value[p][c] = forced_low[p][c] ? -10'sd1 : 10'sd0;
           if (c == 0) begin
@@ -393,7 +400,12 @@ module dsc_quant (
         end
       end
     end
-    for (int c = 0; c < 3; c++) begin
+
+    assign pixels_group[26*p +: 26] = {recon_group[p][0][7:0], recon_group[p][1], recon_group[p][2]};
+  end
+
+  for (genvar c = 0; c < 3; c++) begin : g_size
+    always_comb begin
       if (forced) begin
         size_group[c] = 4'd1;
         zig_group[c] = 5'd0;
@@ -407,14 +419,6 @@ module dsc_quant (
         size_group[c] = size[c];
         zig_group[c] = zig[c];
       end
-    end
-  end
-
-  logic [77:0] pixels_group;
-
-  always_comb begin
-    for (int p = 0; p < 3; p++) begin
-      pixels_group[26*p +: 26] = {recon_group[p][0][7:0], recon_group[p][1], recon_group[p][2]};
     end
   end
 

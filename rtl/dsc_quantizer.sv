@@ -14,7 +14,7 @@ module dsc_quantizer #(
   logic borrow;
   logic signed [10:0] unclamped;
 
-  // The reconstruction keeps the prediction's bits below the level. The bits
+  // the reconstruction keeps the prediction's bits below the level. The bits
   // above are those of the rounded source, one step lower when its low bits
   // fall below the prediction's. A negative residual rounds from one less,
   // which turns the strict compare into less-or-equal.

@@ -1,0 +1,250 @@
+Loop trial
+==========
+
+The reconstruction loop runs from a group's QP and reconstructed pixels to
+the next group's QP and prediction in two core cycles, with one register
+stage in the middle (specification, Engine schedule). This record covers the
+synthesized trials that placed that register, and the timing of the loop as
+written in ``rtl/``. The loop does not meet 9.434 ns per cycle at the slow
+corner, wherever the register is placed. QP now comes from the fullness one
+group earlier, and the loop still misses by 2.5 to 3.9 ns a cycle.
+
+What was synthesized
+--------------------
+
+The path under test starts at ``rc_qp`` and the previous group's
+reconstruction. It continues through the flatness limit of QP, the
+quantization levels, the limiting of ``fb`` and ``fc``, and the MMAP or BP
+prediction, quantization and reconstruction of pixels 0, 1 and 2 in turn.
+It then goes through the sizes, the costs, the mode decision against the
+allowance, ``grp_bits``, and the update in ``dsc_rate_control`` back to
+``rc_qp``. Every input of the group came from a register, as the predictor
+drives it. The runs from trial E on also carry the history search, the ICH
+selection and the history update of ``dsc_ich``.
+
+Synthesis followed the flow: Yosys with ``read_slang``, ``synth`` with the
+Kogge-Stone carry map, ABC with the flow's area script and ``-D 9434``, and
+the slow Liberty (1.08 V, 125 C). Timing used OpenROAD with ABC's buffers
+removed, ``repair_design`` and ``repair_timing``, and 0.28 ns of setup
+uncertainty. The unplaced runs have no wire load. Without placement the
+resizer cannot build buffer trees, so high-fanout nets read 0.5 to 1 ns
+slow there. The placed run used a square floorplan at 55% utilization with
+the ports spread round its edge, global placement, estimated parasitics and
+repair. It therefore overstates the wires from the group's input registers.
+The scripts (``run_trial.sh``, ``synth_trial.tcl``, ``synth_check.tcl``,
+``synth_hier.tcl``, ``sta_split.tcl``, ``sta_groups.tcl``,
+``place_check.tcl``) are in ``build/loop/``, outside the repository.
+
+Trials
+------
+
+Trial A evaluated the three candidate predictions of each pixel in
+parallel, quantized each of them, and selected at the end. It was mapped
+with the flow's speed script, with a stand-in of the rate update and no
+repair. It was too large and no faster. Trial E quantized only the selected prediction, split the
+reconstruction into precomputed high bits plus a borrow from the low bits,
+and used the real ``dsc_rate_control``. Each cycle is judged against
+9.434 ns less 0.28 ns of uncertainty and the flip-flop's setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Middle register
+     - Cells
+     - First cycle (ns)
+     - Second cycle (ns)
+   * - A
+     - none, whole loop in one path
+     - 31,349
+     - 24.98 for the whole loop
+     -
+   * - E
+     - none, whole loop in one path
+     - 10,603
+     - 23.54 for the whole loop
+     -
+   * - E
+     - after pixel 0
+     - 10,367
+     - 12.43
+     - 15.78
+   * - E
+     - after pixel 1
+     - 10,306
+     - 11.36
+     - 11.58
+   * - E
+     - after pixel 2
+     - 10,966
+     - 9.68
+     - 9.40
+   * - RTL, first version
+     - after pixel 1
+     - loop with search
+     - 12.64
+     - 13.54
+   * - RTL, restructured
+     - after pixel 1
+     - loop with search
+     - 12.58
+     - 11.70
+   * - RTL, QP from ``V`` after ``n-1``
+     - after pixel 1
+     - loop with search
+     - 12.49
+     - 11.37
+
+Each figure is the arrival at the capturing flip-flop of the worst path
+that starts and ends in that cycle. For trial E after pixel 2 the second
+cycle's worst path did not pass the middle register at all. It ran from QP
+through the cost tables and the decision to the rate update.
+
+The register was placed after pixel 1. Pixels 0 and 1 and the setup of pixel
+2 fill the first cycle. Pixel 2, the decision and the rate update fill the
+second. Trial E after pixel 2 looked balanced, but its second cycle already
+took 9.40 ns from QP alone. That left no room for the history update or any
+wire. In the RTL, pixels 0 and 1 alone take 12.5 ns of the first cycle, so a
+third pixel cannot join them. Single figures carry about 2 ns of mapping
+noise. The first version of the RTL read -7.12 ns mapped flat and -4.39 ns
+with its hierarchy kept.
+
+Three restructurings went into the committed RTL. Pixel 0 now compares
+differences formed before the level is known, split by the three outcomes of
+the ``fb``/``fc`` limiting. Pixel 2 takes its rounded source from the middle
+register and forms the scaled residual of each candidate directly. The
+middle register also holds the decoded half step and mask, so that pixel 2
+does not wait for the decode. Together they cut the QP path round the loop
+from 26.18 ns (12.64 plus 13.54) to 23.15 ns (12.54 plus 10.61). That cost
+about 5,600 cells.
+
+Loop as committed
+-----------------
+
+The specification now takes QP for group ``n+1`` from ``V`` after group
+``n-1`` (Rate control), so ``grp_bits`` only updates ``V`` and the padding.
+Unplaced, hierarchy kept, 48 evaluators, with that rate control::
+
+    == first cycle: rate control to middle
+    u_quant/_9046_/D (sg13g2_dfrbpq_1)      8.603   12.488   -3.885 (VIOLATED)
+    == first cycle: inputs to middle
+    u_quant/_9046_/D (sg13g2_dfrbpq_1)      8.603   12.449   -3.846 (VIOLATED)
+    == second cycle: middle to loop state
+    u_quant/_9558_/D (sg13g2_dfrbpq_1)      8.844    9.796   -0.952 (VIOLATED)
+    == second cycle: middle to history
+    u_ich/_25413_/D (sg13g2_dfrbpq_1)       8.852   11.372   -2.519 (VIOLATED)
+    == search: inputs to partial results
+    u_ich/_25505_/D (sg13g2_dfrbpq_1)       8.603   11.332   -2.729 (VIOLATED)
+    worst slack max -4.210
+    tns max -2710.917
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (unplaced)
+     - Arrival (ns)
+     - Made of
+   * - ``rc_qp`` to the middle register
+     - 12.49
+     - 2.9 to reach pixel 0 (flatness limit, level decode, fanout); 5.2 pixel 0;
+       4.4 pixel 1 and the register input
+   * - middle register through ``grp_bits`` to ``V``
+     - 10.09
+     - 3.3 to the decision; 4.2 decision; 2.6 in ``dsc_rate_control``
+   * - middle register to the history
+     - 11.37
+     - 3.3 to the decision; 4.2 decision; 3.9 reconstruction choice, move or
+       push
+   * - search, first half
+     - 11.33
+     - 16 errors and a 16-leaf minimum
+   * - search, second half
+     - 13.14
+     - the same from the held source, then the merge with the first half
+
+Placed, flat, 48 evaluators, with the rate control before that change::
+
+    placed, after repair
+    worst slack max -8.358
+    tns max -9472.261
+    Design area 730129 um^2 60% utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path group (placed)
+     - Arrival (ns)
+   * - group inputs to the middle register
+     - 16.87
+   * - loop state to the middle register
+     - 13.73
+   * - middle register to the loop state
+     - 12.19
+   * - middle register to the history
+     - 15.53
+   * - history search
+     - 16.10
+
+Cells, synthesized alone with the flow's script, ABC buffers excluded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flip-flops
+     - Plan
+   * - ``dsc_quant``
+     - 26,660
+     - 877
+     - 4,500
+   * - ``dsc_ich``, 48 evaluators
+     - 30,613
+     - 1,111
+     - 13,000
+   * - ``dsc_ich``, 96 evaluators
+     - 45,650 (and 46,940 ABC buffers)
+     - 991
+     -
+
+Diagnosis
+---------
+
+Before the change of rate control, every arrangement needed 23 to 25 ns of
+logic for one trip round the loop, against about 17.4 ns in two cycles. The
+middle register can balance the two cycles but cannot close them. At the
+slow corner an 11-bit adder or comparator with its fanout takes 1.2 to
+1.5 ns in this kit, not the 1 ns that the plan assumed, and the loop holds
+about a dozen of them in series.
+
+With QP one group behind, each cycle still misses on its own. The first
+cycle is 3.9 ns over and the second 2.5 ns over. Each half of the search is
+2.7 to 4.2 ns over. The remaining steps that the measurements point to are:
+
+- Deliver QP for group ``n+1`` during the slot of group ``n``. It no longer
+  depends on group ``n``'s bits, so ``dsc_quant`` can then register the
+  decoded levels, half steps and masks, taking about 3 ns out of the first
+  cycle.
+- Spread the history search over more than two cycles a slot, or over more
+  slots with a matching change to the specification, Indexed color
+  history, Selection. One half of the entries takes 11.3 to 13.1 ns
+  unplaced and 16.1 ns placed.
+- Shorten the second cycle by about 2.5 ns. The mode decision (4.2 ns) and
+  the history update after it (3.6 ns) are the candidates.
+
+Area diverges for a related reason. One color error (three subtractors and
+two maximum stages) maps to about 300 cells, so the 48 search evaluators and
+the loop's 27 evaluators of the previous group's colors alone need about
+22,000 cells.
+
+Checks
+------
+
+The RTL matches the reference model's group trace bit for bit. This holds
+for all eight cases in ``tests/cases`` at 48 and 96 evaluators: 70,400
+groups each, with random idle cycles between slots and random values on
+idle inputs. It also holds with the rate update closed through
+``dsc_rate_control``. The random unit tests of the three pixel stages
+covered 10^6 groups. Midpoint prediction was checked exhaustively over
+levels and sources. A four-state Icarus run of case ``ich_evict`` passed.
+Hold timing, the fast corner and routing were not run.
