@@ -19,7 +19,7 @@ role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/dsc_chip/base/1_synth.v"
+synth = "build/flow/results/ihp-sg13g2/dsc_chip/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/dsc_chip/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/dsc_chip/base/6_final.gds"
 
@@ -46,6 +46,17 @@ sdc = ["flow/constraints/dsc_chip.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["flow/constraints/dsc_chip.sdc"]
+
+# the board's drivers are not specified; the SDC's stand-in buffer is named here
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+
+# the 10 pF board load lies above the output pads' own Liberty limit of about
+# 2 pF, though their tables reach it
+[[timing.macro_pin]]
+name = ["u_pad_stream_clk/pad", "u_pad_stream_valid/pad", "u_pad_stream_data_*/pad", "u_pad_ring_out/pad"]
+reason = "the specification's 10 pF board load is beyond the pad's Liberty limit; the pad's tables cover it"
 
 [power]
 workload = "test=workload"

@@ -1,0 +1,52 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_VARIANT ?= base
+FLOW_WORK = build/flow
+RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/dsc_chip/$(FLOW_VARIANT)
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+  FLOW_VARIANT=$(FLOW_VARIANT) \
+  NUM_CORES=4
+
+.PHONY: synth floorplan place place-timing ci-flow check-placed check-floorplan clean-flow
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	test -f $(RESULTS)/1_synth.odb || $(MAKE) synth
+	$(ORFS) do-floorplan
+
+# global placement, repair of the design rules, detailed placement, then
+# timing repair on the legal placement
+place:
+	test -f $(RESULTS)/2_floorplan.odb || $(MAKE) floorplan
+	$(ORFS) do-place
+	$(ORFS) do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+
+# setup slack at the slow corner in the modes that run the core at speed
+place-timing:
+	for mode in func bist; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl TIMING_ODB=3_place.odb \
+	    RUN_LOG_NAME_STEM=place_timing_$$mode CONSTRAINTS_MODE=$$mode || exit 1; \
+	done
+
+ci-flow:
+	$(ORFS) synth
+	$(ORFS) do-floorplan
+	$(ORFS) do-place
+	$(MAKE) check-placed check-floorplan
+
+check-placed:
+	for mode in func shift bist; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl \
+	    RUN_LOG_NAME_STEM=check_placed_$$mode CONSTRAINTS_MODE=$$mode || exit 1; \
+	done
+
+check-floorplan:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+clean-flow:
+	rm -rf $(FLOW_WORK)/*/ihp-sg13g2/dsc_chip/$(FLOW_VARIANT)

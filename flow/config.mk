@@ -1,0 +1,62 @@
+export DESIGN_NAME = dsc_chip
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# synthesis
+export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/dsc_pkg.sv \
+  $(filter-out %/dsc_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ICH_EVALUATORS ?= 48
+export VERILOG_TOP_PARAMS = ICH_EVALUATORS $(ICH_EVALUATORS)
+export SDC_FILE = $(FLOW_DIR)/constraints/dsc_chip.sdc
+export CONSTRAINTS_DIR = $(FLOW_DIR)/constraints
+export CONSTRAINTS_MODE ?= func
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ABC_CLOCK_PERIOD_IN_PS = 9434
+export ABC_AREA = 1
+
+# the pads are instantiated in the RTL and must never serve as buffers
+export DONT_USE_CELLS += sg13g2_IOPad*
+
+# memories from the kit, with both sign-off corners
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_1024x32_c2_bm_bist \
+        RM_IHPSG13_2P_256x32_c2_bm_bist \
+        RM_IHPSG13_2P_1024x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export CORNERS = slow fast
+export NUM_CORES = 4
+
+# floorplan
+export TARGET_UTILIZATION = 53
+export CORE_TO_PAD_GAP = 30
+export MACRO_HALO = 40
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_size.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pad_ring.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export REMOVE_ABC_BUFFERS = 1
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/routing_layers.tcl
+export PDN_TCL = $(FLOW_DIR)/power_grid.tcl
+
+# placement
+export DONT_BUFFER_PORTS = 1
+export PLACE_DENSITY = 0.62
+export HOLD_SLACK_MARGIN = 0.03
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
+
+# routing: signals on Metal2 to Metal5, supplies on the top metals
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,48 @@
+# DSC encoder chip in IHP SG13G2
+
+A display stream compression encoder for industrial and medical monitors. It
+takes a dual-pixel 24-bit RGB bus at 74.25 MHz (148.5 Mpixel/s), codes every
+1920-pixel line as the full width of one slice at 6, 7 or 8 bits per pixel,
+and sends the compressed stream on a 20-bit bus at 53 MHz with a forwarded
+clock. The core runs at 106 MHz with ten SRAMs, inside a 97-pad ring. The
+coding follows the structure of VESA DSC 1.2 (YCoCg-R, MMAP and block
+prediction, indexed color history, midpoint prediction, delta-size VLC,
+three substreams, rate buffer); its bit-level syntax is defined in
+`doc/spec.rst`.
+
+![placed chip](runs/layout_placed.png)
+
+STATUS_TABLE
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off:
+only `SIGNOFF PASS` signs a level off. It also uses OpenROAD with
+OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
+Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
+`$PDK_ROOT`.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: lock, design, bench, coverage and mutants under `signoff`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make cases` | regenerates `tests/cases/` from the reference model |
+| `make synth`, `make floorplan`, `make place` | the flow, each stage restarting from the saved database of the one before, in `build/flow/` |
+| `make signoff` | every level from a clean checkout through GDS and the whole `signoff run` (not yet complete, see below) |
+
+`build/` may be a link to a scratch folder; CI starts with it empty.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface, microarchitecture, design review |
+| `rtl/` | SystemVerilog, one module per file; `dsc_chip` is the top with pads |
+| `tb/` | top-level bench, fault-injection package, SRAM models |
+| `model/` | Python reference encoder and decoder, and the case generator |
+| `tests/cases/` | bench data written by `model/gen_cases.py` |
+| `flow/` | ORFS configuration, hooks and constraints by mode |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `runs/` | run table and records |
