@@ -50,3 +50,31 @@ check-floorplan:
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/*/ihp-sg13g2/dsc_chip/$(FLOW_VARIANT)
+
+# sign-off and the project's checks
+SIGNOFF = signoff run signoff/dsc_chip.toml -j 4
+
+.PHONY: ci function early cases signoff
+
+function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+early:
+	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out build/signoff/early
+
+# the function checks run beside the flow, which takes longest
+ci:
+	mkdir -p build/signoff
+	$(MAKE) function > build/signoff/function.log 2>&1 & pid=$$!; \
+	  $(MAKE) ci-flow; flow=$$?; \
+	  wait $$pid; function=$$?; \
+	  cat build/signoff/function.log; \
+	  test $$flow = 0 && test $$function = 0
+	$(MAKE) early
+
+cases:
+	python3 model/gen_cases.py
+
+# the whole run; the flow stops at placement for now, so the layout checks fail
+signoff: place
+	$(SIGNOFF)
