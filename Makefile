@@ -78,3 +78,14 @@ cases:
 # the whole run; the flow stops at placement for now, so the layout checks fail
 signoff: place
 	$(SIGNOFF)
+
+# the layout picture of the README, from the placed database
+PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
+  $(foreach m,RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
+
+runs/layout_placed.png: $(RESULTS)/3_place.odb scripts/layout_picture.py
+	echo 'read_db $(RESULTS)/3_place.odb; write_def build/layout_placed.def' | openroad -no_init -exit
+	DEF=build/layout_placed.def PNG=$@ LEFS="$(PICTURE_LEFS)" klayout -zz -r scripts/layout_picture.py

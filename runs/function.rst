@@ -1,0 +1,43 @@
+Bench, coverage and mutants on the RTL
+======================================
+
+Runs of ``signoff run signoff/dsc_chip.toml --only ...`` on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Check
+     - Result
+   * - ``a1de706``
+     - bench
+     - 17 of 17 items, all twelve runs bit-exact against the model;
+       ``bench_group_interval_cycles`` = 2.000
+   * - ``a1de706`` (working tree)
+     - coverage
+     - passed (lines, branches at 90% or more)
+   * - ``a1de706``
+     - mutants
+     - 23 of 30 overall (bar 26), 13 of 20 control (bar 14)
+   * - ``bcd3fce`` (working tree)
+     - mutants
+     - 25 of 30 overall, 17 of 20 control
+
+The first mutant run failed both bars. Its survivors led to new tests:
+faults in all ten memories with every count saturating, near-flat
+supergroups, a short last slice, a QP 0 frame, a palette frame, a frame
+sent while disabled, ``pix_vs`` held across a reset release, the datasheet
+rule on ``*_BIST_EN`` in the SRAM models, and an input overrun. The five
+survivors of the second run do not change anything at the ports:
+
+- the gearbox's ``word_valid`` without reset clears at the first clock edge
+  inside any reset, before the release;
+- the line buffer's read enable in a write cycle changes read data that is
+  never used;
+- the scan output tie stuck at 0 is the tie's own value;
+- the slice-end fetch flag only changes the previous-line values read on a
+  slice's first line, which that line ignores;
+- the BIST exit idle count moves ``bist_busy``'s fall by two core cycles,
+  hidden behind the ring clock.
+
+The overall bar stays open with these survivors listed in the open items.

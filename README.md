@@ -12,7 +12,31 @@ three substreams, rate buffer); its bit-level syntax is defined in
 
 ![placed chip](runs/layout_placed.png)
 
-STATUS_TABLE
+## Status
+
+Not signed off. The full chip is synthesized and placed with all pads and
+SRAMs, and the bench passes on the RTL; the core clock misses by a wide
+margin at placement, and the clock tree, routing, GDS and the layout checks
+have not been run. Figures below come from the commits and runs named
+(records in `runs/`).
+
+| Target | Specification | Measured | Run | State |
+|---|---|---|---|---|
+| core clock, setup at the slow corner | 9.434 ns, placed WNS within 5% (-0.47 ns) | WNS -7.816 ns, TNS -6,008 ns at placement | first placement, RTL of 06:19 | open |
+| loop, unplaced | two cycles of 9.434 ns | -4.21 ns | loop trial, first round | open |
+| engine rate | at most 2.0 core cycles a group | 2.000 | bench `test=throughput`, `a1de706` | met |
+| bench on RTL | every run bit-exact against the model | 12 of 12 runs pass | `signoff --only bench`, `ff05ac9` | met |
+| coverage | 90% of lines and branches | passed | `signoff --only coverage`, `a1de706` | met |
+| mutants | 26 of 30, 14 of 20 control | 25 of 30, 17 of 20 | `signoff --only mutants`, `bcd3fce` | open |
+| size | about 33,000 cells (estimate) | 99,122 standard cells | first placement | over the estimate |
+| utilization at floorplan | 53% | 53.0% (core 2,288 um, die 2,988 um) | first placement | met |
+| hold | no violation at slow and fast corners | 0 after repair, ideal clocks | first placement | partial |
+| clock insertion and skew | 3.5 ns, 0.6 ns | not run | | open |
+| static IR drop | 1.6% per rail at virus power | not run | | open |
+| DRC, LVS | clean | not run | | open |
+
+RTL freeze has not been declared: the loop and the history search are still
+being restructured for timing.
 
 ## Tools
 
