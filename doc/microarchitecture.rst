@@ -138,10 +138,16 @@ Engine to rate unit
      - 1, 8
      - pulse in the loop's second cycle with the group's coded bits,
        flatness bit included; rate control updates at that edge
-   * - ``rc_qp``, ``rc_fullness``, ``rc_limit``
-     - 4, 15, 15
-     - registered ``QP_rc``, ``V`` and ``min(8192, U) + B`` (signed) for the
-       next group; a group is forced to MPP when
+   * - ``rc_qp_next``
+     - 4
+     - the value that the registered ``QP_rc`` takes at the next clock
+       edge; it depends on registers only (``V`` before the update and the
+       next ceiling), so the loop decodes the levels of the next group a
+       cycle ahead and registers them
+   * - ``rc_fullness``, ``rc_limit``
+     - 15, 15
+     - registered ``V`` and ``min(8192, U) + B`` (signed) for the next
+       group; a group is forced to MPP when
        ``rc_fullness + cost + f > rc_limit``
    * - ``rc_pad``
      - 5

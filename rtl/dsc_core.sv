@@ -94,7 +94,7 @@ module dsc_core #(
 
   logic                 sym_valid;
   dsc_pkg::group_sym_t  sym;
-  logic [3:0]           rc_qp;
+  logic [3:0]           rc_qp_next;
   logic signed [14:0]   rc_fullness;
   logic signed [14:0]   rc_limit;
 
@@ -314,7 +314,7 @@ module dsc_core #(
     .grp_slice_last    (grp_slice_last),
     .grp_bpp_sel       (grp_bpp_sel),
     .grp_slice_lines   (grp_slice_lines),
-    .rc_qp             (rc_qp),
+    .rc_qp_next        (rc_qp_next),
     .rc_fullness       (rc_fullness),
     .rc_limit          (rc_limit),
     .grp_done          (grp_done),
@@ -348,7 +348,7 @@ module dsc_core #(
     .grp_ready      (grp_ready),
     .grp_done       (grp_done),
     .grp_bits       (grp_bits),
-    .rc_qp          (rc_qp),
+    .rc_qp_next     (rc_qp_next),
     .rc_fullness    (rc_fullness),
     .rc_limit       (rc_limit),
     .sym_valid      (sym_valid),

@@ -27,14 +27,24 @@ module dsc_ich #(
   assign search_enable = ich_src_valid & !ich_src_slice_first;
 
   // search for the next group against the history before this group's
-  // update. The entries 0 to 28 give one best entry per pixel, and the three
-  // tail entries, which a push would evict, are reported on their own.
+  // update. The errors are registered in this slot and reduced in the first
+  // cycle of the next one, which holds however long the gap between slots.
+  // The entries 0 to 28 give one best entry per pixel, and the three tail
+  // entries, which a push would evict, are reported on their own.
   if (ICH_EVALUATORS >= 96) begin : g_single
+    logic [31:0] held_valid;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held_valid <= '0;
+      end else if (grp_start) begin
+        held_valid <= entry_valid & {32{search_enable}};
+      end
+    end
+
     for (genvar p = 0; p < 3; p++) begin : g_pixel
       logic [31:0][8:0] error;
-      logic best_valid;
-      logic [4:0] best_index;
-      logic [8:0] best_error;
+      logic [31:0][8:0] held_error;
 
       for (genvar k = 0; k < 32; k++) begin : g_entry
         dsc_color_error u_error (
@@ -44,43 +54,37 @@ module dsc_ich #(
         );
       end
 
+      always_ff @(posedge clk) begin
+        if (grp_start) begin
+          held_error <= error;
+        end
+      end
+
       dsc_best_entry #(
         .COUNT(29)
       ) u_best (
-        .valid(entry_valid[28:0]),
-        .error(error[28:0]),
-        .best_valid(best_valid),
-        .best_index(best_index),
-        .best_error(best_error)
+        .valid(held_valid[28:0]),
+        .error(held_error[28:0]),
+        .best_valid(ich_best_valid[p]),
+        .best_index(ich_best_index[p]),
+        .best_error(ich_best_error[p])
       );
 
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          ich_best_valid[p] <= 1'b0;
-          ich_tail_valid[p] <= 3'b000;
-        end else if (grp_start) begin
-          ich_best_valid[p] <= best_valid & search_enable;
-          ich_tail_valid[p] <= entry_valid[31:29] & {3{search_enable}};
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        if (grp_start) begin
-          ich_best_index[p] <= best_index;
-          ich_best_error[p] <= best_error;
-          ich_tail_error[p] <= error[31:29];
-        end
-      end
+      assign ich_tail_valid[p] = held_valid[31:29];
+      assign ich_tail_error[p] = held_error[31:29];
     end
   end else begin : g_double
-    // half the entries in each cycle of the slot. The second half is searched
-    // with the source pixels taken at the slot start, since the predictor
-    // moves on to the next group's pixels after that.
+    // half the entries in each cycle of the slot, both into one error
+    // register. The second half is searched with the source pixels taken at
+    // the slot start, since the predictor moves on to the next group's pixels
+    // after that. The first half is reduced in the second cycle while the
+    // second half's errors are formed.
     logic phase;
     logic held_enable;
     logic [77:0] held_source;
     logic [77:0] source;
-    logic enable;
+    logic [15:0] low_valid_entries;
+    logic [15:0] high_valid;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -98,17 +102,28 @@ module dsc_ich #(
     end
 
     assign source = phase ? held_source : ich_src;
-    assign enable = phase ? held_enable : search_enable;
+    assign low_valid_entries = entry_valid[15:0] & {16{held_enable}};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        high_valid <= '0;
+      end else if (phase) begin
+        high_valid <= entry_valid[31:16] & {16{held_enable}};
+      end
+    end
 
     for (genvar p = 0; p < 3; p++) begin : g_pixel
       logic [15:0][8:0] error;
-      logic [15:0] valid;
-      logic best_valid;
-      logic [4:0] best_index;
-      logic [8:0] best_error;
+      logic [15:0][8:0] held_error;
+      logic low_best_valid;
+      logic [4:0] low_best_index;
+      logic [8:0] low_best_error;
       logic low_valid;
       logic [3:0] low_index;
       logic [8:0] low_error;
+      logic high_best_valid;
+      logic [4:0] high_best_index;
+      logic [8:0] high_best_error;
       logic take_high;
 
       for (genvar k = 0; k < 16; k++) begin : g_entry
@@ -119,48 +134,57 @@ module dsc_ich #(
         );
       end
 
-      // the tail entries stay out of the second half's best entry
-      assign valid[12:0] = phase ? entry_valid[28:16] : entry_valid[12:0];
-      assign valid[15:13] = phase ? 3'b000 : entry_valid[15:13];
-
-      dsc_best_entry #(
-        .COUNT(16)
-      ) u_best (
-        .valid(valid),
-        .error(error),
-        .best_valid(best_valid),
-        .best_index(best_index),
-        .best_error(best_error)
-      );
-
       always_ff @(posedge clk) begin
-        if (grp_start) begin
-          low_valid <= best_valid;
-          low_index <= best_index[3:0];
-          low_error <= best_error;
+        if (grp_start || phase) begin
+          held_error <= error;
         end
       end
 
-      // the first half has the lower indices and keeps a tie
-      assign take_high = best_valid && (!low_valid || best_error < low_error);
+      // first half, in the second cycle
+      dsc_best_entry #(
+        .COUNT(16)
+      ) u_low (
+        .valid(low_valid_entries),
+        .error(held_error),
+        .best_valid(low_best_valid),
+        .best_index(low_best_index),
+        .best_error(low_best_error)
+      );
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          ich_best_valid[p] <= 1'b0;
-          ich_tail_valid[p] <= 3'b000;
+          low_valid <= 1'b0;
         end else if (phase) begin
-          ich_best_valid[p] <= (low_valid | best_valid) & enable;
-          ich_tail_valid[p] <= entry_valid[31:29] & {3{enable}};
+          low_valid <= low_best_valid;
         end
       end
 
       always_ff @(posedge clk) begin
         if (phase) begin
-          ich_best_index[p] <= take_high ? {1'b1, best_index[3:0]} : {1'b0, low_index};
-          ich_best_error[p] <= take_high ? best_error : low_error;
-          ich_tail_error[p] <= error[15:13];
+          low_index <= low_best_index[3:0];
+          low_error <= low_best_error;
         end
       end
+
+      // second half without the tail, in the next slot's first cycle
+      dsc_best_entry #(
+        .COUNT(13)
+      ) u_high (
+        .valid(high_valid[12:0]),
+        .error(held_error[12:0]),
+        .best_valid(high_best_valid),
+        .best_index(high_best_index),
+        .best_error(high_best_error)
+      );
+
+      // the first half has the lower indices and keeps a tie
+      assign take_high = high_best_valid && (!low_valid || high_best_error < low_error);
+
+      assign ich_best_valid[p] = low_valid | high_best_valid;
+      assign ich_best_index[p] = take_high ? {1'b1, high_best_index[3:0]} : {1'b0, low_index};
+      assign ich_best_error[p] = take_high ? high_best_error : low_error;
+      assign ich_tail_valid[p] = high_valid[15:13];
+      assign ich_tail_error[p] = held_error[15:13];
     end
   end
 

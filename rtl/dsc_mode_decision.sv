@@ -4,7 +4,7 @@ module dsc_mode_decision (
   input  logic [2:0][3:0] predicted,
   input  logic flat_present,
   input  logic ich_allowed,
-  input  logic signed [15:0] allowance,
+  input  logic signed [9:0] room,
   output logic [1:0] mode,
   output logic forced,
   output logic [7:0] bits,
@@ -76,16 +76,14 @@ module dsc_mode_decision (
   end
 
   // the other modes' costs do not depend on the residuals, so P-mode is
-  // judged by comparing the sum of the three costs with what is left.
+  // judged by comparing the sum of the three costs with what is left. The
+  // room is the allowance less the mode header, limited to -1 to 255.
   logic [7:0] bits_p;
   logic [7:0] bits_m;
   logic [7:0] bits_ich;
   logic [7:0] bits_other;
   logic other_ich;
-  logic signed [15:0] other_signed;
   logic signed [9:0] room_other;
-  logic signed [15:0] room_budget;
-  logic signed [9:0] room_fit;
   logic signed [9:0] margin_other;
   logic signed [9:0] margin_fit;
   logic p_wins;
@@ -96,24 +94,11 @@ module dsc_mode_decision (
   assign bits_ich = 8'd17 + 8'(flat_present);
   assign other_ich = ich_allowed && bits_ich <= bits_m;
   assign bits_other = other_ich ? bits_ich : bits_m;
-  assign other_signed = {8'd0, bits_other};
-  assign other_fits = other_signed <= allowance;
-
   assign room_other = 10'(bits_other) - 10'd1 - 10'(flat_present);
-  assign room_budget = allowance - 16'sd1 - 16'(flat_present);
-
-  always_comb begin
-    if (room_budget > 16'sd255) begin
-      room_fit = 10'sd255;
-    end else if (room_budget < -16'sd1) begin
-      room_fit = -10'sd1;
-    end else begin
-      room_fit = 10'(room_budget);
-    end
-  end
+  assign other_fits = room_other <= room;
 
   assign margin_other = room_other - 10'(cost[0]) - 10'(cost[1]) - 10'(cost[2]);
-  assign margin_fit = room_fit - 10'(cost[0]) - 10'(cost[1]) - 10'(cost[2]);
+  assign margin_fit = room - 10'(cost[0]) - 10'(cost[1]) - 10'(cost[2]);
   assign p_wins = !margin_other[9];
   assign p_fits = !margin_fit[9];
   assign bits_p = 8'd1 + 8'(flat_present) + 8'(cost[0]) + 8'(cost[1]) + 8'(cost[2]);

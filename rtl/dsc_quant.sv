@@ -18,7 +18,7 @@ module dsc_quant (
   input  logic grp_slice_last,
   input  logic [1:0] grp_bpp_sel,
   input  logic [11:0] grp_slice_lines,
-  input  logic [3:0] rc_qp,
+  input  logic [3:0] rc_qp_next,
   input  logic signed [14:0] rc_fullness,
   input  logic signed [14:0] rc_limit,
   output logic grp_done,
@@ -77,21 +77,47 @@ module dsc_quant (
   logic previous_ich;
   logic [2:0][4:0] previous_index;
 
-  // QP of the group and quantization levels
-  logic [3:0] qp;
+  // quantization levels, decoded a cycle ahead from the QP that rate control
+  // will present. A flat group limits QP to 1, which leaves luma at level 0
+  // and chroma at level 1 unless QP is 0.
+  logic [2:0][2:0] next_level;
+  logic [2:0][2:0] rc_level;
+  logic [2:0][6:0] rc_half;
+  logic [2:0][6:0] rc_mask;
+  logic rc_flat_step;
   logic [2:0][2:0] level;
   logic [2:0][6:0] half;
   logic [2:0][6:0] mask;
 
-  assign qp = (grp_flat && rc_qp > 4'd1) ? 4'd1 : rc_qp;
+  always_comb begin
+    next_level[0] = rc_qp_next[3:1];
+    next_level[1] = (rc_qp_next == 4'd15) ? 3'd7 : 3'((rc_qp_next + 4'd1) >> 1);
+    next_level[2] = next_level[1];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 3; c++) begin
+      rc_level[c] <= next_level[c];
+      rc_half[c] <= step_half(next_level[c]);
+      rc_mask[c] <= step_mask(next_level[c]);
+    end
+    rc_flat_step <= rc_qp_next != 4'd0;
+  end
 
   always_comb begin
-    level[0] = qp[3:1];
-    level[1] = (qp == 4'd15) ? 3'd7 : 3'((qp + 4'd1) >> 1);
-    level[2] = level[1];
-    for (int c = 0; c < 3; c++) begin
-      half[c] = step_half(level[c]);
-      mask[c] = step_mask(level[c]);
+    if (grp_flat) begin
+      level[0] = 3'd0;
+      half[0] = 7'd0;
+      mask[0] = 7'd0;
+      for (int c = 1; c < 3; c++) begin
+        level[c] = {2'b00, rc_flat_step};
+        half[c] = {6'd0, rc_flat_step};
+        mask[c] = {6'd0, rc_flat_step};
+      end
+    end else begin
+      level = rc_level;
+      half = rc_half;
+      mask = rc_mask;
     end
   end
 
@@ -200,30 +226,23 @@ module dsc_quant (
     );
   end
 
-  // history candidates
-  logic [2:0] search_valid;
-  logic [2:0][2:0] tail_valid;
-  logic [2:0][4:0] select_index;
-  logic [2:0] select_pass;
+  // room for a group's bits after its mode header, from the rate control
+  // registers that hold through the slot
+  logic signed [15:0] allowance;
+  logic signed [15:0] room_budget;
+  logic signed [9:0] room;
 
-  assign search_valid = grp_slice_first ? 3'b000 : ich_best_valid;
-  assign tail_valid = grp_slice_first ? 9'd0 : ich_tail_valid;
+  assign allowance = rc_limit - rc_fullness;
+  assign room_budget = allowance - 16'sd1 - 16'(grp_flat_present);
 
-  for (genvar p = 0; p < 3; p++) begin : g_select
-    dsc_history_select u_select (
-      .source(grp_src[26*p +: 26]),
-      .recent(line[2:0]),
-      .previous_ich(previous_ich | grp_slice_first),
-      .previous_index(previous_index),
-      .best_valid(search_valid[p]),
-      .best_index(ich_best_index[p]),
-      .best_error(ich_best_error[p]),
-      .tail_valid(tail_valid[p]),
-      .tail_error(ich_tail_error[p]),
-      .level(level[0]),
-      .index(select_index[p]),
-      .pass(select_pass[p])
-    );
+  always_comb begin
+    if (room_budget > 16'sd255) begin
+      room = 10'sd255;
+    end else if (room_budget < -16'sd1) begin
+      room = -10'sd1;
+    end else begin
+      room = 10'(room_budget);
+    end
   end
 
   // middle register of the loop, from which pixel 2 starts the second cycle
@@ -244,8 +263,7 @@ module dsc_quant (
   logic [2:0][10:0] held_up_gradient;
   logic [2:0][8:0] held_recon_b;
   logic [2:0][10:0] held_scaled_b;
-  logic [2:0][4:0] held_index;
-  logic held_ich_allowed;
+  logic signed [9:0] held_room;
 
   always_ff @(posedge clk) begin
     if (grp_start) begin
@@ -266,9 +284,36 @@ module dsc_quant (
       held_up_gradient <= setup_up_gradient[1];
       held_recon_b <= setup_recon_b[1];
       held_scaled_b <= setup_scaled_b[1];
-      held_index <= select_index;
-      held_ich_allowed <= &select_pass;
+      held_room <= room;
     end
+  end
+
+  // history candidates, chosen in the second cycle
+  logic [2:0] search_valid;
+  logic [2:0][2:0] tail_valid;
+  logic [2:0][4:0] select_index;
+  logic [2:0] select_pass;
+
+  assign search_valid = grp_slice_first ? 3'b000 : ich_best_valid;
+  assign tail_valid = grp_slice_first ? 9'd0 : ich_tail_valid;
+
+  for (genvar p = 0; p < 3; p++) begin : g_select
+    dsc_history_select u_select (
+      .clk(clk),
+      .load(grp_start),
+      .source(grp_src[26*p +: 26]),
+      .recent(line[2:0]),
+      .previous_ich(previous_ich | grp_slice_first),
+      .previous_index(previous_index),
+      .best_valid(search_valid[p]),
+      .best_index(ich_best_index[p]),
+      .best_error(ich_best_error[p]),
+      .tail_valid(tail_valid[p]),
+      .tail_error(ich_tail_error[p]),
+      .level(held_level[0]),
+      .index(select_index[p]),
+      .pass(select_pass[p])
+    );
   end
 
   // second cycle: pixel 2
@@ -303,22 +348,20 @@ module dsc_quant (
 
   // mode decision
   logic [2:0][3:0] predicted_used;
-  logic signed [15:0] allowance;
   logic [1:0] mode;
   logic forced;
   logic [2:0][3:0] size;
   logic [2:0][4:0] zig;
 
   assign predicted_used = grp_slice_first ? 12'd0 : predicted;
-  assign allowance = rc_limit - rc_fullness;
 
   dsc_mode_decision u_decision (
     .scaled(scaled),
     .level(held_level),
     .predicted(predicted_used),
     .flat_present(grp_flat_present),
-    .ich_allowed(held_ich_allowed),
-    .allowance(allowance),
+    .ich_allowed(&select_pass),
+    .room(held_room),
     .mode(mode),
     .forced(forced),
     .bits(grp_bits),
@@ -426,7 +469,7 @@ module dsc_quant (
   always_ff @(posedge clk) begin
     if (second) begin
       line <= {line[6:0], pixels_group[25:0], pixels_group[51:26], pixels_group[77:52]};
-      previous_index <= held_index;
+      previous_index <= select_index;
       if (mode == MODE_P) begin
         predicted <= size;
       end else if (grp_slice_first) begin
@@ -457,7 +500,7 @@ module dsc_quant (
       sym.size <= size_group;
       sym.zig <= zig_group;
       sym.value <= value;
-      sym.index <= held_index;
+      sym.index <= select_index;
       sym.slice_first <= grp_slice_first;
       sym.slice_last <= grp_slice_last;
       sym.bpp_sel <= grp_bpp_sel;
@@ -468,7 +511,7 @@ module dsc_quant (
   assign recon_pixels = {line[0], line[1], line[2]};
 
   // history lookup and update
-  assign ich_index = held_index;
+  assign ich_index = select_index;
   assign ich_update = second;
   assign ich_update_move = mode == MODE_ICH;
   assign ich_update_clear = grp_slice_last;

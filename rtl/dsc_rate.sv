@@ -10,7 +10,7 @@ module dsc_rate (
   output logic                       grp_ready,
   input  logic                       grp_done,
   input  logic [7:0]                 grp_bits,
-  output logic [3:0]                 rc_qp,
+  output logic [3:0]                 rc_qp_next,
   output logic signed [14:0]         rc_fullness,
   output logic signed [14:0]         rc_limit,
   input  logic                       sym_valid,
@@ -61,7 +61,8 @@ module dsc_rate (
     .rc_slice_lines (rc_slice_lines),
     .grp_done       (grp_done),
     .grp_bits       (grp_bits),
-    .rc_qp          (rc_qp),
+    .rc_qp          (),
+    .rc_qp_next     (rc_qp_next),
     .rc_fullness    (rc_fullness),
     .rc_limit       (rc_limit),
     .rc_pad         (rc_pad)

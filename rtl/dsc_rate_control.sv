@@ -7,6 +7,7 @@ module dsc_rate_control (
   input  logic               grp_done,
   input  logic [7:0]         grp_bits,
   output logic [3:0]         rc_qp,
+  output logic [3:0]         rc_qp_next,
   output logic signed [14:0] rc_fullness,
   output logic signed [14:0] rc_limit,
   output logic [4:0]         rc_pad
@@ -138,17 +139,35 @@ module dsc_rate_control (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rc_fullness <= '0;
-      rc_qp <= 4'd2;
       rc_pad <= '0;
     end else if (rc_init) begin
       rc_fullness <= '0;
       rc_pad <= '0;
-    end else if (init_load) begin
-      rc_qp <= qp_first;
-    end else if (grp_done) begin
+    end else if (!init_load && grp_done) begin
       rc_fullness <= floor ? -15'sd1024 : fullness_sum;
-      rc_qp <= qp_next;
       rc_pad <= floor ? 5'(-fullness_sum) : 5'd0;
+    end
+  end
+
+  // QP is offered a cycle ahead, so that the quantizer can register the
+  // levels it decodes from it
+  always_comb begin
+    if (rc_init) begin
+      rc_qp_next = rc_qp;
+    end else if (init_load) begin
+      rc_qp_next = qp_first;
+    end else if (grp_done) begin
+      rc_qp_next = qp_next;
+    end else begin
+      rc_qp_next = rc_qp;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rc_qp <= 4'd2;
+    end else begin
+      rc_qp <= rc_qp_next;
     end
   end
 

@@ -248,3 +248,190 @@ idle inputs. It also holds with the rate update closed through
 covered 10^6 groups. Midpoint prediction was checked exhaustively over
 levels and sources. A four-state Icarus run of case ``ich_evict`` passed.
 Hold timing, the fast corner and routing were not run.
+
+Second round
+------------
+
+Four changes went into ``rtl/`` without changing the coding, and the RTL
+still matches the reference model bit for bit. Unplaced, the history search
+now meets the period and the second cycle misses by 0.2 ns at most. The
+first cycle still misses by 2.1 ns.
+
+History search across slots
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The search for group ``n+1`` reads the history after group ``n-1``, which
+holds until the end of slot ``n``. The evaluators now only form errors in
+slot ``n``, and the errors are registered. With 48 evaluators, entries 0 to
+15 are evaluated in the first cycle and entries 16 to 31 in the second, both
+into one error register. The first half is reduced in the second cycle
+while the second half is evaluated, and the second half (entries 16 to 28)
+is reduced and merged in the first cycle of the next slot. The tail errors
+are read straight from the register. With 96 evaluators, all 32 errors are
+registered in the first cycle and the 29-entry tree runs in the next slot's
+first cycle. Only errors and validity are held, so the results stay those of
+the history after ``n-1`` however long the gap between slots.
+
+The search results are therefore ready late in the loop's first cycle and
+are valid only in that cycle. ``dsc_history_select`` now holds its own part
+of the middle register. In the first cycle it reduces the three other
+candidates (the previous group's colors after a push, the tail entries
+after a move) and renumbers the winner. In the second cycle it compares
+that candidate with the best entry, renumbers the best entry in parallel,
+and applies the error test with the held level. The best entry wins a tie
+after a move to the front and loses it after a push, as in the rank order.
+
+QP and room a cycle ahead
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``dsc_rate_control`` has a new output ``rc_qp_next``, the value that
+``rc_qp`` takes at the next clock edge. In a slot's second cycle it is
+``QP_rc`` of the next group, and after ``rc_init`` it carries the slice's
+first QP. ``dsc_quant`` registers the levels, half steps and masks decoded
+from it in every cycle, so they always match ``rc_qp`` without a case for
+the slice start or for gaps. A flat group selects a fixed set instead (luma
+level 0, chroma level 1, or 0 when QP is 0), which is a 2:1 multiplexer
+after the register. ``dsc_quant`` takes ``rc_qp_next`` in place of
+``rc_qp``, and ``dsc_rate`` and ``dsc_core`` carry it.
+
+The room for a group's bits after its mode header (``rc_limit`` less ``V``
+less the flatness bit, limited to -1 to 255) is formed in the first cycle
+and held in the middle register. ``dsc_mode_decision`` takes it in place of
+the allowance and only compares it with the cost sums and the other modes'
+bits. This relies on ``rc_limit`` and ``rc_fullness`` changing only at
+``grp_done``.
+
+Timing
+^^^^^^
+
+Unplaced, hierarchy kept, 48 evaluators, after ``repair_design`` and
+``repair_timing``, measured with the same path groups on the committed
+netlist and on each step. The required time is 8.85 to 8.95 ns. The
+scripts (``run_hier.sh``, ``run_repair.sh``, ``sta_groups2.tcl``,
+``path3.tcl``, ``run_bench.sh`` and the bench ``tb_loop.sv``, which now
+presents the trace's QP a cycle ahead) are in ``build/loop2/``, outside the
+repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (arrival, ns)
+     - Committed
+     - Search
+     - QP ahead
+     - Room ahead
+     - Renumbering
+   * - group inputs to the middle register
+     - 12.45
+     - 11.25
+     - 11.00
+     - 10.74
+     - 10.93
+   * - loop state to the middle register
+     - 10.78
+     - 10.30
+     - 10.87
+     - 10.66
+     - 10.70
+   * - search registers to the middle register
+     -
+     - 8.77
+     - 8.70
+     - 8.69
+     - 7.98
+   * - middle register to rate control
+     - 10.09
+     - 9.85
+     - 10.33
+     - 9.72
+     - 9.16
+   * - middle register to loop state
+     - 9.80
+     - 9.32
+     - 9.26
+     - 9.47
+     - 8.23
+   * - middle register to the history
+     - 11.37
+     - 11.07
+     - 10.92
+     - 10.69
+     - 9.05
+   * - search, group inputs to the search registers
+     - 11.33
+     - 7.55
+     - 7.72
+     - 7.72
+     - 7.72
+   * - search, history to the search registers
+     - 12.08
+     - 7.34
+     - 7.35
+     - 7.35
+     - 7.35
+   * - search, search registers to the search registers
+     - 12.09
+     - 8.85
+     - 8.92
+     - 8.93
+     - 8.93
+   * - worst slack
+     - -4.21
+     - -2.40
+     - -2.15
+     - -1.89
+     - -2.08
+   * - total negative slack
+     - -2,711
+     - -1,561
+     - -1,652
+     - -1,607
+     - -180
+
+The last column is the state of ``rtl/``. "Renumbering" moved the move-to-front
+renumbering of the search candidate into the first cycle and that of the best
+entry beside the comparison, so that ``ich_index`` no longer waits for the
+comparison's result. Before it, the history update started from
+``ich_index`` at 4.7 ns. Its report::
+
+    == first cycle: inputs to middle
+    u_quant/_9375_/D (sg13g2_dfrbpq_1)      8.847   10.931   -2.084 (VIOLATED)
+    == first cycle: search registers to middle
+    u_quant/g_select[1].u_select/_1099_/D (sg13g2_dfrbpq_1)    8.858    7.979    0.879 (MET)
+    == second cycle: middle to history
+    u_ich/_25824_/D (sg13g2_dfrbpq_1)       8.937    9.052   -0.116 (VIOLATED)
+    == search: search registers to search registers
+    u_ich/_26094_/D (sg13g2_dfrbpq_1)       8.930    8.929    0.002 (MET)
+    worst slack max -2.084
+    tns max -180.163
+
+The register costs 3,422 cells (69,152 to 72,574 in the timing wrapper) and
+436 flip-flops, most of them the 432 bits of the error register.
+
+A history update prepared for move and push separately, with the move taking
+the chosen colors from the history instead of the group's reconstruction,
+measured 10.32 ns to the history. The same run moved the unchanged path to
+rate control by 1.3 ns, so the change is within the mapping noise and was
+not kept.
+
+What remains
+^^^^^^^^^^^^
+
+The first cycle arrives at 10.9 ns. About 2.2 ns pass before pixel 0
+starts, mostly the selection of the block-prediction pixel from
+``grp_bp_offset`` with a fanout of 35, then 4.7 ns for pixel 0 and 3.3 ns
+for pixel 1 and the register input. With the levels registered, pixel 0
+starts at about 2 ns instead of 2.9 ns, because the input fanout remains. The
+candidates are a one-hot block-prediction offset from the predictor, or a
+middle register after pixel 0 and the setup of pixel 1, which moves about
+3 ns into the second cycle.
+
+The second cycle is within 0.2 ns in the last run, less than the noise of
+about 1.5 ns between runs. The mode decision (4.2 ns) and the
+reconstruction choice after it are still in series.
+
+The unit bench passed all eight cases at 48 and 96 evaluators, with and
+without idle cycles between slots, with the rate loop closed through
+``dsc_rate_control`` and open with the trace's QP presented a cycle ahead.
+The chip bench passed under signoff (design and bench stages). Placement,
+hold, the fast corner and the other signoff stages were not run.
