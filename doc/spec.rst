@@ -550,6 +550,65 @@ ring. BIST is accepted only while both soft resets are held, and it holds
 the core and pixel domains in reset from its acceptance until the idle
 cycles after ``*_BIST_EN`` falls, whatever the ring writes meanwhile.
 
+Floorplan
+---------
+
+Core utilization, the standard-cell and macro area over the core area at
+floorplan, is 53%. The floorplan script reads the synthesized netlist's cell
+area (flip-flops counted as the scan flip-flops that replace them, tie cells
+once for each pin they drive) and the ten macros' sizes, and sets a square
+core from them. With the design at 48 evaluators the core is 2,288 um and
+the die 2,988 um square, with the 70 um seal-ring offset, 70 um bond pads
+and 180 um I/O cells. A side of 25 pads needs 2,000 um of the 2,348 um
+between corner cells, so the die is set by the core, not by the pads.
+
+The data flows from the pixel pads on the west and north to the input FIFO
+at the northwest, through the engine in the west and centre above the line
+buffers, to the rate unit in the centre and east, and out of the rate
+buffer to the stream pads on the east and south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place
+     - Orientation
+   * - input FIFO
+     - a face-to-face pair at the northwest corner, 60 um from the west
+       edge, with the FIFO control between them
+     - pins face each other
+   * - line buffers
+     - a row along the south edge from 60 um off the west edge, 40 um
+       apart, with the predictor, history and loop above them
+     - pins face north
+   * - rate buffer
+     - a face-to-face pair on the east edge at the foot of the east column
+     - pins face each other
+   * - balance FIFOs
+     - stacked on the east edge above the rate buffer, each over an 80 um
+       channel
+     - pins face south
+
+Every macro is unrotated or mirrored with its pin edge north or south,
+because its supply pins are vertical Metal4 stripes that the horizontal
+Metal5 straps must cross. Macros keep a 40 um halo, cut out of the rows.
+The 60 um channel at the west end of the macro rows carries the pixel pads'
+signals and the clock trunk from the southwest corner. Pads are placed by
+name in the order of the interface document, with a filler between every
+two pads.
+
+Power grid
+----------
+
+Metal1 carries the row rails. TopMetal1 runs vertical and TopMetal2
+horizontal straps, 2.2 um wide on a 75.6 um pitch over the whole core,
+joined to a 10 um core ring on both layers that the ten core supply pads
+feed. Over the engine next to the line buffers and at the southwest clock
+root, a second set of straps halfway between the first halves the pitch.
+Metal5 straps, 2.5 um wide on a 20 um pitch, cross every SRAM to join its
+``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. Signals route on Metal1 to
+Metal5 only.
+
 Scan test
 ---------
 
