@@ -183,9 +183,15 @@ see the history before group ``n``'s update.
      - 3 x 3 x 9 each
      - ``b``, ``c``, ``fb`` and ``fc`` of pixel ``p`` and component ``c`` at
        index ``[p][c]``, signed 9 bits (Y zero-extended)
-   * - ``grp_bp_use``, ``grp_bp_offset``
-     - 1, 4
-     - BP decision and offset (3 to 10)
+   * - ``grp_bp_use``, ``grp_bp_select``
+     - 1, 8
+     - BP decision, and the offset one-hot (bit ``k`` is offset ``k+3``,
+       all low without BP)
+   * - ``grp_bp_select_next``, ``grp_flat_next``
+     - 8, 1
+     - the values that ``grp_bp_select`` and ``grp_flat`` take at the next
+       clock edge, so that the loop can prepare the next group's block
+       prediction source and levels a cycle ahead
    * - ``grp_first_line``
      - 1
      - the line is the first of its slice

@@ -60,12 +60,14 @@ module dsc_core #(
   logic [2:0][2:0][8:0] grp_fb;
   logic [2:0][2:0][8:0] grp_fc;
   logic                 grp_bp_use;
-  logic [3:0]           grp_bp_offset;
+  logic [7:0]           grp_bp_select;
+  logic [7:0]           grp_bp_select_next;
   logic                 grp_first_line;
   logic                 grp_line_first;
   logic                 grp_line_last;
   logic                 grp_flat_present;
   logic                 grp_flat;
+  logic                 grp_flat_next;
   logic                 grp_slice_first;
   logic                 grp_slice_last;
   logic [1:0]           grp_bpp_sel;
@@ -250,12 +252,14 @@ module dsc_core #(
     .grp_fb              (grp_fb),
     .grp_fc              (grp_fc),
     .grp_bp_use          (grp_bp_use),
-    .grp_bp_offset       (grp_bp_offset),
+    .grp_bp_select       (grp_bp_select),
+    .grp_bp_select_next  (grp_bp_select_next),
     .grp_first_line      (grp_first_line),
     .grp_line_first      (grp_line_first),
     .grp_line_last       (grp_line_last),
     .grp_flat_present    (grp_flat_present),
     .grp_flat            (grp_flat),
+    .grp_flat_next       (grp_flat_next),
     .grp_slice_first     (grp_slice_first),
     .grp_slice_last      (grp_slice_last),
     .grp_bpp_sel         (grp_bpp_sel),
@@ -304,12 +308,14 @@ module dsc_core #(
     .grp_fb            (grp_fb),
     .grp_fc            (grp_fc),
     .grp_bp_use        (grp_bp_use),
-    .grp_bp_offset     (grp_bp_offset),
+    .grp_bp_select     (grp_bp_select),
+    .grp_bp_select_next (grp_bp_select_next),
     .grp_first_line    (grp_first_line),
     .grp_line_first    (grp_line_first),
     .grp_line_last     (grp_line_last),
     .grp_flat_present  (grp_flat_present),
     .grp_flat          (grp_flat),
+    .grp_flat_next     (grp_flat_next),
     .grp_slice_first   (grp_slice_first),
     .grp_slice_last    (grp_slice_last),
     .grp_bpp_sel       (grp_bpp_sel),

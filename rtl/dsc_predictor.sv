@@ -22,12 +22,14 @@ module dsc_predictor (
   output logic [2:0][2:0][8:0] grp_fb,
   output logic [2:0][2:0][8:0] grp_fc,
   output logic grp_bp_use,
-  output logic [3:0] grp_bp_offset,
+  output logic [7:0] grp_bp_select,
+  output logic [7:0] grp_bp_select_next,
   output logic grp_first_line,
   output logic grp_line_first,
   output logic grp_line_last,
   output logic grp_flat_present,
   output logic grp_flat,
+  output logic grp_flat_next,
   output logic grp_slice_first,
   output logic grp_slice_last,
   output logic [1:0] grp_bpp_sel,
@@ -188,6 +190,7 @@ module dsc_predictor (
   logic end_pending;
   logic head_slice_last;
   logic head_bp_use;
+  logic [7:0] head_bp_select;
 
   assign head_slice_last = head_line_last && head_last_line;
   assign take = !waiting && head_valid && result_valid && (next_valid || head_slice_last);
@@ -201,6 +204,11 @@ module dsc_predictor (
   assign rc_bpp_sel = grp_bpp_sel;
   assign rc_slice_lines = grp_slice_lines;
   assign head_bp_use = bp_better && !head_first_line && !head_line_early;
+
+  // block-prediction offset one-hot from offset 3, all low without BP
+  assign head_bp_select = head_bp_use ? 8'(8'd1 << (bp_offset - 4'd3)) : 8'd0;
+  assign grp_bp_select_next = take ? head_bp_select : grp_bp_select;
+  assign grp_flat_next = take ? head_flat : grp_flat;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -264,7 +272,7 @@ module dsc_predictor (
       grp_src <= head_pixels;
       held_neighbours <= neighbours;
       held_filtered <= filtered;
-      grp_bp_offset <= head_bp_use ? bp_offset : 4'd0;
+      grp_bp_select <= head_bp_select;
       grp_bpp_sel <= head_bpp_sel;
       grp_slice_lines <= head_slice_lines;
     end

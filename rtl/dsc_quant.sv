@@ -8,12 +8,14 @@ module dsc_quant (
   input  logic [2:0][2:0][8:0] grp_fb,
   input  logic [2:0][2:0][8:0] grp_fc,
   input  logic grp_bp_use,
-  input  logic [3:0] grp_bp_offset,
+  input  logic [7:0] grp_bp_select,
+  input  logic [7:0] grp_bp_select_next,
   input  logic grp_first_line,
   input  logic grp_line_first,
   input  logic grp_line_last,
   input  logic grp_flat_present,
   input  logic grp_flat,
+  input  logic grp_flat_next,
   input  logic grp_slice_first,
   input  logic grp_slice_last,
   input  logic [1:0] grp_bpp_sel,
@@ -77,57 +79,70 @@ module dsc_quant (
   logic previous_ich;
   logic [2:0][4:0] previous_index;
 
-  // quantization levels, decoded a cycle ahead from the QP that rate control
-  // will present. A flat group limits QP to 1, which leaves luma at level 0
-  // and chroma at level 1 unless QP is 0.
+  // quantization levels, decoded a cycle ahead from the QP and flatness that
+  // rate control and the predictor will present. A flat group limits QP to 1,
+  // which leaves luma at level 0 and chroma at level 1 unless QP is 0.
   logic [2:0][2:0] next_level;
-  logic [2:0][2:0] rc_level;
-  logic [2:0][6:0] rc_half;
-  logic [2:0][6:0] rc_mask;
-  logic rc_flat_step;
   logic [2:0][2:0] level;
   logic [2:0][6:0] half;
   logic [2:0][6:0] mask;
 
   always_comb begin
-    next_level[0] = rc_qp_next[3:1];
-    next_level[1] = (rc_qp_next == 4'd15) ? 3'd7 : 3'((rc_qp_next + 4'd1) >> 1);
+    if (grp_flat_next) begin
+      next_level[0] = 3'd0;
+      next_level[1] = {2'b00, rc_qp_next != 4'd0};
+    end else begin
+      next_level[0] = rc_qp_next[3:1];
+      next_level[1] = (rc_qp_next == 4'd15) ? 3'd7 : 3'((rc_qp_next + 4'd1) >> 1);
+    end
     next_level[2] = next_level[1];
   end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
-      rc_level[c] <= next_level[c];
-      rc_half[c] <= step_half(next_level[c]);
-      rc_mask[c] <= step_mask(next_level[c]);
-    end
-    rc_flat_step <= rc_qp_next != 4'd0;
-  end
-
-  always_comb begin
-    if (grp_flat) begin
-      level[0] = 3'd0;
-      half[0] = 7'd0;
-      mask[0] = 7'd0;
-      for (int c = 1; c < 3; c++) begin
-        level[c] = {2'b00, rc_flat_step};
-        half[c] = {6'd0, rc_flat_step};
-        mask[c] = {6'd0, rc_flat_step};
-      end
-    end else begin
-      level = rc_level;
-      half = rc_half;
-      mask = rc_mask;
+      level[c] <= next_level[c];
+      half[c] <= step_half(next_level[c]);
+      mask[c] <= step_mask(next_level[c]);
     end
   end
 
-  // block prediction from the current line
+  // block prediction from the current line. Select k is offset k+3, so pixel
+  // p reads line[k+2-p]. The part from pixels older than the last group is
+  // selected a cycle early from the next select and the line as it will be
+  // after any update, which leaves one AND-OR over the newest three pixels.
+  logic [2:0][25:0] bp_held;
   logic [2:0][25:0] bp_pixel;
   logic [2:0][2:0][8:0] source_part;
   logic [2:0][2:0][8:0] bp_part;
 
   for (genvar p = 0; p < 3; p++) begin : g_part
-    assign bp_pixel[p] = line[grp_bp_offset - 4'(p) - 4'd1];
+    logic [25:0] held_next;
+    logic [25:0] recent_term;
+
+    always_comb begin
+      held_next = 26'd0;
+      for (int k = p + 1; k < 8; k++) begin
+        if (second) begin
+          held_next = held_next | ({26{grp_bp_select_next[k]}} & line[k - 1 - p]);
+        end else begin
+          held_next = held_next | ({26{grp_bp_select_next[k]}} & line[k + 2 - p]);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      bp_held[p] <= held_next;
+    end
+
+    always_comb begin
+      recent_term = 26'd0;
+      for (int k = 0; k <= p; k++) begin
+        recent_term = recent_term | ({26{grp_bp_select[k]}} & line[k + 2 - p]);
+      end
+    end
+
+    assign bp_pixel[p] = bp_held[p] | recent_term;
+
     for (genvar c = 0; c < 3; c++) begin : g_component
       assign source_part[p][c] = component(grp_src[26*p +: 26], c);
       assign bp_part[p][c] = component(bp_pixel[p], c);

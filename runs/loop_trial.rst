@@ -435,3 +435,188 @@ without idle cycles between slots, with the rate loop closed through
 ``dsc_rate_control`` and open with the trace's QP presented a cycle ahead.
 The chip bench passed under signoff (design and bench stages). Placement,
 hold, the fast corner and the other signoff stages were not run.
+
+Third round
+-----------
+
+Two changes went into ``rtl/`` without changing the coding. The
+block-prediction pixel is now selected by a one-hot offset, with the part
+from older pixels selected a cycle early, and the flat group's levels are
+chosen before the level register. Unplaced, the first cycle arrives at
+10.15 ns against 8.85 ns required, 1.3 ns over, and the second cycle is within
+0.8 ns. Neither cycle meets the period yet.
+
+One-hot block-prediction offset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``dsc_predictor`` now registers ``grp_bp_select``, one bit per offset from 3
+to 10 and all low when BP is off, in place of ``grp_bp_offset``. It also
+drives ``grp_bp_select_next``, the value that ``grp_bp_select`` takes at the
+next clock edge. Pixel ``p`` of a group reads ``line[k+2-p]`` for select bit
+``k``. Entries 3 to 9 of the line were entries 0 to 6 before the last
+group's update, so ``dsc_quant`` forms their AND-OR in every cycle from
+``grp_bp_select_next`` and the line as it will be after the edge, and
+registers it. In the group's first cycle only the newest three pixels
+remain, which is one to three AND terms ORed with the held part. The
+binary selection with its fanout of 35 is gone, and pixel 0 now starts
+about 1 ns after the clock.
+
+Levels chosen a cycle ahead
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``dsc_predictor`` drives ``grp_flat_next``, the value that ``grp_flat``
+takes at the next edge. ``dsc_quant`` decodes the levels, half steps and
+masks from ``rc_qp_next`` and ``grp_flat_next`` together and registers the
+result, so the 2:1 multiplexer after the register is removed. The other
+logic ahead of pixel 0 depends on ``grp_src``, ``grp_b``, ``grp_c``,
+``grp_fb``, ``grp_fc`` and the line flags, which the predictor loads at the
+same edge that starts the slot when slots follow back to back. It cannot move
+into the previous cycle without the predictor presenting the group a cycle
+earlier.
+
+Timing
+^^^^^^
+
+Unplaced, hierarchy kept, 48 evaluators, after ``repair_design`` and
+``repair_timing``, measured with the second round's path groups. The wrapper
+``loop_check`` drives ``grp_bp_select_next`` and ``grp_flat_next`` from
+registers. The predictor's path into the held selection was timed in a
+second wrapper, ``bp_check``, with ``dsc_predictor_window``, the one-hot
+decode and ``dsc_quant``. It arrives at 7.40 ns and meets with 1.5 ns of
+slack: 4.45 ns in the SAD comparisons, 0.5 ns in the decode, 1.7 ns on
+one select bit that drives 79 loads without a buffer tree, and 0.8 ns in the
+AND-OR. The scripts and the bench are in ``build/loop3/``, outside the
+repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (arrival, ns)
+     - Second round
+     - One-hot BP
+     - Levels ahead
+     - Sums and signs (not kept)
+   * - group inputs to the middle register
+     - 10.93
+     - 9.93
+     - 10.15
+     - 10.56
+   * - loop state to the middle register
+     - 10.70
+     - 9.90
+     - 10.09
+     - 10.56
+   * - search registers to the middle register
+     - 7.98
+     - 7.94
+     - 7.78
+     - 7.78
+   * - middle register to rate control
+     - 9.16
+     - 9.64
+     - 9.72
+     - 9.59
+   * - middle register to loop state
+     - 8.23
+     - 8.49
+     - 8.67
+     - 8.61
+   * - middle register to the history
+     - 9.05
+     - 9.82
+     - 9.72
+     - 9.53
+   * - search, search registers to the search registers
+     - 8.93
+     - 8.81
+     - 8.82
+     - 8.82
+   * - worst slack
+     - -2.08
+     - -1.07
+     - -1.30
+     - -1.72
+   * - total negative slack
+     - -180
+     - -565
+     - -370
+     - -246
+   * - cells after repair
+     - 70,793
+     - 70,294
+     - 70,858
+     - 70,723
+
+The "Levels ahead" column is the state of ``rtl/``. Its report::
+
+    == first cycle: inputs to middle
+    u_quant/_8379_/D (sg13g2_dfrbpq_1)      8.849   10.151   -1.302 (VIOLATED)
+    == first cycle: loop state to middle
+    u_quant/_8373_/D (sg13g2_dfrbpq_1)      8.882   10.094   -1.211 (VIOLATED)
+    == second cycle: middle to history
+    u_ich/_25902_/D (sg13g2_dfrbpq_1)       8.951    9.719   -0.768 (VIOLATED)
+    == search: search registers to search registers
+    u_ich/_26212_/D (sg13g2_dfrbpq_1)       8.921    8.822    0.099 (MET)
+    worst slack max -1.302
+    tns max -369.895
+
+The one-hot offset took 1.0 ns out of the first cycle. The second change
+measured 0.2 ns worse, which is within the noise between runs. The level
+register now drives 66 loads directly instead of through the multiplexer,
+and without placement the resizer builds no buffer tree for it. It was kept
+because it removes a gate level that placement cannot remove. The second
+cycle's paths did not change in the RTL, and their spread of 0.5 to 0.8 ns
+across the three runs is mapping noise.
+
+The worst first-cycle path now starts at ``grp_line_first``. It spends
+1.0 ns in the choice of the left neighbour and its fanout, 5.4 ns in pixel 0,
+3.5 ns in pixel 1 and 0.2 ns at the register input. Within pixel 0 the
+subtractors ahead of the comparisons were mapped by the area script as
+ripple chains of about 2 ns.
+
+A trial rewrote each comparison of a difference with a limit in
+``dsc_mmap_start`` as the sign of one multi-operand sum, so that each
+could map to carry-save stages and one carry chain. It matched the model
+on all cases but arrived at 10.56 ns, and it was not kept.
+
+Middle register after pixel 0
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+This option was estimated from the measured paths and not synthesized.
+Pixel 0 ends at 6.4 ns, so the first cycle would meet. Pixel 1 would then
+take its 3.5 ns ahead of pixel 2, the decision and the history update,
+which now arrive at 9.7 ns from the middle register. That puts the second
+cycle at about 13 ns, 4 ns over. Trial E measured 12.43 ns and 15.78 ns for
+the same split. The option was not taken.
+
+What remains
+^^^^^^^^^^^^
+
+The first cycle is 1.3 ns over and the second up to 0.8 ns over, unplaced,
+before any margin for placement. The candidates for the first cycle are:
+
+- Present group ``n+1`` to the loop a cycle before its slot. With a second
+  stage of group registers in the predictor, the differences of ``b``, ``c``,
+  ``fb``, ``fc`` and the source, their comparisons with the next level, the
+  rounding of the source and the left-neighbour choice can all be
+  registered ahead. Only the terms with the last group's pixels would then
+  remain in pixel 0.
+- Map the loop with the flow's speed script, or keep the carry structure
+  of the subtractors in ``dsc_mmap_start`` through ABC.
+- Duplicate the level and half-step registers per pixel stage, so that no
+  register drives 66 loads.
+
+The second cycle still holds the mode decision and the history update in
+series.
+
+Checks
+^^^^^^
+
+The unit bench passed all eight cases at 48 and 96 evaluators, with and
+without idle cycles, with the rate loop closed and open: 40 runs, every one
+bit-exact against the model. It now presents the next group's one-hot and
+flatness in the previous group's second cycle. The bench detects a held
+selection that ignores the line update (10,386 mismatches on ``workload``).
+The chip bench passed under signoff (design and bench stages) after each
+step. The timing of 96 evaluators, placement, hold, the fast corner and the
+other signoff stages were not run.
