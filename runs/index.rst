@@ -35,6 +35,44 @@ ideal clocks before the clock tree; area is standard-cell area.
      - not run
      - 1.636
 
+   * - loop trial, second round
+     - loop units alone, ``341373f``
+     - synthesis, repair, unplaced
+     - -2.08
+     - -180
+     - not run
+     - not run
+     - not run
+     - 
+   * - CI run, clean checkout, empty HOME
+     - ``683cdc7``
+     - global and detailed placement, checks
+     - not reported
+     - 
+     - 
+     - 
+     - not run
+     - 
+   * - second placement
+     - ``341373f``
+     - placement and repair
+     - -5.119
+     - -4,767
+     - 0.00
+     - not run
+     - not run
+     - 1.652
+   * - loop trial, third round
+     - loop units alone, ``65339a5``
+     - synthesis, repair, unplaced
+     - -1.30
+     - -370
+     - not run
+     - not run
+     - not run
+     - 
+
 Records: ``loop_trial.rst`` (where the loop's middle register goes, and why
 the loop misses), ``placement_first.rst`` (size, paths, congestion),
-``function.rst`` (bench, coverage and mutants).
+``function.rst`` (bench, coverage and mutants), ``placement_second.rst``
+(the placed loop after the second round).
