@@ -22,6 +22,9 @@ Runs of ``signoff run signoff/dsc_chip.toml --only ...`` on the RTL.
    * - ``bcd3fce`` (working tree)
      - mutants
      - 25 of 30 overall, 17 of 20 control
+   * - ``0c8a3d6``
+     - mutants, coverage
+     - 25 of 30 overall, 16 of 20 control; coverage passed
 
 The first mutant run failed both bars. Its survivors led to new tests:
 faults in all ten memories with every count saturating, near-flat
@@ -41,3 +44,7 @@ survivors of the second run do not change anything at the ports:
   hidden behind the ring clock.
 
 The overall bar stays open with these survivors listed in the open items.
+After the loop's third round the draw took one new control survivor,
+``u_select.load`` stuck at 1 in ``dsc_history_select``, which reloads a held
+candidate with the same values while the search registers hold; the control
+bar still passes.
