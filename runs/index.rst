@@ -72,7 +72,18 @@ ideal clocks before the clock tree; area is standard-cell area.
      - not run
      - 
 
+   * - third placement
+     - ``65339a5``
+     - placement and repair
+     - -4.753
+     - -4,602
+     - 0.00
+     - not run
+     - not run
+     - 1.652
+
 Records: ``loop_trial.rst`` (where the loop's middle register goes, and why
 the loop misses), ``placement_first.rst`` (size, paths, congestion),
 ``function.rst`` (bench, coverage and mutants), ``placement_second.rst``
-(the placed loop after the second round).
+and ``placement_third.rst`` (the placed loop after the second and third
+rounds).
