@@ -26,10 +26,10 @@ have not been run. Figures below come from the commits and runs named
 |---|---|---|---|---|
 | core clock, setup at the slow corner | 9.434 ns, placed WNS within 5% (-0.47 ns) | WNS -4.753 ns, TNS -4,602 ns at placement | third placement, `65339a5` | open |
 | loop, unplaced | two cycles of 9.434 ns | -1.30 ns | loop trial, third round, `65339a5` | open |
-| engine rate | at most 2.0 core cycles a group | 2.000 | bench `test=throughput`, `a1de706` | met |
-| bench on RTL | every run bit-exact against the model | 12 of 12 runs pass | `signoff --only bench`, `ff05ac9` | met |
-| coverage | 90% of lines and branches | passed | `signoff --only coverage`, `a1de706` | met |
-| mutants | 26 of 30, 14 of 20 control | 25 of 30, 17 of 20 | `signoff --only mutants`, `bcd3fce` | open |
+| engine rate | at most 2.0 core cycles a group | 2.000 | bench `test=throughput`, `65339a5` | met |
+| bench on RTL | every run bit-exact against the model | 12 of 12 runs pass | `signoff --only design,bench`, `65339a5` | met |
+| coverage | 90% of lines and branches | passed | `signoff --only coverage`, `0c8a3d6` | met |
+| mutants | 26 of 30, 14 of 20 control | 25 of 30, 16 of 20 | `signoff --only mutants`, `0c8a3d6` | open (overall bar) |
 | size | about 33,000 cells (estimate) | 99,122 standard cells without buffers (first placement); 108,496 cells in the netlist with pads, macros and buffers (`65339a5`) | first and third placement | over the estimate |
 | utilization at floorplan | 53% | 53.0% (core 2,313 um, die 3,013 um) | third placement, `65339a5` | met |
 | hold | no violation at slow and fast corners | 0 after repair (399 buffers), ideal clocks | third placement, `65339a5` | partial |
