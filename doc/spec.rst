@@ -330,8 +330,8 @@ group slot. That is 159 Mpixel/s against 148.5 Mpixel/s arriving.
    * - Loop
      - two cycles: QP limit, prediction and quantization of the three pixels
        in turn, reconstruction, ICH selection among the candidates, mode
-       decision against the allowance, history update, bit count, rate
-       control update and the next ``QP_rc``
+       decision against the allowance, history update, bit count and rate
+       control update
    * - Entropy
      - element assembly, balance FIFOs, multiplexer, rate buffer, gearbox,
        output registers
@@ -346,8 +346,17 @@ corner, recorded in the run records.
 The ICH search needs the history one update ahead of the loop. For each
 pixel it keeps the best entry of 0 to 28 (with its ``E``) and the ``E`` of
 the three tail entries, and the loop compares ``ulen(E)`` with ``QP >> 1``.
-``ICH_EVALUATORS`` evaluators compute the 96 errors of a group, 48 in each
-phase, or all 96 in phase 0 when the parameter is 96.
+``ICH_EVALUATORS`` evaluators compute the 96 errors of group ``n+1``
+against ``H(n-1)`` during slot ``n``, 48 in each phase, or all 96 in phase 0
+when the parameter is 96. The errors are registered, and their minimum trees
+run in the first cycle of slot ``n+1``, since the loop needs the results only
+in its second cycle. Registering errors rather than entries keeps the
+results those of ``H(n-1)`` however long the engine waits between slots.
+
+The loop's own state is prepared a cycle ahead wherever it depends on
+registers only: the next group's quantization levels come from the rate
+control's next QP, and the block-prediction source from pixels older than
+the previous group is selected by a one-hot offset before the slot starts.
 
 A group is started when its supergroup's pixels have arrived, the balance
 FIFOs can take the worst element of every substream, and the rate buffer
