@@ -24,7 +24,7 @@ ORFS12 = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=12
 
 .PHONY: synth floorplan place place-timing ci-flow check-placed check-floorplan clean-flow
-.PHONY: cts route finish layout cts-timing
+.PHONY: cts route finish layout cts-timing eco eco-edit eco-report
 
 synth:
 	$(ORFS) synth
@@ -81,6 +81,34 @@ finish:
 	$(MAKE) seal-fill IN=$(RESULTS)/6_final.gds OUT=$(RESULTS)/dsc_chip.gds
 
 layout: finish
+
+# the engineering change on the routed database, as a variant of its own
+# (flow/eco.tcl), then the flow's final report, GDS, seal ring and fill
+ECO_VARIANT = eco
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/dsc_chip/$(ECO_VARIANT)
+ECO_ROUTE ?= 1
+ECO_ANTENNA_ROUNDS ?= 1
+
+eco-edit:
+	test -f $(RESULTS)/6_final.spef || $(MAKE) finish
+	mkdir -p $(ECO_RESULTS)
+	$(ORFS8) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_IN=$(CURDIR)/$(RESULTS)/5_route.odb ECO_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef \
+	  ECO_ROUTE=$(ECO_ROUTE) ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)
+
+eco:
+	test -f $(ECO_RESULTS)/6_1_fill.odb || $(MAKE) eco-edit ECO_ROUTE=1
+	$(MAKE) eco-report
+	$(MAKE) seal-fill IN=$(ECO_RESULTS)/6_final.gds OUT=$(ECO_RESULTS)/dsc_chip.gds
+
+# the flow's final report and GDS of the changed database, whose
+# constraints are the routed database's
+eco-report:
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/scan_chains.tsv $(ECO_RESULTS)/
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS8) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report
+	$(ORFS8) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 
 # setup slack at the slow corner in the modes that run the core at speed
 place-timing:
@@ -143,14 +171,14 @@ cases:
 # the whole run from the flow's GDS, then the project's own checks; each
 # runs whatever the one before gave, and any failure fails the target
 signoff:
-	test -f $(RESULTS)/dsc_chip.gds || $(MAKE) finish
+	test -f $(ECO_RESULTS)/dsc_chip.gds || $(MAKE) eco
 	status=0; \
 	$(SIGNOFF) || status=1; \
-	$(MAKE) scan-flush NETLIST=$(RESULTS)/6_final.v CHAINS=$(RESULTS)/scan_chains.tsv || status=1; \
-	$(MAKE) clock-report ODB=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) scan-flush NETLIST=$(ECO_RESULTS)/6_final.v CHAINS=$(ECO_RESULTS)/scan_chains.tsv || status=1; \
+	$(MAKE) clock-report ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) power-compare || status=1; \
-	$(MAKE) density GDS=$(RESULTS)/dsc_chip.gds || status=1; \
+	$(MAKE) density GDS=$(ECO_RESULTS)/dsc_chip.gds || status=1; \
 	exit $$status
 
 # the layout picture of the README, from the placed database
@@ -165,8 +193,8 @@ runs/layout_placed.png: $(RESULTS)/3_place.odb scripts/layout_picture.py
 	DEF=build/layout_placed.def PNG=$@ LEFS="$(PICTURE_LEFS)" klayout -zz -r scripts/layout_picture.py
 
 # the routed chip, from the flow's final DEF
-runs/layout_routed.png: $(RESULTS)/6_final.def scripts/layout_picture.py
-	DEF=$(RESULTS)/6_final.def PNG=$@ LEFS="$(PICTURE_LEFS)" SIZE=1200 klayout -zz -r scripts/layout_picture.py
+runs/layout_routed.png: $(ECO_RESULTS)/6_final.def scripts/layout_picture.py
+	DEF=$(ECO_RESULTS)/6_final.def PNG=$@ LEFS="$(PICTURE_LEFS)" SIZE=1200 klayout -zz -r scripts/layout_picture.py
 
 # the project's own checks on the layout and netlists
 include scripts/scan_flush.mk
