@@ -21,7 +21,18 @@ SLIT_DATATYPE = 24
 
 # a cell whose outline is longer than this in either direction is an SRAM,
 # an I/O cell, a corner, an I/O filler or a bond pad, and gets no fill at all
+# but for OPEN_BLOCKS
 BLOCK_SIZE = 50.0
+
+# the I/O ring's filler and corner cells hold little more than the ring's
+# supply buses, and make up about a fifth of its area: fill goes round
+# their shapes, not round their outlines
+OPEN_BLOCKS = ("sg13g2_Filler", "sg13g2_Corner")
+
+# the I/O pad cells hold Metal3 to Metal5 at about 80% of their outline,
+# but Metal2 at 7 to 66% (sg13g2_IOPadIn 11%, sg13g2_IOPadOut16mA 10%, as
+# read from the kit's GDS); Metal2 to Metal5 fill goes round their shapes
+IO_PADS = ("sg13g2_IOPad",)
 
 # fill stays this far inside the seal ring, which covers the 4.9 um that
 # Seal.b asks between Activ and the ring's metal
@@ -59,8 +70,16 @@ class Failure(Exception):
 class Pattern:
     # fill boxes in um, repeated on a grid of step_x by step_y; a pattern on
     # rows starts its grid on a row boundary of the standard cells
-    def __init__(self, name, boxes, step_x, step_y, keepouts, block_distance, on_rows=False):
+    def __init__(self, name, boxes, step_x, step_y, keepouts, block_distance, on_rows=False,
+                 own_grid=False, open_io=False):
         self.name = name
+        # open_io: the I/O pad cells are filled round their own shapes
+        self.open_io = open_io
+        # own_grid: each free polygon gets the raster offset that fits the
+        # most fill into it, in place of one raster for the die; the
+        # polygons then shrink by half the space between fill boxes, so
+        # that boxes in neighbouring polygons keep that space too
+        self.own_grid = own_grid
         self.boxes = boxes
         self.step_x = step_x
         self.step_y = step_y
@@ -69,18 +88,22 @@ class Pattern:
         self.on_rows = on_rows
 
 
-def metal_pattern(name, number, box, step_x, step_y, metal_space, trans_space, on_rows=False):
+def metal_pattern(name, number, box, step_x, step_y, metal_space, trans_space, on_rows=False,
+                  own_grid=False, open_io=False):
+    # fill already on the layer keeps the space between boxes; on an own
+    # raster, the polygons' shrink by half of it gives the other half
+    gap = min(step_x - box.width(), step_y - box.height())
     keepouts = [
         ((number, 0), metal_space),
         ((number, 2), metal_space),
-        ((number, FILL_DATATYPE), min(step_x - box.width(), step_y - box.height())),
+        ((number, FILL_DATATYPE), gap / 2 if own_grid else gap),
         ((number, NOFILL_DATATYPE), 0.0),
         ((number, SLIT_DATATYPE), metal_space),
         ((26, 0), trans_space),
         (NO_METAL_FILL, 0.0),
     ]
     boxes = [((number, FILL_DATATYPE), box)]
-    return Pattern(name, boxes, step_x, step_y, keepouts, metal_space, on_rows)
+    return Pattern(name, boxes, step_x, step_y, keepouts, metal_space, on_rows, own_grid, open_io)
 
 
 ROW_HEIGHT = 3.78
@@ -99,10 +122,37 @@ PATTERNS = [
     # 0.42 um of MFil.c
     metal_pattern("metal1", 8, pya.DBox(0.0, 0.89, 5.0, 2.89), 6.2, ROW_HEIGHT, 0.6, 1.0, True),
 
-    metal_pattern("metal2", 10, pya.DBox(0.0, 0.0, 5.0, 2.0), 6.2, 3.2, 1.0, 1.0),
-    metal_pattern("metal3", 30, pya.DBox(0.0, 0.0, 2.0, 5.0), 3.2, 6.2, 1.0, 1.0),
-    metal_pattern("metal4", 50, pya.DBox(0.0, 0.0, 5.0, 2.0), 6.2, 3.2, 1.0, 1.0),
-    metal_pattern("metal5", 67, pya.DBox(0.0, 0.0, 2.0, 5.0), 3.2, 6.2, 1.0, 1.0),
+    # Metal2 to Metal5 fill runs along each layer's routing direction
+    # (Metal2 and Metal4 upright, Metal3 and Metal5 across), in strips of
+    # 1.2 x 4.0 um that fit between the routes, each free polygon on its
+    # own raster: 0.2 um keepout to any metal plus half the 0.6 um space
+    # between strips gives 0.5 um to metal, above the 0.42 um of MFil.c;
+    # 0.6 um between strips is above the filler space rule's 0.42 um; 58%
+    # where nothing else is. The first pass laid 5.0 x 2.0 um boxes across
+    # the routes on one raster with 1.0 um to any metal, which left Metal2
+    # at 25.1% of the die against its 35% minimum (M2.j): 4.8% in the core
+    # outside the macros, where its routes cover 10.6%.
+    # Metal2's free runs between the pin access are the narrowest: its
+    # strips are 1.0 x 4.0 um, 0.43 um apart, and keep 0.45 um to any
+    # metal (0.235 um keepout plus half the space); the keepouts are sized
+    # with square corners, so that 0.45 um holds diagonally too
+    metal_pattern("metal2", 10, pya.DBox(0.0, 0.0, 1.0, 4.0), 1.43, 4.43, 0.235, 1.0, own_grid=True, open_io=True),
+    # Metal2 carries the pin access of every row and Metal3 the densest
+    # routes, which leaves them the least room: a second pass puts 1.0 um
+    # squares into what the strips left, 0.45 um apart, 0.5 um from any
+    # metal and 0.45 um from the strips (Metal2: 0.43 um apart, 0.45 um to
+    # metal and 0.43 um to its strips). With 1.2 um strips alone, four
+    # 800 um windows in the middle of the core held 23.9 to 24.4% Metal2
+    # and 24.6 to 24.9% Metal3, against 25% (MxFil.h); with the squares,
+    # Metal3 there rose to 26.4% and Metal2 to 24.7%, and with Metal2's
+    # 1.0 um strips at 0.5 um from metal to 24.95%
+    metal_pattern("metal2_small", 10, pya.DBox(0.0, 0.0, 1.0, 1.0), 1.43, 1.43, 0.235, 1.0,
+                  own_grid=True, open_io=True),
+    metal_pattern("metal3", 30, pya.DBox(0.0, 0.0, 4.0, 1.2), 4.6, 1.8, 0.2, 1.0, own_grid=True, open_io=True),
+    metal_pattern("metal3_small", 30, pya.DBox(0.0, 0.0, 1.0, 1.0), 1.45, 1.45, 0.275, 1.0,
+                  own_grid=True, open_io=True),
+    metal_pattern("metal4", 50, pya.DBox(0.0, 0.0, 1.2, 4.0), 1.8, 4.6, 0.2, 1.0, own_grid=True, open_io=True),
+    metal_pattern("metal5", 67, pya.DBox(0.0, 0.0, 4.0, 1.2), 4.6, 1.8, 0.2, 1.0, own_grid=True, open_io=True),
 
     # the kit's own top metal fill keeps 3.05 um between boxes, because
     # exactly 3.0 um (TM1Fil.b) gave markers
@@ -238,14 +288,18 @@ def classify_cells(layout, top):
     limit = int(BLOCK_SIZE / layout.dbu)
     outline = layer_index(layout, OUTLINE)
     rows = None
-    regions = {"standard": pya.Region(), "block": pya.Region()}
-    masters = {"standard": [], "block": []}
-    counts = {"standard": 0, "block": 0}
+    regions = {"standard": pya.Region(), "block": pya.Region(), "io": pya.Region()}
+    masters = {"standard": [], "block": [], "io": []}
+    counts = {"standard": 0, "block": 0, "io": 0}
     for child in top.each_child_cell():
         cell = layout.cell(child)
         bbox = cell.bbox()
+        if cell.name.startswith(OPEN_BLOCKS):
+            # I/O fillers and corners: their own shapes keep the fill out,
+            # as a standard cell's do, and the rest of them is filled
+            continue
         if max(bbox.width(), bbox.height()) > limit:
-            kind = "block"
+            kind = "io" if cell.name.startswith(IO_PADS) else "block"
         elif any(not cell.bbox(i).empty() for i in device_indexes):
             kind = "standard"
         else:
@@ -264,7 +318,8 @@ def classify_cells(layout, top):
         raise Failure("no standard cells to find the rows from")
     if abs(rows.height() * layout.dbu - ROW_HEIGHT) > layout.dbu:
         raise Failure(f"row height {rows.height() * layout.dbu} um, not {ROW_HEIGHT} um")
-    return regions["standard"].merged(), regions["block"].merged(), masters, counts, rows.bottom
+    blocks = {"block": regions["block"].merged(), "io": regions["io"].merged()}
+    return regions["standard"].merged(), blocks, masters, counts, rows.bottom
 
 
 def sized(region, distance, dbu):
@@ -294,13 +349,19 @@ def fill_layer(layout, top, pattern, inside, cells, blocks, masters, rows, die):
 
     # an opening by the footprint drops slivers that no fill cell fits,
     # which otherwise take most of the time
+    space_half = int(round(min(pattern.step_x - footprint.width() * dbu,
+                               pattern.step_y - footprint.height() * dbu) / 2 / dbu))
     half_x = footprint.width() // 2 - 1
     half_y = footprint.height() // 2 - 1
     halo = int(round(max([d for _, d in pattern.keepouts] + [pattern.block_distance, CELL_KEEPOUT]) / dbu)) + 1
     # outlines stand for the shapes of the cells that they cover, which are
     # then not read
-    excluded = sized(blocks, pattern.block_distance, dbu)
-    skipped = list(masters["block"])
+    closed = ["block"] if pattern.open_io else ["block", "io"]
+    excluded = pya.Region()
+    skipped = []
+    for kind in closed:
+        excluded += sized(blocks[kind], pattern.block_distance, dbu)
+        skipped += masters[kind]
     if pattern.name == "activ_gatpoly":
         excluded = excluded + sized(cells, CELL_KEEPOUT, dbu)
         skipped += masters["standard"]
@@ -318,10 +379,12 @@ def fill_layer(layout, top, pattern, inside, cells, blocks, masters, rows, die):
                 for layer, distance in pattern.keepouts:
                     keepout += sized(tree_region(layout, top, layer, search, skipped), distance, dbu)
                 area -= keepout
+                if pattern.own_grid:
+                    area = area.sized(-space_half)
                 area &= area.sized(-half_x, -half_y, 2).sized(half_x, half_y, 2)
                 if not area.is_empty():
                     target.fill_region(area, fill_cell.cell_index(), footprint,
-                                       row_step, column_step, origin)
+                                       row_step, column_step, None if pattern.own_grid else origin)
             x += tile_x
         y += tile_y
 
@@ -368,7 +431,8 @@ def main():
 
     step = time.time()
     cells, blocks, masters, counts, rows = classify_cells(layout, top)
-    print(f"finish: {counts['standard']} standard cells, {counts['block']} blocks kept free of fill")
+    print(f"finish: {counts['standard']} standard cells, {counts['block']} blocks kept free of fill, "
+          f"{counts['io']} I/O pad cells kept free of all but Metal2 to Metal5 fill")
 
     die_area = die.area() * layout.dbu ** 2
     for pattern in PATTERNS:
