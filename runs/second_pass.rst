@@ -252,8 +252,8 @@ at the slow, typical and fast corners with extracted parasitics:
      - pass
      - 24 of 24 items
    * - drc
-     - running at landing
-     - density: Metal2 25.14% (M2.j), 63 fill windows; see below
+     - running at landing; open in the repeated run below
+     - density only: Metal2 25.14% (M2.j), 63 fill windows
 
 Setup in ``func`` and ``bist`` at the slow corner misses only on core_clk,
 in the loop's first cycle::
@@ -329,6 +329,33 @@ which leaves too little Metal2. LVS passed all 24 items. The
 well deck and four of the six rule groups had found nothing when this
 record was written; the other two groups, and with them the run's verdict
 and ``runs/signoff.csv``, were still running after 100 minutes.
+
+Whole run repeated to its verdict
+---------------------------------
+
+The same database and GDS went through ``signoff run signoff/dsc_chip.toml
+-j 6 --record`` again (sign-off 1.6d, configuration of ``5dcbd08``, log
+folder ``build/signoff/pass2``), which ran to its verdict in 12,312 s and
+wrote ``runs/signoff.csv``::
+
+    SIGNOFF OPEN dsc_chip (not signed off): 21 passed; open: mutants, size,
+      routing, antenna, drc, slack, clocks, electrical; not applicable:
+      frozen, rebuilt, levels, faults, record
+
+Every failure is on the pending list. The figures of the first whole run
+repeat (setup -4.854 ns, hold -0.686 ns, 329 slew and 154 capacitance
+misses, 70 antenna nets, 81 ports above Metal5); crossings now passes, with
+the chain-input bound named from the pixel clock (``877059b``). Power is
+171.1 mW on the workload at the typical corner, 39.3 mW of it in the pads
+and 132 mW in the core, which the IR check uses.
+
+DRC ran 863 KLayout rules and the density deck. It found nothing but the
+density rules: Metal2's global density (25.14% against 35%, M2.j) and 63
+local windows below 25% (M2Fil.h 26, M3Fil.h 9, M4Fil.h 12, M5Fil.h 16).
+The 1,045 markers of the recommended pad exit rule (Pad.fR, Metal2 to
+TopMetal2) lie inside the kit's bond pad and I/O cells, where a bond pad
+meets its cell, and sign-off does not count them. The slowest rule group
+(front-end rules, flat, one thread) took about three hours.
 
 Project checks
 --------------

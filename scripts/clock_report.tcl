@@ -53,6 +53,29 @@ foreach lef [need_env CLOCK_MACRO_LEFS] {
 read_db $database
 set block [ord::get_db_block]
 
+# the resizer names a gate that it clones in placement repair after the
+# original's path (clone_1_u_core/u_ring_clk_mux/u_mux and its net
+# clonenet_1_u_core/ring_clk_root), though no module instance holds it; a
+# SPEF written from such a database names them so that the timer reading
+# it back finds neither. In this session only (the database is not
+# written), such names lose their dividers, so that the extracted
+# parasitics are read back whole; a SPEF from elsewhere (SPEF_DIR) keeps
+# the old names and still fails on them.
+set modules {}
+foreach child [[$block getTopModule] getChildren] {
+  lappend modules [$child getName]
+}
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  set divider [string first "/" $name]
+  if {$divider > 0 && [string range $name 0 [expr {$divider - 1}]] ni $modules} {
+    $object rename [string map {/ _} $name]
+    incr renamed
+  }
+}
+puts "clock report: $renamed names outside the module hierarchy lost their dividers"
+
 # timing views
 set kit [need_env PDK_ROOT]/ihp-sg13g2/libs.ref
 foreach view $views {
