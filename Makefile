@@ -171,14 +171,14 @@ cases:
 # the whole run from the flow's GDS, then the project's own checks; each
 # runs whatever the one before gave, and any failure fails the target
 signoff:
-	test -f $(ECO_RESULTS)/dsc_chip.gds || $(MAKE) eco
+	test -f $(RESULTS)/dsc_chip.gds || $(MAKE) finish
 	status=0; \
 	$(SIGNOFF) || status=1; \
-	$(MAKE) scan-flush NETLIST=$(ECO_RESULTS)/6_final.v CHAINS=$(ECO_RESULTS)/scan_chains.tsv || status=1; \
-	$(MAKE) clock-report ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) scan-flush NETLIST=$(RESULTS)/6_final.v CHAINS=$(RESULTS)/scan_chains.tsv || status=1; \
+	$(MAKE) clock-report ODB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) power-compare || status=1; \
-	$(MAKE) density GDS=$(ECO_RESULTS)/dsc_chip.gds || status=1; \
+	$(MAKE) density GDS=$(RESULTS)/dsc_chip.gds || status=1; \
 	exit $$status
 
 # the layout picture of the README, from the placed database
@@ -193,7 +193,11 @@ runs/layout_placed.png: $(RESULTS)/3_place.odb scripts/layout_picture.py
 	DEF=build/layout_placed.def PNG=$@ LEFS="$(PICTURE_LEFS)" klayout -zz -r scripts/layout_picture.py
 
 # the routed chip, from the flow's final DEF
-runs/layout_routed.png: $(ECO_RESULTS)/6_final.def scripts/layout_picture.py
+runs/layout_routed.png: $(RESULTS)/6_final.def scripts/layout_picture.py
+	DEF=$(RESULTS)/6_final.def PNG=$@ LEFS="$(PICTURE_LEFS)" SIZE=1200 klayout -zz -r scripts/layout_picture.py
+
+# the changed chip of the ECO stage, from its final DEF
+runs/layout_eco.png: $(ECO_RESULTS)/6_final.def scripts/layout_picture.py
 	DEF=$(ECO_RESULTS)/6_final.def PNG=$@ LEFS="$(PICTURE_LEFS)" SIZE=1200 klayout -zz -r scripts/layout_picture.py
 
 # the project's own checks on the layout and netlists

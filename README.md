@@ -22,25 +22,29 @@ core.
 Not signed off. The RTL is frozen at commit `9ad775c`, with the outline
 fixed there (core 2,315 um square, die 3,015 um square, 9.090 mm2). The
 second pass took that RTL from the floorplan to a GDS with seal ring and
-fill, and the whole `signoff run` read it in every mode (record
-`runs/second_pass.rst`). The core clock still misses by about 4.9 ns, and
-the routed database carries its detailed router's antenna violations and
-the electrical and hold misses of a design not repaired after routing.
-Figures below come from the runs named.
+fill, and the whole `signoff run` read it in every mode to its verdict,
+`SIGNOFF OPEN` with every failure on the pending list (record
+`runs/second_pass.rst`, figures `runs/signoff.csv`). The core clock still
+misses by about 4.9 ns. A scripted change stage on the routed database
+(`make eco`, record `runs/eco_pass.rst`) then took up the hold, electrical,
+antenna, port-layer and fill misses; its database is not the signed one
+(see below). Figures below come from the runs named: "second pass" is the
+whole run of the second pass's GDS, "ECO" the `--only` runs of the changed
+database.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| core clock, setup at the slow corner | 9.434 ns, placed WNS within 5% (-0.47 ns) | placement -3.590 ns (fourth placement), -4.124 ns (second pass); sign-off -4.854 ns, 2,114 endpoints | second pass, `signoff run` | open |
+| core clock, setup at the slow corner | 9.434 ns, placed WNS within 5% (-0.47 ns) | placement -3.590 ns (fourth placement), -4.124 ns (second pass); sign-off -4.854 ns, 2,114 endpoints (second pass); -5.271 ns on the ECO database | second pass, ECO | open |
 | other clocks and bounds, setup | met in every mode | ring, pixel, stream and divided clocks and every max-delay bound met at both corners | second pass, `signoff run` | met |
-| hold | no violation in any mode or corner | func and bist: 38 endpoints at slow (pixel inputs, -0.686 ns), 17 at fast (BIST to SRAM inputs, -0.083 ns), stream outputs -0.262 ns; shift: 17 at fast (-0.084 ns) | second pass, `signoff run` | open |
-| electrical | Liberty's slew, capacitance and fanout | 329 slew and 154 capacitance misses in func at the slow corner, at the balance FIFOs' and the input FIFO's SRAM pins and the `test_mode` pad; one cloned ring clock buffer with fanout 16 | second pass, `signoff run` | open |
-| clock insertion and skew | 3.5 ns, 0.6 ns at every corner | slow 3.07 to 3.44 ns and 0.37 ns, typical 0.32 ns, fast 0.29 ns (tree database); sign-off's clock check: 11 clock pins at 186 ps slew (typical, limit 150), the divider's register 2.04 ns from the port registers' mean in shift | `scripts/clock_report.sh`, `signoff run` | open |
+| hold | no violation in any mode or corner | second pass: func and bist 38 endpoints at slow (pixel inputs, -0.686 ns), 17 at fast (BIST to SRAM inputs, -0.083 ns), stream outputs -0.262 ns; shift 17 at fast (-0.084 ns). ECO: pixel-input, SRAM-input and stream-output hold met; 23 endpoints into `div_clk` registers at fast (-0.028 ns), which its repair left out, and 5 ring chain links in shift at fast (-0.010 ns) | second pass, ECO | open |
+| electrical | Liberty's slew, capacitance and fanout | second pass: 329 slew and 154 capacitance misses at slow, at the balance FIFOs' and the input FIFO's SRAM pins and the `test_mode` pad; a cloned ring clock buffer with fanout 16. ECO: 232 and 144; SRAM outputs still up to 361 fF, and fanout buffers that its legalization moved up to 499 um see 5.56 ns; fanout met | second pass, ECO | open |
+| clock insertion and skew | 3.5 ns, 0.6 ns at every corner | slow 3.07 to 3.44 ns and 0.37 ns, typical 0.32 ns, fast 0.29 ns (tree database, placement parasitics); the routed databases are not measured by the project's script (see pending). Sign-off's clock check: 11 ring clock pins at 186 ps slew at typical (limit 150) on leaf nets of the tree below the cloned ring clock mux (13 on the ECO database), and the divider's register 2.04 ns (ECO 1.59 ns) from the port registers' mean in shift (limit 1.2 ns) | `scripts/clock_report.sh`, second pass, ECO | open |
 | scan chains | 16, balanced within one flop | 16 chains of 499 or 500 flops; flush passes on the final netlist with the functional inputs toggling | `make scan-flush`, second pass | met |
 | engine rate | at most 2.0 core cycles a group | 2.000 | bench `test=throughput` | met |
 | bench on RTL | every run bit-exact against the model | 12 of 12 runs pass | `signoff run`, second pass | met |
 | gate-level bench | every run on the synthesized and final netlists | 24 of 24 | `signoff run`, second pass | met |
 | equivalence, structure | proved, clean | pass on the final netlist | `signoff run`, second pass | met |
-| crossings | every crossing listed with its scheme | whole run: 48 pixel-bus inputs taken as asynchronous, because the chain-input bound named the ports; with the bound named from the pixel clock (commit `877059b`) `--only crossings,constrained,exceptions,sdc` passes | `signoff run`, second pass | met from `877059b` |
+| crossings | every crossing listed with its scheme | 10 of 10 items, with the chain-input bound named from the pixel clock (`877059b`) | second pass (repeated run), ECO | met |
 | coverage | 90% of lines and branches | passed | `signoff run`, second pass | met |
 | mutants | 26 of 30, 14 of 20 control | 25 of 30, 17 of 20; one survivor is an equivalent mutant that the proof leaves open | `signoff run`, second pass | open (listed as a fault of the command) |
 | four-state reset check | no control output unknown after reset | passes | `make xcheck`, `9ad775c` | met |
@@ -50,8 +54,8 @@ Figures below come from the runs named.
 | global route | no overflow | none, 9.93 m of wire | second pass | met |
 | detailed routing | no violation | none after 11 iterations (97 minutes at 12 threads) | second pass | met |
 | routing check | no violation, signals on Metal2 to Metal5 | router's rules, opens, shorts clean; 81 signal ports counted above Metal5, being the bond pads' TopMetal2 pins; no signal wire above Metal5 | `signoff run`, second pass | open |
-| antennas | none | 70 nets (73 pins) over the ratio; a repair round was stopped for time | second pass, `signoff run` | open |
-| static IR drop | 19.2 mV (1.6%) per rail at virus power | VDD 10.8 mV (0.90%), VSS 8.85 mV (0.74%) at 132 mW over the virus's pixel window | `signoff run`, second pass | met |
+| antennas | none | second pass: 70 nets (73 pins), no repair round; ECO: 13 nets after one round of 206 diodes | second pass, ECO | open |
+| static IR drop | 19.2 mV (1.6%) per rail at virus power | VDD 10.8 mV (0.90%), VSS 8.85 mV (0.74%) at 132 mW in the core over the virus's pixel window (171.1 mW with the pads) | second pass | met |
 | LVS | clean | 24 of 24 items pass | `signoff run`, second pass | met |
 | DRC | clean, with the kit's density rules | density: GatPoly 15.48% (passes with the decap cells), Metal2 25.14% against 35% (M2.j) and 63 local fill windows on Metal2 to Metal5 (MxFil.h); the well and four of the six rule groups found nothing; two groups were still running at landing | `signoff run`, second pass | open |
 
