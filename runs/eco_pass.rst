@@ -82,9 +82,65 @@ the second pass.
        placement, corners, constrained, exceptions, sdc, power, ir
      - pass
      - pass
-   * - routing, lvs, drc
-     - see the second pass
+   * - routing
+     - 5 of 6 items; 81 ports above Metal5
+     - 4 of 11 items: ports on Metal5 (top layer met); 64 nets open, 138
+       minimum-area misses on Metal2 to Metal5, 2 shorts at the pixel
+       clock pad
+   * - lvs, drc
+     - lvs pass; drc density only
      - see below
+
+Layout checks of the changed GDS
+--------------------------------
+
+The kit's density deck, inside the ``lvs,drc`` run, on the changed GDS with
+the fill of ``c0fc262``: every density rule passes, with no local window
+below its minimum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Second pass (old fill)
+     - ECO GDS (new fill)
+     - Limits
+   * - Metal2
+     - 25.14%
+     - 43.98%
+     - 35 to 60%
+   * - Metal3
+     - 41.46%
+     - 49.31%
+     - 35 to 60%
+   * - Metal4
+     - 41.52%
+     - 50.13%
+     - 35 to 60%
+   * - Metal5
+     - 38.85%
+     - 50.08%
+     - 35 to 60%
+   * - GatPoly
+     - 15.48%
+     - 15.53%
+     - at least 15%
+   * - local windows below 25%
+     - 63
+     - 0
+     - none
+
+LVS on the changed GDS passes 23 of 24 items and fails on the same 64
+nets, each in two or three pieces (``pix_clk_p2c`` with
+``u_core/u_pix_clk_mux/u_mux/A0`` cut off); it finds no short, and it
+accepts the ports on the bond pads' Metal5. Of the DRC rule groups, the
+well deck and the extra groups 1, 2 and 4 had finished when this record
+was written and found nothing; the front-end, back-end and the other extra
+groups were still running (the slowest took about three hours in the
+second pass), so the run has no DRC verdict. The kit's fill tables alone
+(``make fill-rules``: Activ, GatPoly, metal and top metal fill, seal ring)
+passed on the second pass's GDS with an earlier step of this fill (1.2 um
+Metal2 strips, 0.5 um to metal), not with this one.
 
 What the change gained and what it broke
 ----------------------------------------
@@ -93,16 +149,19 @@ It met the hold of the pixel inputs, the SRAM inputs and the stream
 outputs, brought the antenna nets from 70 to 13 and the fanout miss to
 none.
 
-It also broke what it did not mean to touch. The 64 nets with partial
-parasitics are all clock nets with the double-width trunk rule (of 124
+It also broke what it did not mean to touch. The routing check finds 64
+nets open, the same 64 that carry partial parasitics, with the minimum-area
+misses on their wires (``clknet_1_0_0_core_clk_p2c``: the driver does not
+reach ``u_core/wire79148/A``), and two shorts between ``pix_clk_p2c`` and
+its pad cell. The 64 nets are all clock nets with the double-width trunk rule (of 124
 that carry it: ``core_clk_p2c``, ``pix_clk_p2c``, ``u_core/pix_clk_root``
 and the upper tree levels): none of their pins changed, yet the detailed
 router redid
 their wires (``pix_clk_p2c`` went from 77 wire shapes to 64), and the
-extraction then reaches only some of their load pins. The clock figures
-that depend on those nets, and the setup slack, which fell by 0.42 ns, are
-therefore in doubt on this database; the cause of the setup loss was not
-traced further. The electrical repair was judged on the flow's nominal
+wires no longer reach all their pins, although the router reported no
+violation. The clock figures that depend on those nets, and the setup
+slack, which fell by 0.42 ns, are therefore void on this database; the
+cause of the setup loss was not traced further. The electrical repair was judged on the flow's nominal
 extraction, which sign-off scales by 1.12 for its slow corner, so the
 SRAM outputs' capacitance misses remained, and some of its fanout buffers
 were legalized up to 499 um from where the resizer put them, since the
@@ -116,3 +175,5 @@ sign-off's SPEF and a slew and capacitance margin, places the new buffers
 before clearing decap cells round them, and renames the resizer's clone
 names in the change stage itself.
 
+The changed chip, drawn from its final DEF by ``make runs/layout_eco.png``,
+is ``layout_eco.png``.

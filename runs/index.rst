@@ -153,6 +153,24 @@ ideal clocks before the clock tree; area is standard-cell area.
      - 0
      - 0 (router); sign-off's DRC in ``second_pass.rst``
      - 1.772
+   * - second pass, whole run repeated
+     - same GDS, sign-off configuration of ``5dcbd08``
+     - whole ``signoff run`` to its verdict, SIGNOFF OPEN
+     - -4.854 (sign-off)
+     - -5,724 (sign-off)
+     - -0.686 (sign-off, slow)
+     - 0
+     - density rules only (M2.j, 63 windows)
+     - 1.772
+   * - ECO stage
+     - second pass's ``5_route.odb``, ``flow/eco.tcl`` of ``8fbe730``, fill of ``c0fc262``
+     - ``--only`` runs; 64 clock trunk nets open, not signed
+     - -5.271 (sign-off)
+     - -5,901 (sign-off)
+     - -0.028 (sign-off, fast)
+     - 0
+     - 0 (router); density passes
+     - 1.776
 
 Records: ``loop_trial.rst`` (where the loop's middle register goes, and why
 the loop misses), ``placement_first.rst`` (size, paths, congestion),
@@ -161,4 +179,4 @@ the loop misses), ``placement_first.rst`` (size, paths, congestion),
 the second, third and fourth rounds, and the loop fence), ``first_pass.rst``
 (scan, clock tree, repair after the tree and routing), ``second_pass.rst``
 (the frozen RTL to GDS and the whole sign-off run), ``ir_first.rst`` (the
-first IR maps).
+first IR maps), ``eco_pass.rst`` (the change stage on the routed database).

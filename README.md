@@ -44,6 +44,7 @@ database.
 | bench on RTL | every run bit-exact against the model | 12 of 12 runs pass | `signoff run`, second pass | met |
 | gate-level bench | every run on the synthesized and final netlists | 24 of 24 | `signoff run`, second pass | met |
 | equivalence, structure | proved, clean | pass on the final netlist | `signoff run`, second pass | met |
+| parasitics | every loaded net extracted | second pass: pass; ECO: 64 clock trunk nets with partial parasitics (the open nets) | second pass, ECO | met on the signed database |
 | crossings | every crossing listed with its scheme | 10 of 10 items, with the chain-input bound named from the pixel clock (`877059b`) | second pass (repeated run), ECO | met |
 | coverage | 90% of lines and branches | passed | `signoff run`, second pass | met |
 | mutants | 26 of 30, 14 of 20 control | 25 of 30, 17 of 20; one survivor is an equivalent mutant that the proof leaves open | `signoff run`, second pass | open (listed as a fault of the command) |
@@ -53,11 +54,19 @@ database.
 | utilization at floorplan | 53% | 53.0% (core 2,315 um, die 3,015 um) | `9ad775c` | met |
 | global route | no overflow | none, 9.93 m of wire | second pass | met |
 | detailed routing | no violation | none after 11 iterations (97 minutes at 12 threads) | second pass | met |
-| routing check | no violation, signals on Metal2 to Metal5 | router's rules, opens, shorts clean; 81 signal ports counted above Metal5, being the bond pads' TopMetal2 pins; no signal wire above Metal5 | `signoff run`, second pass | open |
+| routing check | no violation, signals on Metal2 to Metal5 | second pass: router's rules, opens, shorts clean; 81 signal ports counted above Metal5, being the bond pads' TopMetal2 pins. ECO: ports on Metal5 (met), but 64 clock trunk nets open, 138 minimum-area misses, 2 shorts | second pass, ECO | open |
 | antennas | none | second pass: 70 nets (73 pins), no repair round; ECO: 13 nets after one round of 206 diodes | second pass, ECO | open |
 | static IR drop | 19.2 mV (1.6%) per rail at virus power | VDD 10.8 mV (0.90%), VSS 8.85 mV (0.74%) at 132 mW in the core over the virus's pixel window (171.1 mW with the pads) | second pass | met |
-| LVS | clean | 24 of 24 items pass | `signoff run`, second pass | met |
-| DRC | clean, with the kit's density rules | density: GatPoly 15.48% (passes with the decap cells), Metal2 25.14% against 35% (M2.j) and 63 local fill windows on Metal2 to Metal5 (MxFil.h); the well and four of the six rule groups found nothing; two groups were still running at landing | `signoff run`, second pass | open |
+| LVS | clean | 24 of 24 items pass | second pass | met |
+| DRC | clean, with the kit's density rules | second pass: only the density rules fail, Metal2 25.14% against 35% (M2.j) and 63 windows below 25%; the other 863 rules found nothing. The fill of `c0fc262` on the ECO GDS: every density rule passes (Metal2 43.98%, Metal3 49.31%, Metal4 50.13%, Metal5 50.08%, GatPoly 15.53%), and the rule groups that had finished by landing found nothing | second pass; ECO `--only lvs,drc` | open on the signed GDS |
+
+The change stage on the routed database (`flow/eco.tcl`, `make eco`)
+met the hold misses and most antennas, but its detailed routing redid 64
+clock trunk nets whose pins it had not touched and left them open, so its
+database is not the signed one; `runs/eco_pass.rst` records what it gained,
+what it broke and what the next round changes. The fill of
+`scripts/finish_gds.py` from `c0fc262` passes every density rule on its
+GDS and takes its place in `make finish`.
 
 The RTL is frozen: later changes need a reason from a report, a review or
 a failing test. The core clock's miss is such a report.
@@ -77,6 +86,7 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
 | `make ci` | the test command: lock, design, bench, coverage and mutants under `signoff`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check; about 28 minutes on this machine, over the 20-minute aim |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow, each stage restarting from the saved database of the one before, in `build/flow/`; `finish` ends with the seal ring and fill in `dsc_chip.gds` |
+| `make eco` | the change stage on the routed database (`flow/eco.tcl`), as the variant `eco`, then its final report, GDS, seal ring and fill |
 | `make scan-flush`, `make clock-report`, `make xcheck`, `make power-compare`, `make density GDS=...` | the project's own checks: scan flush through every chain, clock insertion and skew at every corner, four-state reset check in Icarus, virus power against every bench run, the kit's density rules |
 | `make signoff` | every level from a clean checkout through GDS and the whole `signoff run` |
 
