@@ -39,7 +39,7 @@ database.
 | hold | no violation in any mode or corner | second pass: func and bist 38 endpoints at slow (pixel inputs, -0.686 ns), 17 at fast (BIST to SRAM inputs, -0.083 ns), stream outputs -0.262 ns; shift 17 at fast (-0.084 ns). ECO: pixel-input, SRAM-input and stream-output hold met; 23 endpoints into `div_clk` registers at fast (-0.028 ns), which its repair left out, and 5 ring chain links in shift at fast (-0.010 ns) | second pass, ECO | open |
 | electrical | Liberty's slew, capacitance and fanout | second pass: 329 slew and 154 capacitance misses at slow, at the balance FIFOs' and the input FIFO's SRAM pins and the `test_mode` pad; a cloned ring clock buffer with fanout 16. ECO: 232 and 144; SRAM outputs still up to 361 fF, and fanout buffers that its legalization moved up to 499 um see 5.56 ns; fanout met | second pass, ECO | open |
 | clock insertion and skew | 3.5 ns, 0.6 ns at every corner | slow 3.07 to 3.44 ns and 0.37 ns, typical 0.32 ns, fast 0.29 ns (tree database, placement parasitics); the routed databases are not measured by the project's script (see pending). Sign-off's clock check: 11 ring clock pins at 186 ps slew at typical (limit 150) on leaf nets of the tree below the cloned ring clock mux (13 on the ECO database), and the divider's register 2.04 ns (ECO 1.59 ns) from the port registers' mean in shift (limit 1.2 ns) | `scripts/clock_report.sh`, second pass, ECO | open |
-| scan chains | 16, balanced within one flop | 16 chains of 499 or 500 flops; flush passes on the final netlist with the functional inputs toggling | `make scan-flush`, second pass | met |
+| scan chains | 16, balanced within one flop | 16 chains of 499 or 500 flops; flush passes on the final netlists of the second pass and of the ECO stage with the functional inputs toggling | `make scan-flush` | met |
 | engine rate | at most 2.0 core cycles a group | 2.000 | bench `test=throughput` | met |
 | bench on RTL | every run bit-exact against the model | 12 of 12 runs pass | `signoff run`, second pass | met |
 | gate-level bench | every run on the synthesized and final netlists | 24 of 24 | `signoff run`, second pass | met |
@@ -57,8 +57,8 @@ database.
 | routing check | no violation, signals on Metal2 to Metal5 | second pass: router's rules, opens, shorts clean; 81 signal ports counted above Metal5, being the bond pads' TopMetal2 pins. ECO: ports on Metal5 (met), but 64 clock trunk nets open, 138 minimum-area misses, 2 shorts | second pass, ECO | open |
 | antennas | none | second pass: 70 nets (73 pins), no repair round; ECO: 13 nets after one round of 206 diodes | second pass, ECO | open |
 | static IR drop | 19.2 mV (1.6%) per rail at virus power | VDD 10.8 mV (0.90%), VSS 8.85 mV (0.74%) at 132 mW in the core over the virus's pixel window (171.1 mW with the pads) | second pass | met |
-| LVS | clean | 24 of 24 items pass | second pass | met |
-| DRC | clean, with the kit's density rules | second pass: only the density rules fail, Metal2 25.14% against 35% (M2.j) and 63 windows below 25%; the other 863 rules found nothing. The fill of `c0fc262` on the ECO GDS: every density rule passes (Metal2 43.98%, Metal3 49.31%, Metal4 50.13%, Metal5 50.08%, GatPoly 15.53%), and the rule groups that had finished by landing found nothing | second pass; ECO `--only lvs,drc` | open on the signed GDS |
+| LVS | clean | second pass: 24 of 24 items pass; ECO: 23 of 24, the 64 open clock trunk nets, ports on Metal5 accepted | second pass, ECO | met on the signed database |
+| DRC | clean, with the kit's density rules | second pass: only the density rules fail, Metal2 25.14% against 35% (M2.j) and 63 windows below 25%; the other 863 rules found nothing. The fill of `c0fc262` on the ECO GDS: every density rule passes (Metal2 43.98%, Metal3 49.31%, Metal4 50.13%, Metal5 50.08%, GatPoly 15.53%); of its other rule groups, those finished at landing found nothing (see `runs/eco_pass.rst`) | second pass; ECO `--only lvs,drc` | open on the signed GDS |
 
 The change stage on the routed database (`flow/eco.tcl`, `make eco`)
 met the hold misses and most antennas, but its detailed routing redid 64
