@@ -133,14 +133,30 @@ below its minimum.
 LVS on the changed GDS passes 23 of 24 items and fails on the same 64
 nets, each in two or three pieces (``pix_clk_p2c`` with
 ``u_core/u_pix_clk_mux/u_mux/A0`` cut off); it finds no short, and it
-accepts the ports on the bond pads' Metal5. Of the DRC rule groups, the
-well deck and the extra groups 1, 2 and 4 had finished when this record
-was written and found nothing; the front-end, back-end and the other extra
-groups were still running (the slowest took about three hours in the
-second pass), so the run has no DRC verdict. The kit's fill tables alone
-(``make fill-rules``: Activ, GatPoly, metal and top metal fill, seal ring)
-passed on the second pass's GDS with an earlier step of this fill (1.2 um
-Metal2 strips, 0.5 um to metal), not with this one.
+accepts the ports on the bond pads' Metal5.
+
+Of the DRC rule groups, all but two had finished at landing (the
+front-end group ``extra0`` and ``extra3`` were still running, so the run
+has no DRC verdict). The well deck, the front-end tables and the extra
+groups 1, 2 and 4 found nothing. The others found:
+
+* 41,692 fill boxes off the 5 nm grid on Metal3 (20,272), Metal4 (10,416)
+  and Metal5 (11,004): the per-polygon raster puts boxes at any database
+  unit. Metal2's boxes were on grid. The raster's origin has to be snapped
+  to the grid.
+* 96 fill boxes closer than the 0.42 um filler space to another (M2Fil.b
+  56, M3Fil.b 23, M4Fil.b 17), where the shrink by half the space was
+  meant to keep boxes of neighbouring polygons apart; not traced yet.
+* 138 minimum-area misses of drawn metal (M2.d 51, M3.d 64, M4.d 20, M5.d
+  3), the same as the routing check's, on the open clock trunk nets.
+* The 1,045 pad exit markers (Pad.fR) inside the kit's pad cells, as in
+  the second pass, which sign-off does not count.
+
+So the new fill meets the density rules but breaks the grid and filler
+space rules; the kit's fill tables alone (``make fill-rules``: Activ,
+GatPoly, metal and top metal fill, seal ring) had passed on the second
+pass's GDS with an earlier step of it (1.2 um Metal2 strips, 0.5 um to
+metal, no Metal3 squares), which does not include the off-grid check.
 
 What the change gained and what it broke
 ----------------------------------------

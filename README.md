@@ -58,15 +58,16 @@ database.
 | antennas | none | second pass: 70 nets (73 pins), no repair round; ECO: 13 nets after one round of 206 diodes | second pass, ECO | open |
 | static IR drop | 19.2 mV (1.6%) per rail at virus power | VDD 10.8 mV (0.90%), VSS 8.85 mV (0.74%) at 132 mW in the core over the virus's pixel window (171.1 mW with the pads) | second pass | met |
 | LVS | clean | second pass: 24 of 24 items pass; ECO: 23 of 24, the 64 open clock trunk nets, ports on Metal5 accepted | second pass, ECO | met on the signed database |
-| DRC | clean, with the kit's density rules | second pass: only the density rules fail, Metal2 25.14% against 35% (M2.j) and 63 windows below 25%; the other 863 rules found nothing. The fill of `c0fc262` on the ECO GDS: every density rule passes (Metal2 43.98%, Metal3 49.31%, Metal4 50.13%, Metal5 50.08%, GatPoly 15.53%); of its other rule groups, those finished at landing found nothing (see `runs/eco_pass.rst`) | second pass; ECO `--only lvs,drc` | open on the signed GDS |
+| DRC | clean, with the kit's density rules | second pass: only the density rules fail, Metal2 25.14% against 35% (M2.j) and 63 windows below 25%; the other 863 rules found nothing. The fill of `c0fc262` on the ECO GDS: every density rule passes (Metal2 43.98%, Metal3 49.31%, Metal4 50.13%, Metal5 50.08%, GatPoly 15.53%), but 41,692 of its Metal3 to Metal5 boxes lie off the 5 nm grid and 96 break the filler space rule; two rule groups were still running at landing (`runs/eco_pass.rst`) | second pass; ECO `--only lvs,drc` | open |
 
 The change stage on the routed database (`flow/eco.tcl`, `make eco`)
 met the hold misses and most antennas, but its detailed routing redid 64
 clock trunk nets whose pins it had not touched and left them open, so its
 database is not the signed one; `runs/eco_pass.rst` records what it gained,
 what it broke and what the next round changes. The fill of
-`scripts/finish_gds.py` from `c0fc262` passes every density rule on its
-GDS and takes its place in `make finish`.
+`scripts/finish_gds.py` from `c0fc262`, which `make finish` now uses,
+passes every density rule on its GDS but puts Metal3 to Metal5 boxes off
+the manufacturing grid and 96 boxes too close to another; both are open.
 
 The RTL is frozen: later changes need a reason from a report, a review or
 a failing test. The core clock's miss is such a report.
