@@ -46,9 +46,9 @@ place:
 # fast corner, one mode and corner a session
 REPAIR = $(ORFS8) run RUN_SCRIPT=$(CURDIR)/flow/repair_mode.tcl SCAN_EN_FREE=1
 
-# setup repair after the tree gained 6 ps in 20 minutes while core_clk
-# misses by 4.7 ns, so it waits until the loop's depth is fixed
-SLOW_REPAIR ?= hold
+# setup repair after the tree gained 6 ps in 20 minutes against the serial
+# loop's 4.7 ns miss; the group-form loop's placement misses by 0.35 ns
+SLOW_REPAIR ?= setup hold
 
 cts:
 	test -f $(RESULTS)/3_place.odb || $(MAKE) place

@@ -3,7 +3,7 @@
 # stage left 64 trunk nets open), so every net that keeps its wire is held
 # as special wiring while the nets without one are routed
 
-proc hold_routed_nets {} {
+proc hold_routed_nets {{only_clocks 0}} {
   set block [ord::get_db_block]
   set ::held_nets {}
   set itr [odb::dbWirePathItr]
@@ -17,6 +17,9 @@ proc hold_routed_nets {} {
     }
     set wire [$net getWire]
     if {$wire eq "NULL"} {
+      continue
+    }
+    if {$only_clocks && [$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL"} {
       continue
     }
     set swire [odb::dbSWire_create $net ROUTED]
@@ -107,6 +110,21 @@ proc open_nets {} {
   return $nets
 }
 
+proc drc_count {report} {
+  if {![file exists $report]} {
+    error "no detailed routing report $report"
+  }
+  set stream [open $report r]
+  set count [regexp -all -line {^ *violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
+# with every routed net held, new cells whose pins the held wires hem in
+# can leave violations that the router never clears (108 after 13
+# iterations in a trial); the nets then go free except the clock nets,
+# whose trunks a free reroute left open once, and the router repairs
+# round the rest
 proc route_open_nets {drc_report} {
   set nets [open_nets]
   puts "nets to route: [llength $nets]"
@@ -119,6 +137,17 @@ proc route_open_nets {drc_report} {
   detailed_route -output_drc $drc_report \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
   release_held_nets
+  set violations [drc_count $drc_report]
+  puts "violations with every net held: $violations"
+  if {$violations} {
+    hold_routed_nets 1
+    global_route -allow_congestion -critical_nets_percentage 0 -verbose
+    detailed_route -output_drc $drc_report \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    release_held_nets
+    set violations [drc_count $drc_report]
+    puts "violations with the clock nets held: $violations"
+  }
   set unrouted [lmap net $nets { expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]} }]
   if {[llength $unrouted]} {
     error "nets left without a wire: [join [lrange $unrouted 0 9] {, }]"

@@ -207,6 +207,15 @@ ideal clocks before the clock tree; area is standard-cell area.
      - not run
      - not run
      - 
+   * - placement of the group-form loop, third round, whole stage
+     - ``6014cf7`` (frozen)
+     - placement with repair, ``make place-timing``
+     - -0.345
+     - -13.0
+     - 0.037
+     - not run
+     - not run
+     - 1.838
 
 Records: ``loop_trial.rst`` (where the loop's middle register goes, and why
 the loop misses), ``loop_trial_mmap.rst`` (the loop of the group prediction

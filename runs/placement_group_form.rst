@@ -197,5 +197,26 @@ this session's end. The floorplan counts 1,640,268 um2 of cells (57.3%).
 
 Hold reads -0.618 ns (core_clk, slow) before repair, as the second round's
 did before its repair. The placer's repair took the second round from
--2.681 to -1.141 ns; the third round's repair, ``make place-timing`` and the
-gate have not been run.
+-2.681 to -1.141 ns.
+
+The whole ``make place`` of the third round's RTL then ran from a clean
+build folder (synthesis to the repair on the legal placement, 4 threads,
+23 minutes in all). The repair took core_clk from -1.59 to -0.341 ns and
+inserted 489 hold buffers. ``make place-timing`` reads, at the slow corner::
+
+    func   slow   setup core_clk          -0.345    -13.045       130
+    bist   slow   setup core_clk          -0.345    -13.045       130
+    func   slow   hold  core_clk           0.037      0.000         0
+
+Every other clock and the path bounds meet setup, and hold is met at the
+placement estimate. The gate of -0.47 ns is met in func and bist, so the
+RTL was frozen at ``6014cf7`` (122,700 cells without buffers and ties by
+sign-off's size check, 1,640,268 um2 at floorplan, 57.3% in the frozen
+core, 61% after the repair).
+
+The worst path is still the mode decision into ``a`` (``left``): it
+leaves a scaled residual register at 0.34 ns, runs 5.7 ns through
+``u_decision``, where a ``nor2_2`` drives 0.12 pF at 0.77 ns of slew, and
+reaches ``left[56]`` through a select copy at 9.12 ns against 8.78 ns
+required. The 130 failing endpoints are the ``left`` and reconstruction
+registers of the same decision.
