@@ -19,13 +19,16 @@ post-route:
 	  POST_ROUTE_IN=$(POST_ROUTE_IN) POST_ROUTE_OUT=$(POST_ROUTE_OUT) \
 	  POST_ROUTE_SLEW_MARGIN=$(POST_ROUTE_SLEW_MARGIN) POST_ROUTE_CAP_MARGIN=$(POST_ROUTE_CAP_MARGIN) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS)
 
-# hold at the extracted parasitics, one corner a session with every mode
+# setup at the slow corner, then hold at each corner, at the extracted
+# parasitics, one corner a session with every mode
 .PHONY: post-route-hold
 
+POST_ROUTE_TIMING = $(ORFS6) run RUN_SCRIPT=$(CURDIR)/flow/post_route_timing.tcl SCAN_EN_FREE=1
+
 post-route-hold:
-	$(ORFS6) run RUN_SCRIPT=$(CURDIR)/flow/post_route_hold.tcl RUN_LOG_NAME_STEM=5_2_2_hold_fast \
-	  SCAN_EN_FREE=1 CORNERS=fast REPAIR_MODES="func bist shift" \
-	  POST_ROUTE_IN=$(POST_ROUTE_IN) POST_ROUTE_OUT=5_2_2_hold_fast.odb
-	$(ORFS6) run RUN_SCRIPT=$(CURDIR)/flow/post_route_hold.tcl RUN_LOG_NAME_STEM=5_2_3_hold_slow \
-	  SCAN_EN_FREE=1 CORNERS=slow REPAIR_MODES="func bist shift" \
-	  POST_ROUTE_IN=5_2_2_hold_fast.odb POST_ROUTE_OUT=5_2_3_hold_slow.odb
+	$(POST_ROUTE_TIMING) RUN_LOG_NAME_STEM=5_2_2_setup_slow POST_ROUTE_CHECK=setup \
+	  CORNERS=slow REPAIR_MODES="func bist" POST_ROUTE_IN=$(POST_ROUTE_IN) POST_ROUTE_OUT=5_2_2_setup_slow.odb
+	$(POST_ROUTE_TIMING) RUN_LOG_NAME_STEM=5_2_2_hold_fast POST_ROUTE_CHECK=hold \
+	  CORNERS=fast REPAIR_MODES="func bist shift" POST_ROUTE_IN=5_2_2_setup_slow.odb POST_ROUTE_OUT=5_2_2_hold_fast.odb
+	$(POST_ROUTE_TIMING) RUN_LOG_NAME_STEM=5_2_3_hold_slow POST_ROUTE_CHECK=hold \
+	  CORNERS=slow REPAIR_MODES="func bist shift" POST_ROUTE_IN=5_2_2_hold_fast.odb POST_ROUTE_OUT=5_2_3_hold_slow.odb
