@@ -104,3 +104,77 @@ that of the first round's files.
 On the third round's RTL (``6014cf7``) the mutant check alone
 (``--only mutants -j 8``, 450 s) caught 28 of 30 overall (two others proved
 equivalent) and 18 of 20 in control logic.
+
+Four-state reset check on the netlist
+-------------------------------------
+
+Icarus 13 cannot elaborate the frozen RTL (``6014cf7``). The loops inside
+``always_comb`` blocks of ``dsc_ich`` (line 284) and
+``dsc_history_select`` (line 123) index arrays with their loop variables,
+and the compile stops with 28 errors such as ``A reference to a net or
+variable (`i') is not allowed in a constant expression``. The RTL is not
+changed for a simulator, so ``make xcheck`` now runs the same testbench on
+the synthesized netlist (``1_2_yosys.v``) with the kit's cell models, and
+builds that netlist first if it is missing. ``scripts/xcheck.sh`` takes the
+netlist from ``XCHECK_NETLIST`` and checks the RTL without it, as before.
+The netlist keeps each generate instance as one escaped name
+(``\g_slot[0].u_gate``), so under the ``XCHECK_NETLIST`` define the
+testbench reads the six clock gates' ``GATE`` pins by those names. The
+SRAM pin and address paths are the same in both forms. Every checked
+signal and every failure rule is kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Compile
+     - Simulation
+     - Samples
+     - Unknown
+     - Stream words
+     - Result
+   * - RTL of ``6014cf7``
+     - 28 errors
+     - not run
+     -
+     -
+     -
+     - fail
+   * - netlist of ``6014cf7``
+     - 20 s
+     - 622 s
+     - 17,133
+     - 0
+     - 1,536 of 1,536
+     - pass
+   * - the same, ``div_toggle`` reset tied high
+     - 20 s
+     - 1,331 s
+     - 81,975
+     - 3,122,330
+     - 0 of 1,536
+     - fail
+
+The netlist run ended with::
+
+   XCHECK 17133 samples, 0 unknown, 1536 of 1536 stream words, 0 stream mismatches, 0 ring errors
+   XCHECK PASS
+
+No unknown appeared on the gate level, so the gate models' pessimism left
+nothing to explain. Every one of the 9,673 flops in the netlist is an
+``sg13g2_dfrbpq_1``, and the kit's models start each one unknown, so a flop
+that no reset reaches stays unknown until known data is clocked in.
+
+To see the check fail, a copy of the netlist was made in ``build/xcheck``
+with the reset pin of ``div_toggle`` in ``dsc_core`` tied to the module's
+tie-high net. That register divides ``core_clk`` for ``div_clk``. The
+check then reported ``stream_clk`` unknown at 617.1 ns, 9 ns after checking
+began. Once the frame was under way (from 40,853 ns), ``stream_valid``,
+``stream_data``, the read and write enables of every SRAM and all six clock
+gate enables followed. With ``stream_valid`` unknown no stream word was
+taken, the watchdog ended the run at 400 us, and the SRAM models' errors on
+a read in a write cycle failed the check as well.
+
+Run times are wall time on a machine shared with the place and route flow
+(load average about 16). The RTL form was not run to a result, because no
+RTL that Icarus can elaborate matches the current file list.

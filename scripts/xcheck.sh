@@ -4,10 +4,11 @@ set -u
 
 cd "$(dirname "$0")/.."
 
-# RTL_ROOT may name another tree that holds rtl/
+# RTL_ROOT may name another tree that holds rtl/, and XCHECK_NETLIST a
+# synthesized netlist to check in place of the RTL
 rtl_root=$(cd "${RTL_ROOT:-.}" && pwd)
+netlist=${XCHECK_NETLIST:-}
 out=${XCHECK_OUT:-build/xcheck}
-time_limit=${XCHECK_TIMEOUT:-1200}
 mkdir -p "$out"
 
 fail() {
@@ -28,21 +29,32 @@ for model in $models tb/sram/*.v; do
   test -f "$model" || fail "missing $model"
 done
 
-# design files, package first
-rtl=$(python3 - "$rtl_root" << 'EOF'
+# netlist, or the RTL with its package first
+if [ -n "$netlist" ]; then
+  design=$netlist
+  defines=-DXCHECK_NETLIST
+  time_limit=${XCHECK_TIMEOUT:-3600}
+else
+  design=$(python3 - "$rtl_root" << 'EOF'
 import json, os, sys
 files = json.load(open("design.json"))["files"]
 files.sort(key=lambda name: not name.endswith("_pkg.sv"))
 print(" ".join(os.path.join(sys.argv[1], name) for name in files))
 EOF
 ) || fail "cannot read the file list from design.json"
-for file in $rtl; do
+  defines=
+  time_limit=${XCHECK_TIMEOUT:-1200}
+fi
+for file in $design; do
   test -f "$file" || fail "missing $file"
 done
+echo "xcheck: ${netlist:-RTL in $rtl_root}"
 
 # compile
-iverilog -g2012 -s xcheck_tb -o "$out/xcheck.vvp" tb/xcheck_tb.sv $rtl tb/sram/*.v $models > "$out/compile.log" 2>&1
+start=$SECONDS
+iverilog -g2012 $defines -s xcheck_tb -o "$out/xcheck.vvp" tb/xcheck_tb.sv $design tb/sram/*.v $models > "$out/compile.log" 2>&1
 status=$?
+echo "xcheck: compiled in $((SECONDS - start)) s"
 
 # two kinds of Icarus notice are harmless here. The kit's specify blocks are
 # not simulated, and a constant select in an always_* block only widens its
@@ -55,8 +67,10 @@ if [ $status -ne 0 ] || [ -n "$unexpected" ]; then
 fi
 
 # simulate
+start=$SECONDS
 timeout "$time_limit" vvp -n "$out/xcheck.vvp" > "$out/run.log" 2>&1
 status=$?
+echo "xcheck: simulated in $((SECONDS - start)) s"
 grep "^XCHECK" "$out/run.log"
 if [ $status -eq 124 ]; then
   fail "simulation timed out after $time_limit s"

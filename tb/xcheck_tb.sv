@@ -165,6 +165,17 @@ module xcheck_tb;
                             | `PORT_ADDRESS(dut.u_core.u_rate.u_rate_buf_hi.u_sram, B);
 
   // clock gate enables of the pixel read side
+`ifdef XCHECK_NETLIST
+  // the netlist keeps each generate instance as one escaped name
+  wire [5:0] gate_enables = {
+    dut.u_core.u_pixel_in.u_read.u_output_gate.u_gate.GATE,
+    dut.u_core.u_pixel_in.u_read.\g_slot[4].u_gate .u_gate.GATE,
+    dut.u_core.u_pixel_in.u_read.\g_slot[3].u_gate .u_gate.GATE,
+    dut.u_core.u_pixel_in.u_read.\g_slot[2].u_gate .u_gate.GATE,
+    dut.u_core.u_pixel_in.u_read.\g_slot[1].u_gate .u_gate.GATE,
+    dut.u_core.u_pixel_in.u_read.\g_slot[0].u_gate .u_gate.GATE
+  };
+`else
   wire [5:0] gate_enables = {
     dut.u_core.u_pixel_in.u_read.u_output_gate.u_gate.GATE,
     dut.u_core.u_pixel_in.u_read.g_slot[4].u_gate.u_gate.GATE,
@@ -173,6 +184,7 @@ module xcheck_tb;
     dut.u_core.u_pixel_in.u_read.g_slot[1].u_gate.u_gate.GATE,
     dut.u_core.u_pixel_in.u_read.g_slot[0].u_gate.u_gate.GATE
   };
+`endif
 
   // unknown checks, sampled between the edges of every clock
   bit checking = 1'b0;

@@ -79,8 +79,10 @@ module RM_IHPSG13_1P_1024x32_c2_bm_bist (
       $error("A_MEN high in the cycle before or after A_BIST_EN changes (datasheet, operation tables)");
     if (a_function_armed && A_BIST_EN === 1'b0 && A_MEN !== 1'b0 && A_WEN !== 1'b0 && A_REN !== 1'b0)
       $error("A_REN high in a write cycle, a write-through that the design never uses");
+`ifndef __ICARUS__
     if (A_BIST_EN === 1'b0 && A_MEN === 1'b1 && A_WEN === 1'b0 && A_REN === 1'b1)
       dsc_fault_pkg::line_buffer_reads++;
+`endif
     a_function_armed = a_function_armed || (A_BIST_EN === 1'b0 && a_function_mode === 1'b0 && A_MEN === 1'b0 && !a_function_access);
     a_function_mode = A_BIST_EN;
     a_function_access = A_MEN !== 1'b0;
@@ -96,12 +98,16 @@ module RM_IHPSG13_1P_1024x32_c2_bm_bist (
     a_bist_access = A_BIST_MEN !== 1'b0;
   end
 
-  // times of the BIST port's takeover, for the testbench's exit check
+  // times of the BIST port's takeover, for the testbench's exit check.
+  // Icarus cannot assign a package variable from a module, so the
+  // four-state check, which reads neither, leaves these out
+`ifndef __ICARUS__
   always @(posedge A_BIST_EN)
     dsc_fault_pkg::bist_enable_rise_ns = $realtime;
 
   always @(negedge A_BIST_EN)
     dsc_fault_pkg::bist_enable_fall_ns = $realtime;
+`endif
 
   assign A_DOUT = read_data;
 
