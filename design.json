@@ -3,6 +3,7 @@
   "files": [
     "rtl/dsc_pkg.sv",
     "rtl/dsc_best_entry.sv",
+    "rtl/dsc_best_merge.sv",
     "rtl/dsc_bist_ctrl.sv",
     "rtl/dsc_bit_packer.sv",
     "rtl/dsc_chip.sv",
@@ -12,6 +13,7 @@
     "rtl/dsc_color_error.sv",
     "rtl/dsc_core.sv",
     "rtl/dsc_element.sv",
+    "rtl/dsc_fallback_select.sv",
     "rtl/dsc_gearbox.sv",
     "rtl/dsc_history_select.sv",
     "rtl/dsc_ich.sv",
@@ -21,6 +23,7 @@
     "rtl/dsc_mmap_setup.sv",
     "rtl/dsc_mmap_start.sv",
     "rtl/dsc_mmap_step.sv",
+    "rtl/dsc_mode_budget.sv",
     "rtl/dsc_mode_decision.sv",
     "rtl/dsc_mode_select.sv",
     "rtl/dsc_pixel_in.sv",

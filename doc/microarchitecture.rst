@@ -303,10 +303,16 @@ out for each of pixel 0's four possible residuals, and pixel 0's outcome
 then selects the running sum after pixel 1. Pixel 1's own residual is
 selected by an outcome formed apart from the one that selects the sum. Pixel
 2's unclamped residuals, already less the running sum, are formed for each
-of pixel 1's four outcomes. In the same cycle the room (``rc_allowance``
-less the mode header and the flatness bit, limited to -1 to 255) is formed,
-and ``dsc_history_select`` forms the errors against the previous group's
-colors and registers the candidates in rank order.
+of pixel 1's four outcomes. In the same cycle ``dsc_mode_budget`` forms
+the room (``rc_allowance`` less the mode header and the flatness bit,
+limited to -1 to 255), the M-mode size, whether the history is cheaper
+than M-mode, whether each fits the room, and the budget each leaves P-mode,
+since these depend only on the levels, the flatness and the room.
+``dsc_history_select`` forms the errors against the previous group's
+colors and registers the candidates in rank order. The search's best entry
+comes from ``dsc_best_merge``, which reduces the second half's entries in
+pairs and fours and then compares five candidates at once, the earlier rank
+winning a tie.
 
 The middle register holds the values below, most of them once per
 component. It loads in every cycle without an enable, because it is read
@@ -334,8 +340,11 @@ exception, registered in ``dsc_history_select`` at ``grp_start``.
        ``held_recon_first``
    * - pixel 1's outcome and its four reconstruction candidates
      - ``held_outcome_second``, ``held_recon_choice``
-   * - levels, half steps, masks and the room
-     - ``held_level``, ``held_half``, ``held_mask``, ``held_room``
+   * - levels, half steps and masks
+     - ``held_level``, ``held_half``, ``held_mask``
+   * - the other modes' sizes, fit tests and budgets
+     - ``held_bits_m``, ``held_ich_cheaper``, ``held_m_fits``,
+       ``held_ich_fits``, ``held_budget_m``, ``held_budget_ich``
    * - history candidates' valid bits, errors and indexes, the best
        entry's index and whether the previous group was an ICH group
      - ``held_valid``, ``held_error``, ``held_index``,
@@ -348,9 +357,11 @@ sum with pixel 2's thresholds and selects its residual and reconstruction.
 renumbers the best entry for the previous group's update, and tests the
 error against the Y level. ``dsc_mode_decision`` looks up each component's
 cost for each of pixel 2's four outcomes and selects it, and decides P-mode
-by the sign of one sum of the room less the three costs. The mode taken when
-P-mode loses, and the forced midpoint case, depend only on the levels, the
-history test and the room.
+by the sign of a registered budget less the three costs, the M-mode or the
+history budget as the history test chooses. The
+mode taken when P-mode loses, and the forced midpoint case, come from the
+registered fit tests and the history test, formed again for each pixel and
+component in a kept instance of ``dsc_fallback_select``.
 
 Pixel 2's widths, which the cost table reads, are formed in the second
 cycle for each of pixel 1's four outcomes and selected by a copy of pixel
@@ -359,8 +370,9 @@ pixel 2's residuals. The P-mode select (the history test choosing between
 the two sums' signs) is repeated for each group of loads in its own
 instance of ``dsc_mode_select``, which synthesis keeps apart. The groups are
 the copies of ``a``, the reconstruction of pixels 0 and 1 into the line, the
-history's new colors, the symbols' values, and the sizes and predicted
-sizes. Pixel 2's reconstruction into the line keeps its select in
+history's new colors, the symbols' values (one select for each pixel), and
+the sizes and predicted sizes. Pixel 1's registered outcome that selects
+pixel 2's widths has a copy for each sign. Pixel 2's reconstruction into the line keeps its select in
 ``dsc_mmap_last``. The copies of ``a`` take pixel 2's reconstruction one
 AND-OR after their select.
 

@@ -123,10 +123,6 @@ module dsc_ich #(
       logic low_valid;
       logic [3:0] low_index;
       logic [8:0] low_error;
-      logic high_best_valid;
-      logic [4:0] high_best_index;
-      logic [8:0] high_best_error;
-      logic take_high;
 
       for (genvar k = 0; k < 16; k++) begin : g_entry
         dsc_color_error u_error (
@@ -168,23 +164,19 @@ module dsc_ich #(
         end
       end
 
-      // second half without the tail, in the next slot's first cycle
-      dsc_best_entry #(
-        .COUNT(13)
-      ) u_high (
+      // second half without the tail, in the next slot's first cycle, and
+      // the choice against the first half
+      dsc_best_merge u_high (
         .valid(high_valid[12:0]),
         .error(held_error[12:0]),
-        .best_valid(high_best_valid),
-        .best_index(high_best_index),
-        .best_error(high_best_error)
+        .first_valid(low_valid),
+        .first_index(low_index),
+        .first_error(low_error),
+        .best_valid(ich_best_valid[p]),
+        .best_index(ich_best_index[p]),
+        .best_error(ich_best_error[p])
       );
 
-      // the first half has the lower indices and keeps a tie
-      assign take_high = high_best_valid && (!low_valid || high_best_error < low_error);
-
-      assign ich_best_valid[p] = low_valid | high_best_valid;
-      assign ich_best_index[p] = take_high ? {1'b1, high_best_index[3:0]} : {1'b0, low_index};
-      assign ich_best_error[p] = take_high ? high_best_error : low_error;
       assign ich_tail_valid[p] = high_valid[15:13];
       assign ich_tail_error[p] = held_error[15:13];
     end

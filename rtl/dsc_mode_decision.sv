@@ -6,14 +6,17 @@ module dsc_mode_decision (
   input  logic [2:0][3:0] predicted,
   input  logic flat_present,
   input  logic ich_allowed,
-  input  logic signed [9:0] room,
+  input  logic [7:0] bits_m,
+  input  logic ich_cheaper,
+  input  logic m_fits,
+  input  logic ich_fits,
+  input  logic signed [9:0] budget_m,
+  input  logic signed [9:0] budget_ich,
   output logic [1:0] mode,
   output logic predicted_chosen,
   output logic other_ich,
   output logic p_within_m,
   output logic p_within_ich,
-  output logic [1:0] fallback,
-  output logic fallback_forced,
   output logic [7:0] bits,
   output logic [2:0][3:0] size,
   output logic [2:0][4:0] zig
@@ -82,35 +85,21 @@ module dsc_mode_decision (
 
   // the other modes' costs do not depend on the residuals, so P-mode is
   // judged by comparing the sum of the three costs with what is left. The
-  // room is the allowance less the mode header, limited to -1 to 255. The
-  // history test settles late, so both of its outcomes are compared.
+  // budgets and fit tests against the room come from the levels and the room
+  // alone and are formed a cycle ahead. The history test settles late, so
+  // both of its outcomes are compared.
   logic [7:0] bits_p;
-  logic [7:0] bits_m;
   logic [7:0] bits_ich;
-  logic ich_cheaper;
   logic [7:0] bits_other;
-  logic signed [9:0] room_m;
-  logic signed [9:0] room_ich;
-  logic m_fits;
-  logic ich_fits;
-  logic signed [9:0] budget_m;
-  logic signed [9:0] budget_ich;
   logic signed [9:0] left_m;
   logic signed [9:0] left_ich;
   logic other_fits;
+  logic [1:0] fallback;
+  logic fallback_forced;
 
-  assign bits_m = 8'd2 + 8'(flat_present) + 8'd3 * (8'd26 - 8'(level[0]) - 8'(level[1]) - 8'(level[2]));
   assign bits_ich = 8'd17 + 8'(flat_present);
-  assign ich_cheaper = bits_ich <= bits_m;
   assign other_ich = ich_allowed && ich_cheaper;
   assign bits_other = other_ich ? bits_ich : bits_m;
-
-  assign room_m = 10'(bits_m) - 10'd1 - 10'(flat_present);
-  assign room_ich = 10'sd16;
-  assign m_fits = room_m <= room;
-  assign ich_fits = room_ich <= room;
-  assign budget_m = m_fits ? room_m : room;
-  assign budget_ich = ich_fits ? room_ich : room;
 
   // each budget less the three costs in one sum, whose sign decides
   assign left_m = budget_m - 10'(cost[0]) - 10'(cost[1]) - 10'(cost[2]);

@@ -474,23 +474,29 @@ module dsc_quant (
     end
 
     // pixel 2's widths for each outcome of pixel 1, selected after the
-    // widths by a copy of that outcome, so that the cost does not wait for
-    // the residual select
-    logic [3:0] held_fit_outcome;
+    // widths by copies of that outcome, one for each sign, so that the cost
+    // does not wait for the residual select
+    logic [3:0] held_over_outcome;
+    logic [3:0] held_under_outcome;
     logic [11:0] held_over_fit;
     logic [11:0] held_under_fit;
 
     (* keep *)
     always_ff @(posedge clk) begin
-      held_fit_outcome <= outcome_second;
+      held_over_outcome <= outcome_second;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      held_under_outcome <= outcome_second;
     end
 
     always_comb begin
       held_over_fit = '0;
       held_under_fit = '0;
       for (int i = 0; i < 4; i++) begin
-        held_over_fit = held_over_fit | ({12{held_fit_outcome[i]}} & residual_fit(held_over_choice[i]));
-        held_under_fit = held_under_fit | ({12{held_fit_outcome[i]}} & residual_fit(held_under_choice[i]));
+        held_over_fit = held_over_fit | ({12{held_over_outcome[i]}} & residual_fit(held_over_choice[i]));
+        held_under_fit = held_under_fit | ({12{held_under_outcome[i]}} & residual_fit(held_under_choice[i]));
       end
     end
 
@@ -526,33 +532,47 @@ module dsc_quant (
     );
   end
 
-  // room for a group's bits after its mode header
-  logic signed [15:0] room_budget;
-  logic signed [9:0] room;
+  // the other modes' sizes and the budgets, from the levels and the room
+  logic [7:0] bits_m;
+  logic ich_cheaper;
+  logic m_fits;
+  logic ich_fits;
+  logic signed [9:0] budget_m;
+  logic signed [9:0] budget_ich;
 
-  assign room_budget = rc_allowance - 16'sd1 - 16'(grp_flat_present);
-
-  always_comb begin
-    if (room_budget > 16'sd255) begin
-      room = 10'sd255;
-    end else if (room_budget < -16'sd1) begin
-      room = -10'sd1;
-    end else begin
-      room = 10'(room_budget);
-    end
-  end
+  dsc_mode_budget u_budget (
+    .level(level),
+    .flat_present(grp_flat_present),
+    .allowance(rc_allowance),
+    .bits_m(bits_m),
+    .ich_cheaper(ich_cheaper),
+    .m_fits(m_fits),
+    .ich_fits(ich_fits),
+    .budget_m(budget_m),
+    .budget_ich(budget_ich)
+  );
 
   // rest of the middle register
   logic [2:0][2:0] held_level;
   logic [2:0][6:0] held_half;
   logic [2:0][6:0] held_mask;
-  logic signed [9:0] held_room;
+  logic [7:0] held_bits_m;
+  logic held_ich_cheaper;
+  logic held_m_fits;
+  logic held_ich_fits;
+  logic signed [9:0] held_budget_m;
+  logic signed [9:0] held_budget_ich;
 
   always_ff @(posedge clk) begin
     held_level <= level;
     held_half <= half;
     held_mask <= mask;
-    held_room <= room;
+    held_bits_m <= bits_m;
+    held_ich_cheaper <= ich_cheaper;
+    held_m_fits <= m_fits;
+    held_ich_fits <= ich_fits;
+    held_budget_m <= budget_m;
+    held_budget_ich <= budget_ich;
   end
 
   // history candidates, chosen in the second cycle
@@ -560,6 +580,7 @@ module dsc_quant (
   logic [2:0][2:0] tail_valid;
   logic [2:0][4:0] select_index;
   logic [2:0] select_pass;
+  logic ich_allowed;
 
   assign search_valid = grp_slice_first ? 3'b000 : ich_best_valid;
   assign tail_valid = grp_slice_first ? 9'd0 : ich_tail_valid;
@@ -598,13 +619,12 @@ module dsc_quant (
   logic [2:0][3:0] predicted_used;
   logic [1:0] mode;
   logic predicted_chosen;
-  logic [1:0] fallback;
-  logic fallback_forced;
   logic [7:0] bits;
   logic [2:0][3:0] size;
   logic [2:0][4:0] zig;
 
   assign predicted_used = grp_slice_first ? 12'd0 : predicted;
+  assign ich_allowed = &select_pass;
 
   dsc_mode_decision u_decision (
     .fit_early(fit_early),
@@ -613,15 +633,18 @@ module dsc_quant (
     .level(held_level),
     .predicted(predicted_used),
     .flat_present(grp_flat_present),
-    .ich_allowed(&select_pass),
-    .room(held_room),
+    .ich_allowed(ich_allowed),
+    .bits_m(held_bits_m),
+    .ich_cheaper(held_ich_cheaper),
+    .m_fits(held_m_fits),
+    .ich_fits(held_ich_fits),
+    .budget_m(held_budget_m),
+    .budget_ich(held_budget_ich),
     .mode(mode),
     .predicted_chosen(predicted_chosen),
     .other_ich(other_ich),
     .p_within_m(p_within_m),
     .p_within_ich(p_within_ich),
-    .fallback(fallback),
-    .fallback_forced(fallback_forced),
     .bits(bits),
     .size(size),
     .zig(zig)
@@ -666,7 +689,7 @@ module dsc_quant (
   // P-mode selects, one for each group of loads
   logic [2:0] recon_chosen;
   logic [2:0] history_chosen;
-  logic [2:0] value_chosen;
+  logic [2:0][2:0] value_chosen;
   logic size_chosen;
 
   for (genvar c = 0; c < 3; c++) begin : g_chosen
@@ -684,12 +707,14 @@ module dsc_quant (
       .chosen(history_chosen[c])
     );
 
-    dsc_mode_select u_value_select (
-      .other_ich(other_ich),
-      .p_within_m(p_within_m),
-      .p_within_ich(p_within_ich),
-      .chosen(value_chosen[c])
-    );
+    for (genvar p = 0; p < 3; p++) begin : g_value
+      dsc_mode_select u_value_select (
+        .other_ich(other_ich),
+        .p_within_m(p_within_m),
+        .p_within_ich(p_within_ich),
+        .chosen(value_chosen[p][c])
+      );
+    end
   end
 
   dsc_mode_select u_size_select (
@@ -712,6 +737,9 @@ module dsc_quant (
   logic [2:0][3:0] size_group;
   logic [2:0][4:0] zig_group;
 
+  logic [2:0][2:0] fallback_forced_copy;
+  logic [2:0][2:0] fallback_indexed_copy;
+
   assign recon_p = {recon_third, held_recon_second, held_recon_first};
 
   for (genvar p = 0; p < 3; p++) begin : g_group
@@ -721,15 +749,25 @@ module dsc_quant (
       assign scaled_signed = scaled[p][c];
       assign residual[p][c] = 10'(scaled_signed >>> held_level[c]);
 
+      // the fallback mode again, for this pixel's loads alone
+      dsc_fallback_select u_fallback_select (
+        .ich_allowed(ich_allowed),
+        .ich_cheaper(held_ich_cheaper),
+        .ich_fits(held_ich_fits),
+        .m_fits(held_m_fits),
+        .forced(fallback_forced_copy[p][c]),
+        .indexed(fallback_indexed_copy[p][c])
+      );
+
       always_comb begin
-        if (fallback_forced) begin
+        if (fallback_forced_copy[p][c]) begin
           value_fallback[p][c] = forced_low[p][c] ? -10'sd1 : 10'sd0;
           if (c == 0) begin
             recon_fallback[p][c] = forced_low[p][c] ? 9'sd0 : 9'sd128;
           end else begin
             recon_fallback[p][c] = forced_low[p][c] ? -9'sd256 : 9'sd0;
           end
-        end else if (fallback == MODE_ICH) begin
+        end else if (fallback_indexed_copy[p][c]) begin
           value_fallback[p][c] = residual[p][c];
           recon_fallback[p][c] = component(ich_color[p], c);
         end else begin
@@ -738,7 +776,7 @@ module dsc_quant (
         end
       end
 
-      assign value[p][c] = ({10{value_chosen[c]}} & residual[p][c]) | ({10{!value_chosen[c]}} & value_fallback[p][c]);
+      assign value[p][c] = ({10{value_chosen[p][c]}} & residual[p][c]) | ({10{!value_chosen[p][c]}} & value_fallback[p][c]);
       if (p == 2) begin : g_last
         assign recon_group[p][c] = recon_last[c];
       end else begin : g_earlier
@@ -753,9 +791,9 @@ module dsc_quant (
 
   for (genvar c = 0; c < 3; c++) begin : g_size
     always_comb begin
-      if (fallback_forced) begin
+      if (fallback_forced_copy[0][c]) begin
         size_fallback[c] = 4'd1;
-      end else if (fallback == MODE_ICH) begin
+      end else if (fallback_indexed_copy[0][c]) begin
         size_fallback[c] = 4'd0;
       end else begin
         size_fallback[c] = ((c == 0) ? 4'd8 : 4'd9) - 4'(held_level[c]);

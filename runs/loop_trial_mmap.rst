@@ -496,3 +496,172 @@ the search's errors through ``u_high`` into ``dsc_history_select``
 through the level decode. Placement, hold and the fast corner were not run,
 so none of these changes has been measured on the placed paths.
 
+
+Fourth round, from the trial's paths
+------------------------------------
+
+Attempt Q's trial names three causes. In the second cycle the worst path
+starts at ``held_level`` (70 loads, 0.81 ns) and forms the M-mode size, the
+fit tests against the room and the budgets before the decision's sums. In
+the first cycle it runs from the search's errors through the second half's
+minimum tree (``u_high``, four compares deep) and the choice against the
+first half into ``dsc_history_select``. Rate control's path to the setup
+registers passes the level decode, whose two outputs drive 20 and 34 loads
+(1.8 ns).
+
+``scripts/loop_trial.sh`` did not list ``rtl/dsc_mode_select.sv``, which
+the third round had moved to a file of its own, so ``make loop-trial``
+stopped at elaboration. The file was added to the list, and the trial on
+the unchanged RTL then gave attempt Q's figures exactly.
+
+Changes
+~~~~~~~
+
+Attempt T forms the M-mode size, the history's comparison with it, both
+fit tests against the room and both budgets in the first cycle, in
+``dsc_mode_budget``, from the levels, the flatness and ``rc_allowance``. They
+replace ``held_room`` in the middle register (``held_bits_m``,
+``held_ich_cheaper``, ``held_m_fits``, ``held_ich_fits``,
+``held_budget_m``, ``held_budget_ich``, 31 flip-flops for 10), so the
+decision starts its sums from registers. No compare was added.
+
+Attempt U indexed the cost table by the scaled width and shifted the table
+by the level, in place of the fifteen shifts of the fit masks. Its table
+costs 690 more cells than the shifts, the level's 54 loads lead its worst
+path again, and the second cycle read 6.53 ns against T's 6.44 ns, so U was
+not kept.
+
+Attempt V replaces ``u_high`` and the choice after it with
+``dsc_best_merge``. The second half's entries are reduced in pairs and in
+fours, and the three fours, entry 28 and the first half's best are
+compared all at once, the earlier rank winning a tie as before. The path is
+three compares deep instead of five. The first cycle's path into
+``dsc_history_select`` arrives at 5.15 ns in V's repaired database (one
+``report_checks`` to those registers), against 6.53 ns in T, where it was
+the group's worst.
+
+Attempt W gave each component its own kept instance of the level decode
+(``dsc_level_decode``). It took 0.3 ns off the decode's fan-out, but the
+group ended at 5.43 ns against V's 5.45 ns, so W was not kept.
+
+Attempt X splits the second cycle's fan-out further. Pixel 1's registered
+outcome that selects pixel 2's widths has a copy for each sign, the
+symbols' value select is repeated for each pixel, and the fallback mode
+(forced midpoint or ICH) is formed again for each pixel and component in a
+kept ``dsc_fallback_select``, because in V's worst path the fallback's
+selects drove 56 and 82 loads. X's second-cycle gain is within the spread.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (arrival, ns)
+     - Q
+     - T
+     - U
+     - V
+     - W
+     - X
+   * - first cycle, into the middle register
+     - 6.80
+     - 6.53
+     - 6.53
+     - 6.02
+     - 6.06
+     - 6.00
+   * - second cycle, out of the middle register
+     - 6.88
+     - 6.44
+     - 6.53
+     - 6.10
+     - 6.15
+     - 6.03
+   * - next-group setup, from the predictor
+     - 5.99
+     - 5.70
+     - 5.70
+     - 5.72
+     - 5.70
+     - 5.72
+   * - rate control to the next group's setup
+     - 6.39
+     - 5.92
+     - 5.86
+     - 5.45
+     - 5.43
+     - 5.40
+   * - second cycle to the history
+     - 6.85
+     - 6.38
+     - 6.47
+     - 6.03
+     - 6.07
+     - 6.03
+   * - history to the search
+     - 6.30
+     - 6.24
+     - 6.32
+     - 6.08
+     - 6.14
+     - 6.00
+   * - cells without ABC's buffers
+     - 81,033
+     - 82,153
+     - 82,719
+     - 82,067
+     - 82,012
+     - 82,373
+
+Each attempt after T builds on the last one kept: U on T, V on T, W on V,
+and X on V. Groups whose RTL an attempt did not touch moved by up to
+0.47 ns between runs (rate control from T to V), so only the causes named
+above are read from the table.
+
+Attempt X is the state of ``rtl/``. Its report::
+
+    loop trial: 82373 cells without abc's buffers
+    == first cycle: into the middle register
+    u_quant/g_pixel[2].held_low_recon[0]$_DFF_P_/D (sg13g2_dfrbpq_1)    8.94    6.00    2.94 (MET)
+    == second cycle: out of the middle register
+    u_ich/pending_pixels[51]$_DFFE_PP_/D (sg13g2_dfrbpq_1)    8.95    6.03    2.92 (MET)
+    == rate control to the next group's setup
+    u_quant/corner[18]$_DFF_P_/D (sg13g2_dfrbpq_1)    8.95    5.40    3.55 (MET)
+    == history to the search
+    u_ich/g_double.g_pixel[1].held_error[88]$_DFFE_PP_/D (sg13g2_dfrbpq_1)    8.92    6.00    2.92 (MET)
+    loop trial: first cycle 6.00 ns
+    loop trial: second cycle 6.03 ns
+    loop trial: next-group setup 5.72 ns
+    loop trial: rate control to setup 5.40 ns
+    loop trial: second cycle to the history 6.03 ns
+    loop trial: history to the search 6.00 ns
+    loop trial: whole design 5.95 ns, limit 6.00 ns
+    loop trial: FAIL
+
+The chip bench, with the testbench as committed, passed bit for bit on the
+RTL of X (``signoff run signoff/dsc_chip.toml --only bench``, 17 of 17
+items, 160 s, ``bench_group_interval_cycles=2``, workload ending at
+323,680 ns as before). The bench was not run on T, U, V or W. The
+decision of U and of X with ``dsc_mode_budget`` and ``dsc_fallback_select``,
+and the merge of V, were also compared with the logic they replace in
+standalone random simulations (Verilator, two and three million cases, no
+difference). Each was first seen to fail on a changed copy.
+
+What remains
+~~~~~~~~~~~~
+
+Attempt X still fails the 6.0 ns gate, by 0.03 ns in the second cycle and
+in the path to the history. The repair works to that arrival, so every
+group it can mend ends near 6.0 ns. The second cycle's worst path now
+starts at pixel 2's running sum (``held_sum``), compares it with the
+thresholds, and selects the cost by the outcome before the decision's sums,
+so the level and the budgets no longer lead it. The first cycle's worst
+path is the MMAP chain into the middle register again. X has 1,340 cells
+more than Q. With ABC's buffers counted, ``dsc_best_merge`` has 3,093
+cells against 2,388 for the three trees it replaces, and ``dsc_ich`` 274
+fewer. ``dsc_mode_budget`` adds 253 cells, and the decision 476 although
+its logic only moved. Placement, hold and the fast corner were not run, so
+the placed causes (the decision's fan-out into ``a`` and the
+reconstruction, and the history's write-behind register) are not
+remeasured.

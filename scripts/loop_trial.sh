@@ -19,9 +19,11 @@ cd "$root"
 
 export LOOP_TRIAL_DIR=$out
 export LOOP_TRIAL_FILES="rtl/dsc_pkg.sv rtl/dsc_quant.sv rtl/dsc_quantizer.sv rtl/dsc_round.sv
-  rtl/dsc_midpoint.sv rtl/dsc_mode_decision.sv rtl/dsc_history_select.sv rtl/dsc_color_error.sv
-  rtl/dsc_mmap_setup.sv rtl/dsc_mmap_start.sv rtl/dsc_mmap_step.sv rtl/dsc_mmap_last.sv
-  rtl/dsc_rate_control.sv rtl/dsc_ich.sv rtl/dsc_best_entry.sv scripts/loop_trial.sv"
+  rtl/dsc_midpoint.sv rtl/dsc_mode_budget.sv rtl/dsc_mode_decision.sv
+  rtl/dsc_mode_select.sv rtl/dsc_fallback_select.sv rtl/dsc_history_select.sv
+  rtl/dsc_color_error.sv rtl/dsc_mmap_setup.sv rtl/dsc_mmap_start.sv rtl/dsc_mmap_step.sv
+  rtl/dsc_mmap_last.sv rtl/dsc_rate_control.sv rtl/dsc_ich.sv rtl/dsc_best_entry.sv
+  rtl/dsc_best_merge.sv scripts/loop_trial.sv"
 
 yosys -m slang -c scripts/loop_trial_synth.tcl > "$out/synth.log" 2>&1 \
   || { echo "loop trial: synthesis failed, see $out/synth.log" >&2; exit 1; }
