@@ -598,12 +598,11 @@ pads and the 70 um seal-ring offset. A side of 25 pads needs 2,000 um of the
 2,375 um between corner cells, so the die is set by the core, not by the
 pads.
 
-The group form of MMAP raised the cell area to 1,640,268 um2 at the second
-RTL freeze (commit ``6014cf7``, 122,700 cells without buffers and ties). At
-53% that would need a core of about 2,407 um and a die of about 3,107 um,
-larger than the frozen outline, which the die may not exceed. The core
-therefore stays at 2,315 um, and its utilization at floorplan is 57.3%,
-above the specified 53%.
+The group form of MMAP raised the cell area to 1,655,112 um2 at the second
+RTL freeze (commit ``0eb56bf``). At 53% that would need a core of about
+2,413 um and a die of about 3,113 um, larger than the frozen outline, which
+the die may not exceed. The core therefore stays at 2,315 um, and its
+utilization at floorplan is 57.6%, above the specified 53%.
 
 The data flows from the pixel pads on the west and north to the input FIFO
 at the northwest, through the engine in the west and centre above the line

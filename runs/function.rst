@@ -105,6 +105,20 @@ On the third round's RTL (``6014cf7``) the mutant check alone
 (``--only mutants -j 8``, 450 s) caught 28 of 30 overall (two others proved
 equivalent) and 18 of 20 in control logic.
 
+On the fourth round's RTL (``0eb56bf``, the frozen RTL) the function run at
+4 jobs (``make function`` in its own build folder, beside the third pass's
+detailed routing) passed lock, design, bench (17 of 17, 488 s), coverage
+(lines 99.7%, branches 98.8%) and mutants (1,121 s): 27 of 30 overall (90%,
+two others proved equivalent) and 18 of 20 in control logic (90%). Its five
+survivors, all among the six above, have no test yet:
+
+- ``dsc_sram_bist.sv:48``, ``enable_q`` of a rate buffer's BIST never reset;
+- ``dsc_scan_out.sv:12``, the scan output tie stuck at 0, its own value;
+- ``dsc_mode_decision.sv:59``, a bit of ``fit_group`` stuck at 1 in the
+  luma size of pixel 2's fourth outcome;
+- ``dsc_predictor.sv:348``, ``line_cycles_toggle`` never reset;
+- ``dsc_pixel_write.sv:86``, ``vs_q`` never reset.
+
 Four-state reset check on the netlist
 -------------------------------------
 

@@ -216,6 +216,15 @@ ideal clocks before the clock tree; area is standard-cell area.
      - not run
      - not run
      - 1.838
+   * - placement of the group-form loop, fourth round, whole stage
+     - ``0eb56bf`` (frozen)
+     - placement with repair, ``make place-timing``
+     - -0.314
+     - -1.1
+     - 0.032
+     - not run
+     - not run
+     - 1.822
 
 Records: ``loop_trial.rst`` (where the loop's middle register goes, and why
 the loop misses), ``loop_trial_mmap.rst`` (the loop of the group prediction

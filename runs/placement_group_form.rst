@@ -220,3 +220,53 @@ leaves a scaled residual register at 0.34 ns, runs 5.7 ns through
 reaches ``left[56]`` through a select copy at 9.12 ns against 8.78 ns
 required. The 130 failing endpoints are the ``left`` and reconstruction
 registers of the same decision.
+
+Fourth round
+------------
+
+The fourth round (``0eb56bf``, merged in ``149a309``) registers the other
+modes' sizes, fit tests and budgets in the first cycle, finds the search's
+best entry in one flat compare of five candidates, and repeats the fallback
+and value selects for each pixel (``runs/loop_trial_mmap.rst``, trial 6.00
+and 6.03 ns against 6.80 and 6.88 ns for the third round). Its whole
+``make place`` ran in its own build folder at 4 threads beside the third
+pass's detailed routing (about 40 minutes on the shared machine).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round, whole placement stage
+     - Before repair (ns)
+     - core_clk WNS (ns)
+     - TNS (ns)
+     - Failing endpoints
+     - Cell area at floorplan (um2)
+   * - third (``6014cf7``)
+     - -1.59
+     - -0.345
+     - -13.0
+     - 130
+     - 1,640,268
+   * - fourth (``0eb56bf``)
+     - -1.34
+     - -0.314
+     - -1.1
+     - 13
+     - 1,655,112
+
+``make place-timing`` reads, at the slow corner::
+
+    func   slow   setup core_clk          -0.314     -1.118        13
+    func   slow   setup path delay         0.937      0.000         0
+    func   slow   hold  core_clk           0.032      0.000         0
+
+bist reads the same. The decision's paths into ``a`` and the
+reconstruction no longer lead. The worst path now runs from ``grp_done``
+through rate control's QP select into the next group's setup
+(``g_setup[2].u_setup``) and ends at ``source_down[87]``, where one
+``xnor2_1`` drives 0.10 pF at 1.35 ns of slew (1.06 ns of delay): a long
+wire that the placement repair, without its buffer move, leaves alone, and
+that the repair after the tree, which buffers, can take. The fourth round
+meets the gate too, with a tenth of the third round's failing endpoints,
+so the RTL was frozen again at ``0eb56bf`` (57.6% at floorplan in the
+frozen core, 61% after the repair).
