@@ -192,3 +192,9 @@ a read in a write cycle failed the check as well.
 Run times are wall time on a machine shared with the place and route flow
 (load average about 16). The RTL form was not run to a result, because no
 RTL that Icarus can elaborate matches the current file list.
+
+On the netlist of the fourth round's RTL (``0eb56bf``, the frozen RTL),
+``make xcheck`` compiled in 17 s and simulated in 477 s::
+
+   XCHECK 17133 samples, 0 unknown, 1536 of 1536 stream words, 0 stream mismatches, 0 ring errors
+   XCHECK PASS
