@@ -58,9 +58,9 @@ cts:
 	$(REPAIR) RUN_LOG_NAME_STEM=4_3_repair_fast REPAIR_MODES="func bist shift" CORNERS=fast \
 	  REPAIR_CHECKS=hold REPAIR_HOLD_MARGIN=0.1 REPAIR_IN=4_2_repair_slow.odb REPAIR_OUT=4_cts.odb
 
-# after detailed routing: setup at the slow corner and hold at each corner
-# on extracted parasitics, then slew, capacitance and antennas
-# (scripts/post_route.mk), each change routed with every other net held
+# after detailed routing: hold at each corner on extracted parasitics, then
+# slew, capacitance and antennas (scripts/post_route.mk), each change
+# routed with every other net held
 ANTENNA_ROUNDS ?= 3
 
 route:

@@ -93,12 +93,13 @@ export FLOW_HOOKS = $(FLOW_DIR)
 export CTS_SETUP_PASSES ?= 10
 export CTS_TNS_END_PERCENT ?= 20
 
-# global routing with per-layer room for pin access; the incremental
-# repair is left out while core_clk misses by far. Antennas are repaired
-# on the global route, ahead of the decap cells that fill the free rows,
-# and again after detailed routing (flow/antennas.tcl)
+# global routing with per-layer room for pin access, then repair of the
+# design rules and of timing on the global route's parasitics, which see
+# the detours round the SRAMs that the placement estimate leaves out.
+# Antennas are repaired on the global route, ahead of the decap cells that
+# fill the free rows, and again after detailed routing (flow/antennas.tcl)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # decap cells before detailed routing, where they break no Metal1 rule

@@ -57,3 +57,35 @@ overflow after extra iterations, with 10.83 m of wire::
 
 The clock trunk rule went on 130 nets. Antenna repair found 510
 violations, inserted 293 jumpers for 261 nets, then 441 diodes.
+
+Detailed route
+--------------
+
+Detailed routing at 12 threads took 133 minutes (2 hours 5 minutes in the
+router), on a machine shared for most of that time with the fourth round's
+placement and its function run, and ended with no violation. Violations
+after each iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5, 6
+     - 7 to 9
+     - 10 to 13
+     - 14
+   * - Violations
+     - 54,493
+     - 25,892
+     - 25,102
+     - 1,189
+     - 67
+     - 11, 11
+     - 2, 2, 2
+     - 1
+     - 0

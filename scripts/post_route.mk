@@ -19,16 +19,17 @@ post-route:
 	  POST_ROUTE_IN=$(POST_ROUTE_IN) POST_ROUTE_OUT=$(POST_ROUTE_OUT) \
 	  POST_ROUTE_SLEW_MARGIN=$(POST_ROUTE_SLEW_MARGIN) POST_ROUTE_CAP_MARGIN=$(POST_ROUTE_CAP_MARGIN) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS)
 
-# setup at the slow corner, then hold at each corner, at the extracted
-# parasitics, one corner a session with every mode
+# hold at each corner on the extracted parasitics, one corner a session
+# with every mode. Setup is repaired at global route instead: a setup
+# session here stopped in its first sizing move with a segmentation fault
+# in the global router's callback (grt::GlobalRouter::addDirtyNet under
+# odb::dbInst::swapMaster), not traced further
 .PHONY: post-route-hold
 
-POST_ROUTE_TIMING = $(ORFS6) run RUN_SCRIPT=$(CURDIR)/flow/post_route_timing.tcl SCAN_EN_FREE=1
+POST_ROUTE_HOLD = $(ORFS6) run RUN_SCRIPT=$(CURDIR)/flow/post_route_hold.tcl SCAN_EN_FREE=1
 
 post-route-hold:
-	$(POST_ROUTE_TIMING) RUN_LOG_NAME_STEM=5_2_2_setup_slow POST_ROUTE_CHECK=setup \
-	  CORNERS=slow REPAIR_MODES="func bist" POST_ROUTE_IN=$(POST_ROUTE_IN) POST_ROUTE_OUT=5_2_2_setup_slow.odb
-	$(POST_ROUTE_TIMING) RUN_LOG_NAME_STEM=5_2_2_hold_fast POST_ROUTE_CHECK=hold \
-	  CORNERS=fast REPAIR_MODES="func bist shift" POST_ROUTE_IN=5_2_2_setup_slow.odb POST_ROUTE_OUT=5_2_2_hold_fast.odb
-	$(POST_ROUTE_TIMING) RUN_LOG_NAME_STEM=5_2_3_hold_slow POST_ROUTE_CHECK=hold \
+	$(POST_ROUTE_HOLD) RUN_LOG_NAME_STEM=5_2_2_hold_fast \
+	  CORNERS=fast REPAIR_MODES="func bist shift" POST_ROUTE_IN=$(POST_ROUTE_IN) POST_ROUTE_OUT=5_2_2_hold_fast.odb
+	$(POST_ROUTE_HOLD) RUN_LOG_NAME_STEM=5_2_3_hold_slow \
 	  CORNERS=slow REPAIR_MODES="func bist shift" POST_ROUTE_IN=5_2_2_hold_fast.odb POST_ROUTE_OUT=5_2_3_hold_slow.odb

@@ -1,5 +1,5 @@
-# setup or hold repair on the routed design at the extracted parasitics of
-# one corner, with every mode as a scene of its own. The placement estimate of
+# hold repair on the routed design at the extracted parasitics of one
+# corner, with every mode as a scene of its own. The placement estimate of
 # the repair after the tree reads hold at the SRAM inputs up to 0.29 ns,
 # elsewhere up to 0.16 ns, better than the routed design at the fast
 # corner. Both corners in one session would give a divided clock the slow
@@ -9,7 +9,7 @@ source $::env(FLOW_HOOKS)/post_route_nets.tcl
 
 set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
-  error "post-route repair takes one corner a session, not $corner"
+  error "post-route hold repair takes one corner a session, not $corner"
 }
 set libraries $::env([string toupper $corner]_LIB_FILES)
 foreach library $libraries {
@@ -40,20 +40,13 @@ read_spef [corner_spef $corner]
 
 proc report_scenes {stage} {
   foreach scene [get_scenes] {
-    puts [format "post-route %s %s, %s: setup %.3f ns, hold %.3f ns" $::env(POST_ROUTE_CHECK) $stage $scene \
+    puts [format "post-route hold %s, %s: setup %.3f ns, hold %.3f ns" $stage $scene \
       [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
   }
 }
 report_scenes before
 
-# setup without the buffer move, which strings buf_1 chains on the worst
-# paths (flow/place_repair.tcl)
-if {$::env(POST_ROUTE_CHECK) eq "setup"} {
-  repair_timing -setup -setup_margin 0 -sequence unbuffer,sizeup,swap,clone,split \
-    -repair_tns $::env(CTS_TNS_END_PERCENT) -max_passes $::env(CTS_SETUP_PASSES) -verbose
-} else {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
-}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
 report_scenes after
 
 place_changed_cells
