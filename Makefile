@@ -206,6 +206,11 @@ runs/layout_placed.png: $(RESULTS)/3_place.odb scripts/layout_picture.py
 runs/layout_routed.png: $(RESULTS)/6_final.def scripts/layout_picture.py
 	DEF=$(RESULTS)/6_final.def PNG=$@ LEFS="$(PICTURE_LEFS)" SIZE=1200 klayout -zz -r scripts/layout_picture.py
 
+# the chip after detailed routing, before the repairs that follow it
+runs/layout_drt.png: $(RESULTS)/5_2_1_drt.odb scripts/layout_picture.py
+	echo 'read_db $(RESULTS)/5_2_1_drt.odb; write_def build/layout_drt.def' | openroad -no_init -exit
+	DEF=build/layout_drt.def PNG=$@ LEFS="$(PICTURE_LEFS)" SIZE=1200 klayout -zz -r scripts/layout_picture.py
+
 # the changed chip of the ECO stage, from its final DEF
 runs/layout_eco.png: $(ECO_RESULTS)/6_final.def scripts/layout_picture.py
 	DEF=$(ECO_RESULTS)/6_final.def PNG=$@ LEFS="$(PICTURE_LEFS)" SIZE=1200 klayout -zz -r scripts/layout_picture.py

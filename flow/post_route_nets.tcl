@@ -120,38 +120,79 @@ proc drc_count {report} {
   return $count
 }
 
-# with every routed net held, new cells whose pins the held wires hem in
-# can leave violations that the router never clears (108 after 13
-# iterations in a trial); the nets then go free except the clock nets,
-# whose trunks a free reroute left open once, and the router repairs
-# round the rest
+# nets named in the router's violations, clock nets aside
+proc violation_nets {report} {
+  set block [ord::get_db_block]
+  set stream [open $report r]
+  set nets {}
+  foreach line [split [read $stream] "\n"] {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {![string match net:* $source]} {
+        continue
+      }
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "net $name of a routing violation not found"
+      }
+      if {![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  close $stream
+  return [dict values $nets]
+}
+
+# with every routed net held, the new cells' pins can lie under held wires
+# of other nets, and the router then keeps a few shorts that it cannot
+# clear (108 after 13 iterations in one trial, 12 from the fifth in
+# another). Those other nets lose their wires and are routed again with
+# the rest held, a few rounds at most, since the router cannot reroute a
+# released net once its guides are gone
+set ::held_route_iterations 6
+set ::held_route_rounds 4
+
 proc route_open_nets {drc_report} {
-  set nets [open_nets]
-  puts "nets to route: [llength $nets]"
-  if {![llength $nets]} {
-    return
-  }
-  hold_routed_nets
-  source $::env(FASTROUTE_TCL)
-  global_route -allow_congestion -critical_nets_percentage 0 -verbose
-  detailed_route -output_drc $drc_report \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-  release_held_nets
-  set violations [drc_count $drc_report]
-  puts "violations with every net held: $violations"
-  if {$violations} {
-    hold_routed_nets 1
+  for {set round 1} {$round <= $::held_route_rounds} {incr round} {
+    set nets [open_nets]
+    puts "round $round, nets to route: [llength $nets]"
+    if {![llength $nets]} {
+      return
+    }
+    hold_routed_nets
+    source $::env(FASTROUTE_TCL)
     global_route -allow_congestion -critical_nets_percentage 0 -verbose
-    detailed_route -output_drc $drc_report \
-      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    detailed_route -output_drc $drc_report -droute_end_iter $::held_route_iterations -verbose 1
     release_held_nets
+    set unrouted [lmap net $nets { expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]} }]
+    if {[llength $unrouted]} {
+      error "nets left without a wire: [join [lrange $unrouted 0 9] {, }]"
+    }
     set violations [drc_count $drc_report]
-    puts "violations with the clock nets held: $violations"
+    puts "round $round, violations with every other net held: $violations"
+    if {!$violations} {
+      return
+    }
+    set ripped 0
+    foreach net [violation_nets $drc_report] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr ripped
+      }
+    }
+    puts "round $round, nets of the violations routed again: $ripped"
+    if {!$ripped} {
+      break
+    }
   }
-  set unrouted [lmap net $nets { expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]} }]
-  if {[llength $unrouted]} {
-    error "nets left without a wire: [join [lrange $unrouted 0 9] {, }]"
-  }
+  puts "routing violations left after the held rounds: [drc_count $drc_report] (see $drc_report)"
 }
 
 # the wires of every net on the given cells go, so that they are routed

@@ -89,3 +89,80 @@ after each iteration:
      - 2, 2, 2
      - 1
      - 0
+
+Setup on the routed design
+--------------------------
+
+The first post-route session extracts the routed design with the kit's
+rules (capacitance scaled by 1.12 for the slow corner, as sign-off does)
+and reads, in func and bist at the slow corner::
+
+    post-route setup before, func_slow: setup -3.401 ns, hold -0.548 ns
+    [INFO RSZ-0094] Found 1143 endpoints with setup violations.
+
+against -0.331 ns (162 endpoints) with the placement estimate after the
+tree. The worst path runs through the substream multiplexer, which reads
+the three balance FIFOs. Its nets carry up to 0.34 pF: an ``xor2_1`` drives
+0.186 pF at 2.37 ns of slew and an ``a21oi_1`` 0.165 pF. The pins of
+``_0917_`` lie in a box of 26 by 272 um, below and above the
+``u_ss_fifo_y`` SRAM (x 1,962 to 2,665 um, y 1,853 to 1,990 um); its wire is
+909 um long (Metal3 604 um) and runs west to x = 1,786 um, round the SRAM's
+west end. The SRAMs obstruct Metal2 and Metal4, the vertical layers, and
+Metal5 is horizontal, so no signal crosses an SRAM from south to north. The
+stacked balance FIFOs stand flush with the core's east edge, so their
+channels are open only to the west, and logic of the multiplexer placed in
+two channels joins round the SRAM between them. The extracted capacitance
+per length (0.18 fF/um on that net) matches the placement estimate's
+0.173 fF/um, so the difference is the wire's length, not its extraction.
+
+The loop's own paths lost about 1 ns as well (``sym`` and
+``recon_pixels`` at -1.0 to -1.5 ns, the history's ``held_error`` up to
+-2.4 ns), and the resets' path bounds miss by up to 0.86 ns.
+
+The setup session then stopped in its first sizing move::
+
+    Signal 11 received
+     2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+     3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+     4# odb::dbInst::swapMaster(odb::dbMaster*)
+
+so setup is now repaired at global route on the global route's parasitics,
+which see the detours (``SKIP_INCREMENTAL_REPAIR = 0``), and the routed
+design keeps only the hold sessions.
+
+Channels of the stacked SRAMs
+-----------------------------
+
+A count of the signal nets that have a pin below and a pin above one SRAM,
+both within its width (so that their wire must go round it), gives 531 on
+the third pass's routed database and 533 on the fourth round's placement:
+most of them at the rate buffers (138 and 66), the balance FIFOs (75, 76
+and 41) and the input FIFO's lower SRAM (128).
+
+One attempt put soft placement blockages over the five channels between
+SRAMs stacked one above the other (the stacked balance FIFOs and rate
+buffers, and the input FIFO pair), so that global placement would keep
+logic out of them while the registers held at the SRAM pins stayed. On the
+fourth round's RTL it cut the count to 307, but core_clk read -3.31 ns
+before the placement repair, against -1.34 ns without the blockages, and
+-1.97 ns partway through the repair, where the run was stopped. The
+attempt was not kept.
+
+Held routing after the repair
+-----------------------------
+
+The fast-corner hold session of the routed design found 27 endpoints
+(-0.102 ns) and inserted 13 buffers, which left hold at +0.048 ns in func
+and bist and +0.080 ns in shift::
+
+    post-route hold before, func_fast: setup 4.726 ns, hold -0.102 ns
+    post-route hold after, func_fast: setup 4.726 ns, hold 0.048 ns
+
+Routing their 26 nets with the other 150,745 nets held stalled at 12
+violations from the fifth iteration, ten shorts and two spacing misses on
+Metal2 where a held wire of another net runs over a new buffer's pin. With
+the signal nets released and only the 1,806 clock nets held, the router
+kept 24 violations over four iterations, since a released net has lost
+its guides and the router does not reroute it. The routing of changed nets
+now takes the other nets of each violation off their wires and routes them
+again with the rest held, in up to four rounds of six iterations.

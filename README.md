@@ -10,77 +10,63 @@ prediction, indexed color history, midpoint prediction, delta-size VLC,
 three substreams, rate buffer); its bit-level syntax is defined in the
 specification.
 
-![routed chip](runs/layout_routed.png)
+![routed chip](runs/layout_drt.png)
 
-The routed chip of the second pass (RTL of `9ad775c`, flow of `d55382b`
-to `e8851a1`): pad ring, ten SRAMs, 60% utilization of the core. It is
-still the latest routed and signed-off-checked database; the RTL has
-changed since.
+The third pass after detailed routing (RTL of `6014cf7`, flow of
+`620fb6d`): pad ring, ten SRAMs, the balance FIFOs and rate buffers
+stacked on the east side, 61% utilization of the core after placement.
 
 ## Status
 
-Not signed off. The second pass (RTL `9ad775c`, serial MMAP loop) is the
-last database taken to a GDS and through the whole `signoff run`, with
-`SIGNOFF OPEN` and every failure on the pending list (`runs/second_pass.rst`,
-`runs/signoff.csv`). Its core clock missed by 4.85 ns because each pixel of
-a group waited for the full reconstruction of the one before it.
+Not signed off. No database of the group-form RTL has reached a GDS or a
+whole `signoff run` yet. The last one that did is the second pass (RTL
+`9ad775c`, serial MMAP loop, `SIGNOFF OPEN`, `runs/second_pass.rst`), and
+the pending list still quotes its figures where no later run has replaced
+them.
 
-The specification, the reference model, the cases and the RTL then moved
-to MMAP in the group form, in which a group's three pixels are predicted
-from the previous group's last reconstruction and the dequantized
-residuals of the earlier pixels (specification, Prediction). The stream
-stays decodable by the model's decoder, and the bench passes bit-exact
-(17 of 17). The loop trial met 7.0 ns a cycle unplaced (6.92 and 6.77 ns,
-`runs/loop_trial_mmap.rst`), and the first placement of that RTL reached
--2.59 ns (`runs/placement_group_form.rst`), against the gate of -0.47 ns.
-A second round of the RTL (`cff92d0`) takes the slice-start QP and the
-history update out of the loop's cycle, and its placement reached -1.184 ns
-(814 endpoints), where the mode decision's own depth and fan-out into `a`,
-the reconstruction and the history's write-behind register now bind. Its
-clock tree made no clone of a clock mux and left -1.506 ns with propagated
-clocks, and its global route has no overflow. A third round (`6014cf7`,
-the RTL of this commit) repeats the final select for each group of its
-loads and registers the predictor's next-group values; placed to detailed
-placement only, it reads -1.587 ns before repair, where the second round
-read -2.681 ns at the same stage. Its repair and the gate were not run.
-Figures in this section come from those runs unless a row names another.
+The reconstruction loop now follows MMAP's group form (specification,
+Prediction), and four rounds of its RTL have brought the placed core clock
+from -4.124 ns (serial loop) to -2.592, -1.184, -0.345 and -0.314 ns, the
+last two within the gate of -0.47 ns (`runs/placement_group_form.rst`).
+The third round (`6014cf7`) was frozen first and taken through the whole
+flow up to detailed routing (`runs/third_pass.rst`): after the tree and its
+repair, core_clk read -0.331 ns with every hold met; global routing had no
+overflow and detailed routing ended with no violation. On the extracted
+routed design, however, core_clk reads -3.401 ns (1,143 endpoints): nets
+whose pins lie on both sides of an SRAM detour round it, because the SRAMs
+block both vertical routing layers, and the loop's paths lost about 1 ns
+to longer wires as well. Setup is therefore now repaired at global route
+on the global route's parasitics, which see the detours; that change has
+not yet been run through a routed database.
 
-The RTL is therefore not frozen again, and no full pass has been run on the
-group-form RTL. Its synthesized size (120,470 cells, buffers and ties
-aside, first round) passes sign-off's size check, but its cell area no
-longer fits 53% utilization inside the frozen outline, which the locked
-limits hold the die to (56.7%, `floorplan_utilization`).
+The fourth round (`0eb56bf`) places with 13 failing endpoints against the
+third round's 130 and is the RTL frozen now: 123,950 cells, bench 17 of 17,
+coverage and mutants pass, and the four-state reset check passes on its
+netlist. Its tree and global route were started in this state of the flow.
 
-The flow's stages were changed for the next pass and tried on copies of
-the second pass's databases, each as its commit message and the pending
-list say: ports on the bond pads' Metal5, the pixel capture registers at
-the pixel clock pad and each SRAM's read registers at its pins, clock
-muxes and gates fixed before the tree, timing repair without the buffer
-move that built chains of `buf_1`, hold repair after the tree one corner a
-session with every mode, hold, slew, capacitance and antenna repair after
-detailed routing on extracted parasitics with every other net held (its
-routing has not converged in the trials), a change stage that leaves
-unchanged nets alone, and SRAM and BIST enables held off in test mode.
+The cell area of the group-form RTL no longer fits 53% utilization inside
+the frozen outline that the locked limits hold the die to (57.6%,
+`floorplan_utilization`).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| core clock, setup at the slow corner | 9.434 ns; placed WNS within 5% (-0.47 ns) | group form: loop trial 6.92 and 6.77 ns a cycle (gate 7.0); placed -2.592 ns, 2,047 endpoints (first round); second round placed -1.184 ns, 814 endpoints; third round -1.587 ns at detailed placement before repair (second round -2.681 there). Serial loop: sign-off -4.854 ns | `runs/loop_trial_mmap.rst`, `runs/placement_group_form.rst` (`cff92d0`), second pass | open |
+| core clock, setup at the slow corner | 9.434 ns; placed WNS within 5% (-0.47 ns) | placed: -0.314 ns, 13 endpoints (fourth round, frozen); -0.345 ns, 130 endpoints (third round). Third pass: -0.331 ns after the tree (placement parasitics, propagated clocks); -3.401 ns, 1,143 endpoints on the extracted routed design (detours round the SRAMs). Serial loop: sign-off -4.854 ns | `runs/placement_group_form.rst` (`0eb56bf`, `6014cf7`), `runs/third_pass.rst` | open |
 | other clocks and bounds, setup | met in every mode | met at both corners (second pass); met at placement of the group form | second pass, `make place-timing` | met |
-| hold | no violation in any mode or corner | second pass: pixel inputs -0.686 ns (slow), BIST to SRAM -0.083 ns (fast), stream outputs -0.262 ns (fast). The placement hooks of `8bf5c50` reach -0.26 ns on the pixel inputs at the placement estimate with a built tree, from -0.54 | second pass; trial on the frozen netlist | open |
+| hold | no violation in any mode or corner | third pass after the tree: every mode met at both corners (at least +0.060 ns slow, +0.100 ns fast, placement parasitics); -0.548 ns at the slow corner on the extracted routed design before the post-route hold sessions. Second pass (sign-off): pixel inputs -0.686 ns, BIST to SRAM -0.083 ns, stream outputs -0.262 ns | `make cts-timing`, `runs/third_pass.rst`; second pass | open |
 | electrical | Liberty's slew, capacitance and fanout | second pass: 329 slew and 154 capacitance misses at slow (SRAM outputs up to 501 fF, `test_mode` 3.98 ns); read registers now held at the SRAM pins (farthest 79 um) and `test_mode` buffered; the post-route repair on extracted parasitics took a copy from 395/177 to 237/106 before its routing stalled | second pass; trials | open |
 | clock insertion and skew | 3.5 ns, 0.6 ns at every corner | second pass with sign-off's SPEF: slow 2.62 to 3.20 ns, skew 0.58 ns; typical 1.72 to 2.14 ns, 0.42 ns; fast 1.16 to 1.51 ns, 0.35 ns. Sign-off's clock check: ring leaf slew 186 ps (limit 150), divider register 2.04 ns from the port mean in shift (limit 1.2) | `make clock-report` on the second pass, second pass | open |
-| scan chains | 16, balanced within one flop | 16 chains of 499 or 500 flops; flush passes, and no SRAM or BIST enable moves in the shift on a netlist of the test-mode hold (`8bd4564`) | `make scan-flush` | met |
+| scan chains | 16, balanced within one flop | third pass: 16 chains of 604 or 605 flops (9,673), flush not run on it. Serial loop: 16 chains of 499 or 500 flops; flush passes, and no SRAM or BIST enable moves in the shift on a netlist of the test-mode hold (`8bd4564`) | `make cts` (third pass), `make scan-flush` | met on the serial loop |
 | engine rate | at most 2.0 core cycles a group | 2.000 | bench `test=throughput`, group-form RTL | met |
-| bench on RTL | every run bit-exact against the model | 12 runs, 17 of 17 items | `signoff run --only bench`, `cff92d0` and `6014cf7` | met |
+| bench on RTL | every run bit-exact against the model | 12 runs, 17 of 17 items | `signoff run --only bench`, `6014cf7` and `0eb56bf` | met |
 | gate-level bench, equivalence, structure | every run on the netlists; proved, clean | 24 of 24; pass | second pass | met on the second pass; not run on the group form |
 | crossings | every crossing listed with its scheme | 10 of 10 (second pass); 12 of 12 on a placement of the test-mode hold | second pass; `--only crossings` | met |
 | coverage | 90% of lines and branches | passed | `--only coverage`, group-form RTL | met |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30 and 17 of 20 on the first round's RTL; the second round's RTL passes both bars too (`function_r2`); six survivors have no test yet (`runs/function.rst`) | `signoff run --only ...,mutants`, `cff92d0` | met |
-| four-state reset check | no control output unknown after reset | passes (17,133 samples, no unknown) | `make xcheck`, `8bd4564` | met |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30 and 18 of 20 on the frozen RTL; five survivors have no test yet (`runs/function.rst`) | `make function`, `0eb56bf` | met |
+| four-state reset check | no control output unknown after reset | passes on the synthesized netlist (17,133 samples, no unknown); Icarus cannot elaborate the frozen RTL itself | `make xcheck`, `0eb56bf` | met on the netlist |
 | virus power above every bench run | workload at or above all | workload 125.21 mW, burst run 124.61 mW (serial loop) | `make power-compare`, `9ad775c` | met on the serial loop; not run on the group form |
-| size | about 33,000 cells (estimate) | 120,470 cells in the synthesized netlist, buffers and ties aside (plan 100,000) | `--only size`, group-form RTL | size check passes; far over the estimate |
-| utilization at floorplan | 53% | 56.7% in the frozen 2,315 um core (56.3% for the first round) | `make floorplan`, `cff92d0` | open |
-| global route, detailed routing | no overflow; no violation | none; none after 11 iterations | second pass | met on the second pass |
+| size | about 33,000 cells (estimate) | 123,950 cells in the synthesized netlist, buffers and ties aside (plan 100,000) | `--only size`, `0eb56bf` | size check passes; far over the estimate |
+| utilization at floorplan | 53% | 57.6% in the frozen 2,315 um core | `make floorplan`, `0eb56bf` | open |
+| global route, detailed routing | no overflow; no violation | none (10.83 m); none after 14 iterations | third pass (`6014cf7`) | met on the third pass |
 | routing check | no violation, signals on Metal2 to Metal5 | second pass: 81 ports on TopMetal2; ports now made on Metal5 in the floorplan (the floorplan check passes) | second pass; `make check-floorplan` | open |
 | antennas | none | second pass: 70 nets | second pass | open |
 | static IR drop | 19.2 mV (1.6%) per rail at virus power | VDD 10.8 mV, VSS 8.85 mV at 132 mW in the core; at 1.25 times that power VDD 13.55 mV and VSS 11.07 mV, and 16.44 and 13.38 mV without the hot-spot straps | second pass; `make ir-compare` on it | met |
@@ -92,10 +78,21 @@ figures; `runs/index.rst` lists every run and record.
 
 Weaknesses found and not yet mended:
 
+- The placement estimate does not see that no signal can cross an SRAM
+  from south to north, so the stacked balance FIFOs' channels, open only to
+  the west, hold logic whose nets detour round the SRAMs after routing
+  (third pass: -3.401 ns against -0.331 ns after the tree). Repair at
+  global route is the flow's answer now; keeping the multiplexer's logic
+  out of those channels has not been tried.
+- A setup repair on the routed design stopped with a segmentation fault in
+  the global router's callback during its first sizing move.
+- The post-route stages' routing with every other net held has not
+  converged in its trials (108 violations left after 13 iterations); it now
+  falls back to holding only the clock nets, which has not been run.
+- Icarus cannot elaborate the frozen RTL (`dsc_ich`, `dsc_history_select`),
+  so the four-state reset check runs on the synthesized netlist.
 - The loop trial left out the history and the setup paths at first, and its
   figures have run 3 to 4 ns under the placed ones.
-- The post-route stages' routing with every other net held has not
-  converged in its trials (108 violations left after 13 iterations).
 - The Liberty models of `make views` have no arcs for the stream outputs,
   since the timing model cannot relate the internal divided clock to a pin.
 - The denser straps over the history array cover only its southern part on
@@ -106,7 +103,7 @@ Weaknesses found and not yet mended:
 - The bench's gearbox reset check switches `test_mode` inside a run, which
   the interface lists as static; the bench never runs with `test_mode` set,
   so a fault in the new enable holds is seen only by the scan flush.
-- Six mutants survive without a test (`runs/function.rst`).
+- Five mutants survive without a test on the frozen RTL (`runs/function.rst`).
 
 ## Hand-off
 
