@@ -225,6 +225,33 @@ ideal clocks before the clock tree; area is standard-cell area.
      - not run
      - not run
      - 1.822
+   * - third pass
+     - ``6014cf7``, flow of ``620fb6d``
+     - tree and repair, global route, detailed route, post-route hold (fast corner)
+     - -0.331 (tree, propagated); -3.401 (extracted routed design)
+     - -12.6 (tree); -959 (routed)
+     - +0.060 (tree); -0.548 slow, -0.102 fast (routed)
+     - 0
+     - 0 after detailed route
+     - 
+   * - channel blockages over stacked SRAMs
+     - ``0eb56bf``
+     - placement, stopped in the repair
+     - -3.31 (before repair), -1.97 (in the repair)
+     - -1,176 (before repair)
+     - not run
+     - not run
+     - not run
+     - 
+   * - fourth round, tree and global route
+     - ``0eb56bf``, flow of ``3f646cc``
+     - tree and repair; global route overflowed
+     - -0.262 (tree, propagated)
+     - 
+     - +0.031 (slow), +0.085 (fast)
+     - 2 (input FIFO channel mouth)
+     - not run
+     - 
 
 Records: ``loop_trial.rst`` (where the loop's middle register goes, and why
 the loop misses), ``loop_trial_mmap.rst`` (the loop of the group prediction
@@ -235,4 +262,6 @@ the second, third and fourth rounds, and the loop fence), ``first_pass.rst``
 (scan, clock tree, repair after the tree and routing), ``second_pass.rst``
 (the frozen RTL to GDS and the whole sign-off run), ``ir_first.rst`` (the
 first IR maps), ``eco_pass.rst`` (the change stage on the routed database),
-``placement_group_form.rst`` (the placements of the group-form loop).
+``placement_group_form.rst`` (the placements of the group-form loop),
+``third_pass.rst`` (the group-form RTL through detailed routing, the
+detours round the SRAMs, the held post-route routing).

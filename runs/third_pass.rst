@@ -166,3 +166,23 @@ kept 24 violations over four iterations, since a released net has lost
 its guides and the router does not reroute it. The routing of changed nets
 now takes the other nets of each violation off their wires and routes them
 again with the rest held, in up to four rounds of six iterations.
+
+The fourth round's tree and global route
+----------------------------------------
+
+The frozen fourth round (``0eb56bf``) was taken through the tree in its own
+build folder with the same flow. Its repair sessions read::
+
+    repair before, func_slow: setup -0.653 ns, hold -1.378 ns
+    repair after, func_slow: setup -0.262 ns, hold 0.031 ns
+    repair after, shift_slow: setup 2.379 ns, hold 0.019 ns
+    repair after, func_fast: setup 4.650 ns, hold 0.085 ns
+    repair after, shift_fast: setup 6.445 ns, hold 0.100 ns
+
+Its first global route, now with the repair on the global route's
+parasitics, stopped before that repair with two overflows (GRT-0116), one
+track short on Metal3 and on Metal5 at the east mouth of the input FIFO
+pair's channel (x 1,094 to 1,102 um, y 2,426 to 2,455 um), among the pixel
+input nets. The global route now keeps the horizontal layers' full room in
+the channels of stacked SRAMs and 60 um beyond their ends, and was started
+again.
