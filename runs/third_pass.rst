@@ -186,3 +186,19 @@ pair's channel (x 1,094 to 1,102 um, y 2,426 to 2,455 um), among the pixel
 input nets. The global route now keeps the horizontal layers' full room in
 the channels of stacked SRAMs and 60 um beyond their ends, and was started
 again.
+
+The rounds were then run on the same database. The first round again
+stalled at 12 violations and took 13 other nets off their wires. The
+second round's detailed route stopped at once::
+
+    [ERROR DRT-0218] Guide is not connected to design for net u_core/u_pixel_in/u_in_fifo_hi/u_bist/net68225
+    Error: post_route_hold.tcl, 53 DRT-0218
+
+on the nets taken off their wires, whose pins the global route, with every
+other net held as a supply net, did not reach. The routing of changed nets
+on a routed database is therefore still open, and the third pass stops at
+its detailed route: no repair after routing, fill or GDS was made from it.
+The next attempt follows the change flow of the stock scripts, an
+incremental global route around the repair and a detailed route of the
+whole design from its existing wires, with the clock trunks checked for
+opens afterwards.

@@ -86,9 +86,12 @@ Weaknesses found and not yet mended:
   out of those channels has not been tried.
 - A setup repair on the routed design stopped with a segmentation fault in
   the global router's callback during its first sizing move.
-- The post-route stages' routing with every other net held has not
-  converged in its trials (108 violations left after 13 iterations); it now
-  falls back to holding only the clock nets, which has not been run.
+- The post-route stages cannot yet route their changes on the routed
+  design: with every other net held the router stalls at a few shorts on
+  the new buffers' pins (12 on the third pass), with only the clock nets
+  held it keeps them (24), and rerouting the other nets of each violation
+  stops with DRT-0218 (`runs/third_pass.rst`). So `make route` does not
+  yet end, and no group-form database has a fill, a GDS or a sign-off run.
 - Icarus cannot elaborate the frozen RTL (`dsc_ich`, `dsc_history_select`),
   so the four-state reset check runs on the synthesized netlist.
 - The loop trial left out the history and the setup paths at first, and its
