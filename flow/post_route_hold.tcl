@@ -32,6 +32,14 @@ foreach mode $::env(REPAIR_MODES) {
 # resizer keeps for the nets that it makes, then the extracted parasitics
 # over it; in any other order the resizer stops or the estimate wins
 clear_rows
+
+# trial of the stock change flow: the global route follows the repair
+# incrementally and the detailed route starts from every existing wire
+set incremental [expr {[info exists ::env(POST_ROUTE_INCREMENTAL)] && $::env(POST_ROUTE_INCREMENTAL)}]
+if {$incremental} {
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+}
 extract_nominal_parasitics
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -50,7 +58,14 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violatio
 report_scenes after
 
 place_changed_cells
-route_open_nets $::env(REPORTS_DIR)/5_2_route_drc.rpt
+if {$incremental} {
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  puts "violations after the incremental route: [drc_count $::env(REPORTS_DIR)/5_2_route_drc.rpt]"
+} else {
+  route_open_nets $::env(REPORTS_DIR)/5_2_route_drc.rpt
+}
 if {![design_is_routed]} {
   error "design has unrouted nets"
 }
