@@ -202,3 +202,17 @@ The next attempt follows the change flow of the stock scripts, an
 incremental global route around the repair and a detailed route of the
 whole design from its existing wires, with the clock trunks checked for
 opens afterwards.
+
+A trial of the stock change flow (``POST_ROUTE_INCREMENTAL=1``, variant
+``incr`` from the same detailed-routed database) inserted the same 13 hold
+buffers, closed the incremental global route without a message, and
+started a detailed route of the whole design from its existing wires. Its
+pin access printed 22 ``DRT-1010`` errors (unsupported non-orthogonal
+wires, on existing nets at SRAM pins), and its first iteration reported
+no violation at 10% after three minutes; the run had not ended at this
+record's stop, so its result is unknown.
+
+The fourth round's second global route, with the channels' full
+horizontal room, was still in its extra iterations against overflow after
+45 of them at the stop; neither its overflow nor the repair on its
+parasitics is known.

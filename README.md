@@ -36,13 +36,17 @@ routed design, however, core_clk reads -3.401 ns (1,143 endpoints): nets
 whose pins lie on both sides of an SRAM detour round it, because the SRAMs
 block both vertical routing layers, and the loop's paths lost about 1 ns
 to longer wires as well. Setup is therefore now repaired at global route
-on the global route's parasitics, which see the detours; that change has
-not yet been run through a routed database.
+on the global route's parasitics, which see the detours; on the fourth
+round that global route first overflowed at a channel mouth and had not
+finished its second attempt at this commit. The post-route stages cannot
+yet route their changes on the routed design, so `make route` does not end
+and no group-form database has a fill, a GDS or a sign-off run.
 
 The fourth round (`0eb56bf`) places with 13 failing endpoints against the
 third round's 130 and is the RTL frozen now: 123,950 cells, bench 17 of 17,
 coverage and mutants pass, and the four-state reset check passes on its
-netlist. Its tree and global route were started in this state of the flow.
+netlist. After its tree and repair it reads -0.262 ns with every hold met
+(`runs/third_pass.rst`).
 
 The cell area of the group-form RTL no longer fits 53% utilization inside
 the frozen outline that the locked limits hold the die to (57.6%,
