@@ -214,5 +214,5 @@ record's stop, so its result is unknown.
 
 The fourth round's second global route, with the channels' full
 horizontal room, was still in its extra iterations against overflow after
-45 of them at the stop; neither its overflow nor the repair on its
-parasitics is known.
+45 of them and was stopped to free the machine before this stop; neither
+its final overflow nor the repair on its parasitics is known.

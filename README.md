@@ -37,8 +37,8 @@ whose pins lie on both sides of an SRAM detour round it, because the SRAMs
 block both vertical routing layers, and the loop's paths lost about 1 ns
 to longer wires as well. Setup is therefore now repaired at global route
 on the global route's parasitics, which see the detours; on the fourth
-round that global route first overflowed at a channel mouth and had not
-finished its second attempt at this commit. The post-route stages cannot
+round that global route first overflowed at a channel mouth, and its
+second attempt was stopped after 45 extra iterations against overflow. The post-route stages cannot
 yet route their changes on the routed design, so `make route` does not end
 and no group-form database has a fill, a GDS or a sign-off run.
 
