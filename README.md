@@ -111,6 +111,10 @@ Weaknesses found and not yet mended:
   the interface lists as static; the bench never runs with `test_mode` set,
   so a fault in the new enable holds is seen only by the scan flush.
 - Five mutants survive without a test on the frozen RTL (`runs/function.rst`).
+- The whole flow and the whole sign-off run together now take longer than
+  one working session (detailed routing about 2 hours, sign-off's DRC about
+  3 hours on the second pass), so `make signoff` from a clean checkout has
+  not been run on the group form.
 
 ## Hand-off
 
