@@ -65,7 +65,7 @@ ANTENNA_ROUNDS ?= 3
 
 route:
 	test -f $(RESULTS)/4_cts.odb || $(MAKE) cts
-	$(ORFS8) do-5_1_grt
+	$(ORFS8) do-5_1_grt CORNERS=slow
 	$(ORFS12) do-5_2_route SKIP_ANTENNA_REPAIR_POST_DRT=1
 	mv $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_1_drt.odb
 	$(MAKE) post-route-hold POST_ROUTE_IN=5_2_1_drt.odb

@@ -95,12 +95,18 @@ export CTS_TNS_END_PERCENT ?= 20
 
 # global routing with per-layer room for pin access, then repair of the
 # design rules and of timing on the global route's parasitics, which see
-# the detours round the SRAMs that the placement estimate leaves out.
-# Antennas are repaired on the global route, ahead of the decap cells that
-# fill the free rows, and again after detailed routing (flow/antennas.tcl)
+# the detours round the SRAMs that the placement estimate leaves out, and
+# the whole global route again (flow/global_route_repair.tcl; the stock
+# repair's incremental route has no congestion iterations). Antennas are
+# repaired on the global route, ahead of the decap cells that fill the free
+# rows, and again after detailed routing (flow/antennas.tcl)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
-export SKIP_INCREMENTAL_REPAIR = 0
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_repair.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export GRT_SETUP_MARGIN ?= 0.0
+export GRT_TNS_END_PERCENT ?= 20
+export GRT_HOLD_MARGIN ?= 0.05
 
 # decap cells before detailed routing, where they break no Metal1 rule
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decaps.tcl

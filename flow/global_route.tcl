@@ -2,45 +2,19 @@
 # the horizontal layers keep less, because the channels between the
 # stacked balance FIFOs leave their buses only horizontal tracks (the
 # first global route overflowed there with Metal3 at 0.5); set here rather
-# than for placement, which would read it as congestion
+# than for placement, which would read it as congestion. A region
+# adjustment of 0.0 over those channels was tried and dropped: on edges
+# that the macros leave without capacity it wraps round (GRT-0113,
+# "Underflow in reduce"), and Metal3 and Metal5 then read 4 and 8 times
+# their real resources. The fourth round's first global route overflowed
+# by one track on Metal3 and Metal5 at the input FIFO pair's east mouth
+# with 0.3 and 0.1 there; with 0.25 and 0.05 it ends without overflow
+# after 28 extra iterations (GRT_METAL3_ADJUST and GRT_METAL5_ADJUST set
+# them for a trial)
 set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal3 [expr {[info exists ::env(GRT_METAL3_ADJUST)] ? $::env(GRT_METAL3_ADJUST) : 0.25}]
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.1
-
-# channels between SRAMs stacked one above the other carry their buses on
-# the horizontal layers alone, and their mouths overflowed by one track
-# (the input FIFO pair, fourth round): there, and 60 um beyond each end,
-# the horizontal layers keep no room
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {round(60 * $dbu)}]
-set channel_limit [expr {round(250 * $dbu)}]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macro_boxes [$inst getBBox]
-  }
-}
-set core [$block getCoreArea]
-set channels 0
-foreach lower $macro_boxes {
-  foreach upper $macro_boxes {
-    set gap [expr {[$upper yMin] - [$lower yMax]}]
-    set left [expr {max([$lower xMin], [$upper xMin]) - $reach}]
-    set right [expr {min([$lower xMax], [$upper xMax]) + $reach}]
-    if {$gap <= 0 || $gap > $channel_limit || $right <= $left + 2 * $reach} {
-      continue
-    }
-    set region [list [expr {max($left, [$core xMin]) / double($dbu)}] [expr {[$lower yMax] / double($dbu)}] \
-      [expr {min($right, [$core xMax]) / double($dbu)}] [expr {[$upper yMin] / double($dbu)}]]
-    foreach layer {Metal3 Metal5} {
-      set_global_routing_region_adjustment $region -layer $layer -adjustment 0.0
-    }
-    incr channels
-  }
-}
-puts "channels with full horizontal room: $channels"
+set_global_routing_layer_adjustment Metal5 [expr {[info exists ::env(GRT_METAL5_ADJUST)] ? $::env(GRT_METAL5_ADJUST) : 0.05}]
 
 # clock trunks: the long, lightly loaded clock nets from the pads to the
 # roots and between the upper tree levels get double width and spacing

@@ -1,0 +1,41 @@
+# repair on the global route's parasitics, after the stock global route
+# stage (POST_GLOBAL_ROUTE_TCL). The routed third pass lost 3.1 ns against
+# the placement estimate on nets that the router laid two to four times
+# their pin box, each still driven by the smallest cell (runs/fourth_pass.rst);
+# the global route's parasitics see those wires. The stock repair at this
+# stage (SKIP_INCREMENTAL_REPAIR = 0) routes the repair's nets again
+# incrementally, without congestion iterations, and stopped there with
+# GRT-0116 on the fourth round, whose first route had needed 28 of them.
+# So the repair runs here, and the whole global route then runs again with
+# its iterations; an overflow that they leave stops the stage.
+#
+# The stage runs with the slow corner alone (CORNERS = slow on its command
+# line, Makefile): with both corners in one session the divided clock takes
+# the slow corner's latency at the fast one too, and the fourth round read
+# hold -4.953 ns at the fast corner on this stage's parasitics against
+# +0.085 ns in the tree stage's session of that corner alone. Hold at the
+# slow corner is repaired here, since the routed third pass missed it by
+# 0.548 ns at the pixel inputs, where the routed pix_clk tree arrives later
+# than the placement estimate had it; the fast corner keeps the tree
+# stage's margin of 0.1 ns.
+if {[llength [get_scenes]] != 1} {
+  error "the global route's repair takes one corner, not [get_scenes]"
+}
+source $::env(FLOW_HOOKS)/report_scenes.tcl
+
+estimate_parasitics -global_routing
+report_grt_timing "global route, before repair"
+
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns $::env(GRT_TNS_END_PERCENT) -verbose
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+
+global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt -verbose
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+estimate_parasitics -global_routing
+report_grt_timing "global route, after repair"

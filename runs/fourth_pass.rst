@@ -1,0 +1,82 @@
+Fourth pass: the frozen RTL routed with repair on the global route
+=================================================================
+
+The third pass (``runs/third_pass.rst``) read core_clk at -3.401 ns on its
+extracted routed design, against -0.331 ns after the tree. This record
+gives the causes read from that database, then the fourth pass of the
+frozen RTL (``0eb56bf``), whose setup and hold are now repaired on the
+global route's parasitics, a floorplan trial against the detours, and the
+routing of changes after detailed routing.
+
+Causes on the third pass's routed database
+------------------------------------------
+
+Read in scratch sessions on ``5_2_1_drt.odb`` (third pass, not committed
+scripts): the slow corner in func, propagated clocks, once with the
+extracted parasitics that the post-route stage wrote
+(``post_route_slow.spef``, capacitance x1.12) and once with the placement
+estimate on the same cells::
+
+    extracted:  setup -3.401 ns, 1,143 endpoints; hold -0.548 ns
+    estimate:   setup -1.000 ns (rst_n path bounds), core_clk -0.332 ns, 176 endpoints
+
+So the cells are the same; the wires are not.
+
+* The 63 worst endpoints (to -3.401 ns) are the substream multiplexer's
+  read pointers. Their path runs through three nets that the estimate
+  sized as short: an ``xor2_1`` drives 0.186 pF (1.89 ns), an
+  ``a21oi_1`` 0.165 pF (2.32 ns) and a ``buf_1`` 0.197 pF (1.03 ns). These
+  nets join logic in two channels of the stacked balance FIFOs round the
+  SRAM between them.
+* About 1,000 endpoints in the ICH's error registers, the quantizer's
+  ``left``, ``sym`` and ``recon_pixels`` read -0.1 to -2.4 ns. On the worst,
+  ``held_error[33]``, a ``nand2_1`` drives 0.270 pF (2.08 ns): net
+  ``u_core/u_ich/_03413_`` has 1,119 um of wire for a pin box of 290 um
+  (half perimeter), in the engine, away from every SRAM; an ``xor2_1``
+  further on drives 0.154 pF (1.57 ns).
+* Over the whole design the router laid 8.12 m of signal wire for 6.77 m
+  of pin-box half perimeter (1.20); 853 nets exceed their box by more than
+  300 um. The largest excess is at the input FIFO pair, whose read data
+  left the channel between the two SRAMs through its mouths: 2.0 to 3.4 mm
+  of wire for boxes of 0.4 to 0.6 mm.
+* Hold -0.548 ns at the slow corner: the pixel inputs' capture registers
+  (``pix_data[10]`` to ``data_q[10]``), where the routed ``pix_clk`` tree
+  arrives at 2.36 ns.
+
+The placement estimate sizes each driver for its net's pin box, so a net
+that the router lays two to four times longer keeps a driver of the
+smallest size. Repair on the global route's parasitics sees those wires,
+so setup and hold are now repaired there, at both corners.
+
+Global route of the fourth round
+--------------------------------
+
+The fourth round's tree (``runs/third_pass.rst``, -0.262 ns after its
+repair) was routed globally again in its own build folder, at 8 threads.
+
+* Region adjustments of 0.0 on Metal3 and Metal5 over the channels of
+  stacked SRAMs (the previous fix for the input FIFO mouth's overflow) wrap
+  round on edges without capacity: the router logged ``GRT-0113 Underflow
+  in reduce`` and read Metal3 and Metal5 at 4.3 and 8.0 times their
+  resources (-333% and -701% reduction), and was still in extra iterations
+  when stopped. Dropped.
+* With Metal3 at 0.25 and Metal5 at 0.05 (from 0.3 and 0.1), the route
+  ended without overflow after 28 extra iterations, with 10.90 m of wire.
+* The stock repair on the global route's parasitics (``SKIP_INCREMENTAL_REPAIR
+  = 0``) then ran its design repair (115 buffers, 25 cells resized, 18
+  minutes) and stopped in its incremental route of the changed nets::
+
+      [ERROR GRT-0116] Global routing finished with congestion.
+
+  since the incremental route runs no congestion iterations. The repair
+  now runs in the stage's own hook (``flow/global_route_repair.tcl``),
+  followed by the whole global route again with its iterations.
+* On the global route's parasitics, before repair::
+
+      global route, before repair, slow: setup -2.635 ns, hold -0.775 ns
+      global route, before repair, fast: setup 1.275 ns, hold -4.953 ns
+
+  The fast corner's hold is the divided clock's latency taken from the slow
+  corner in a session with both (the tree stage's fast session alone read
+  +0.085 ns), so the stage now runs with the slow corner alone and repairs
+  setup and hold there; the fast corner keeps the tree stage's hold margin.
