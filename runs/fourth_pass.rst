@@ -80,3 +80,27 @@ repair) was routed globally again in its own build folder, at 8 threads.
   corner in a session with both (the tree stage's fast session alone read
   +0.085 ns), so the stage now runs with the slow corner alone and repairs
   setup and hold there; the fast corner keeps the tree stage's hold margin.
+
+Routing changes on a routed database
+------------------------------------
+
+The trial of the stock change flow on the third pass (incremental global
+route round the hold repair, then a detailed route from every existing
+wire) had stopped with ``DRT-1010 Unsupported non-orthogonal wire`` on 58
+nets. Decoding those nets' wires from the database shows every segment
+orthogonal; each of the 58 has a point with a wire extension (the router's
+own way into an SRAM pin at the macro's edge), and the router's reader
+pairs such a point with the next path's point. 3,037 nets of the third
+pass carry such a point.
+
+A second trial on the third pass's routed database took those nets' wires
+off as well, with the electrical repair's changes (51 buffers, 79 cells
+resized; 395 changed nets and 2,858 with extended points, 3,253 nets
+without a wire), ran the incremental global route (194 nets rerouted, no
+overflow) and a detailed route from the remaining wires at 6 threads. No
+DRT-1010 came, but the first iteration ended with 1,366,227 violations
+(shorts 864,000, mostly Metal3; minimum area 425,000, mostly Metal2) after
+42 minutes, against 54,493 for the whole first iteration from scratch, and
+was stopped. The cause was not found in this session, so the flow keeps the
+held routing of changes (``flow/post_route_nets.tcl``), which stalls (third
+pass record), and ``make route`` still does not end.
