@@ -24,7 +24,7 @@ ORFS12 = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=12
 
 .PHONY: synth floorplan place place-timing ci-flow check-placed check-floorplan clean-flow
-.PHONY: cts route finish layout cts-timing eco eco-edit eco-report
+.PHONY: cts route finish layout cts-timing route-timing eco eco-edit eco-report
 
 synth:
 	$(ORFS) synth
@@ -122,6 +122,20 @@ cts-timing:
 	  for corner in slow fast; do \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl TIMING_ODB=4_cts.odb CORNERS=$$corner \
 	      TIMING_PROPAGATED=1 RUN_LOG_NAME_STEM=cts_timing_$${mode}_$$corner CONSTRAINTS_MODE=$$mode || exit 1; \
+	  done; \
+	done
+
+# setup and hold on the detailed route, before any post-route change, in
+# every mode at each corner alone, on the kit's extraction
+ROUTED ?= 5_2_1_drt.odb
+
+route-timing:
+	$(ORFS8) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_extract EXTRACT_ODB=$(ROUTED)
+	for mode in func bist shift; do \
+	  for corner in slow fast; do \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl TIMING_ODB=$(ROUTED) CORNERS=$$corner \
+	      TIMING_PROPAGATED=1 TIMING_SPEF=post_route_$$corner.spef \
+	      RUN_LOG_NAME_STEM=route_timing_$${mode}_$$corner CONSTRAINTS_MODE=$$mode || exit 1; \
 	  done; \
 	done
 

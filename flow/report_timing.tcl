@@ -11,7 +11,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(TIMING_PROPAGATED)]} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+# on a routed database, the extracted parasitics of the session's corner
+# (flow/extract.tcl); otherwise the placement estimate
+if {[info exists ::env(TIMING_SPEF)]} {
+  read_spef $::env(RESULTS_DIR)/$::env(TIMING_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # one corner a session, since a divided clock's latency mixes corners
 set corner [lindex $::env(CORNERS) 0]
