@@ -21,8 +21,16 @@
 if {[llength [get_scenes]] != 1} {
   error "the global route's repair takes one corner, not [get_scenes]"
 }
+#
+# The stock antenna repair of this stage is off (SKIP_ANTENNA_REPAIR). With
+# it ahead of this hook, repair_design stopped at once with EST-0104
+# ("inconsistent parasitics state") on the fourth round and on a floorplan
+# trial; the diodes' changes to the database are the likely cause, not a
+# proven one. The antennas are repaired here after the second route, and
+# the parasitics are estimated afresh (placement, then global route) first.
 source $::env(FLOW_HOOKS)/report_scenes.tcl
 
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 report_grt_timing "global route, before repair"
 
@@ -33,7 +41,7 @@ detailed_placement
 check_placement -verbose
 
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt -verbose
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+repair_antennas -iterations $::env(GRT_ANTENNA_ITERATIONS)
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 

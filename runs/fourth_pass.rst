@@ -101,6 +101,55 @@ overflow) and a detailed route from the remaining wires at 6 threads. No
 DRT-1010 came, but the first iteration ended with 1,366,227 violations
 (shorts 864,000, mostly Metal3; minimum area 425,000, mostly Metal2) after
 42 minutes, against 54,493 for the whole first iteration from scratch, and
-was stopped. The cause was not found in this session, so the flow keeps the
-held routing of changes (``flow/post_route_nets.tcl``), which stalls (third
-pass record), and ``make route`` still does not end.
+was stopped.
+
+A third trial on the same database made no change at all: it took off the
+3,037 nets with extended points, ran the incremental global route and the
+detailed route from the remaining wires (6 threads): 5,331 violations after
+the first iteration (34 minutes; shorts 2,316, spacing 1,583, the rest
+rechecks), a tenth of a first iteration from scratch (54,493).
+So the 1.37 million of the second trial come from something in its
+session that the third left out: the electrical repair's changes, the
+decap and filler cells taken out and put back, or the extraction, which
+ran in the same session before the router read the wires.
+
+Floorplan trial: the input FIFO in a row, the east column off the edge
+----------------------------------------------------------------------
+
+A trial in its own build folder changed the macro placement of the same
+synthesized netlist in two ways (the change is not in the committed flow):
+the input FIFO's two SRAMs stood in a row along the north edge from the
+west edge channel, pins south onto the engine (x 410 to 1,113 and 1,154 to
+1,857 um), instead of the face-to-face pair whose read data had detoured
+through the channel's mouths; and the east column of balance FIFOs and rate
+buffers stood 60 um in from the east edge (x 1,902 to 2,605 um), so that
+every channel between stacked SRAMs opened at both ends. Nets with pins
+below and above one SRAM within its width fell from 519 to 372 at global
+placement (input FIFO 114 to 7; the column 401 to 361).
+
+Its timing was worse at every step that was read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (slow corner, func)
+     - fourth round
+     - trial
+   * - placement repair, before
+     - -1.34 ns
+     - -2.27 ns
+   * - placed (``make place-timing``)
+     - -0.314 ns, 13 endpoints
+     - -0.545 ns, 262 endpoints
+   * - tree, after setup and hold repair
+     - -0.262 ns
+     - -0.953 ns
+   * - global route, before repair
+     - -2.635 ns, hold -0.775 ns
+     - -3.146 ns, hold -0.875 ns
+
+The worst paths of the trial stay in the quantizer (``left[54]``), whose
+region lost the room that the row and the column took from the engine
+(about 700 x 180 um at the north and 60 um along the column), and the
+tree's hold repair at the slow corner started from -3.28 ns (reset and
+ring registers), against -1.38 ns.
