@@ -30,6 +30,21 @@ if {[llength [get_scenes]] != 1} {
 # the parasitics are estimated afresh (placement, then global route) first.
 source $::env(FLOW_HOOKS)/report_scenes.tcl
 
+# the divider register's output is the divided clock's source: a data net
+# to the resizer, which tried to buffer it in a floorplan trial and stopped
+# (RSZ-3006, "Failed to insert buffer before loads for net u_core/div_toggle")
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[string match u_core/div_toggle* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
+}
+
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 report_grt_timing "global route, before repair"

@@ -12,29 +12,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set drc_report $::env(REPORTS_DIR)/5_2_route_drc.rpt
 
-# a gate that placement repair cloned keeps its original's path in its
-# name (clone_1_u_core/u_ring_clk_mux/u_mux), though no module instance
-# holds it, and no timer then finds it or its net in an extracted SPEF:
-# such names lose their dividers
-set modules {}
-foreach child [[$block getTopModule] getChildren] {
-  dict set modules [$child getName] 1
-}
-foreach object [concat [$block getInsts] [$block getNets]] {
-  set name [$object getName]
-  if {[regexp {^((?:[^/\\]|\\.)*)/} $name -> head] && ![dict exists $modules $head]} {
-    $object rename [string map {/ _} $name]
-    puts "post-route: $name renamed"
-  }
-}
+rename_cloned_paths
 
-# the nets that the repair makes carry the placement estimate until they
-# are extracted
+# the parasitics that flow/extract.tcl wrote from the detailed route, over
+# the placement estimate, which the nets made since then keep
 proc read_corner_parasitics {} {
-  extract_nominal_parasitics
   estimate_parasitics -placement
   foreach corner {slow fast} {
-    read_spef -corner $corner [corner_spef $corner]
+    read_spef -corner $corner $::env(RESULTS_DIR)/post_route_$corner.spef
   }
 }
 
@@ -53,18 +38,20 @@ proc report_electrical {stage} {
 # electrical repair at the corners' parasitics, with scan_en and
 # test_mode free so that their nets are buffered too
 clear_rows
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
 read_corner_parasitics
 report_electrical "before repair"
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $::env(POST_ROUTE_SLEW_MARGIN) -cap_margin $::env(POST_ROUTE_CAP_MARGIN) -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 place_changed_cells
-route_open_nets $drc_report
+route_changed_nets $drc_report
 
 source $::env(FLOW_HOOKS)/antennas.tcl
 
-read_corner_parasitics
-report_electrical "after repair"
+# the routed result's timing and electrical checks come from make
+# route-timing, whose extraction runs in a session of its own
 if {![design_is_routed]} {
   error "design has unrouted nets"
 }

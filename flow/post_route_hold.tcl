@@ -16,6 +16,7 @@ foreach library $libraries {
   read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/$::env(POST_ROUTE_IN)
+rename_cloned_paths
 
 set ::clock_tree_built 1
 foreach mode $::env(REPAIR_MODES) {
@@ -33,18 +34,10 @@ foreach mode $::env(REPAIR_MODES) {
 # over it; in any other order the resizer stops or the estimate wins
 clear_rows
 
-# trial of the stock change flow: the global route follows the repair
-# incrementally and the detailed route starts from every existing wire
-set incremental [expr {[info exists ::env(POST_ROUTE_INCREMENTAL)] && $::env(POST_ROUTE_INCREMENTAL)}]
-if {$incremental} {
-  source $::env(FASTROUTE_TCL)
-  global_route -start_incremental
-}
-extract_nominal_parasitics
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
-read_spef [corner_spef $corner]
+read_spef $::env(RESULTS_DIR)/post_route_$corner.spef
 
 proc report_scenes {stage} {
   foreach scene [get_scenes] {
@@ -57,18 +50,9 @@ report_scenes before
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
 report_scenes after
 
+# the changed nets lose their wires here and are routed with the
+# electrical repair's changes in one detailed route (flow/post_route.tcl)
 place_changed_cells
-if {$incremental} {
-  global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-  puts "violations after the incremental route: [drc_count $::env(REPORTS_DIR)/5_2_route_drc.rpt]"
-} else {
-  route_open_nets $::env(REPORTS_DIR)/5_2_route_drc.rpt
-}
-if {![design_is_routed]} {
-  error "design has unrouted nets"
-}
 filler_placement $::env(FILL_CELLS)
 source $::env(FLOW_HOOKS)/connect_supplies.tcl
 orfs_write_db $::env(RESULTS_DIR)/$::env(POST_ROUTE_OUT)

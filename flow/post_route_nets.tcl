@@ -1,7 +1,18 @@
-# a plain detailed_route on a routed database rips up and reroutes nets
-# whose pins did not change, the clock trunks among them (the first change
-# stage left 64 trunk nets open), so every net that keeps its wire is held
-# as special wiring while the nets without one are routed
+# routing of changes on a routed database. The post-route stages route
+# their changes from the existing wires (route_changed_nets): the changed
+# nets lose their wires (place_changed_cells), the global route follows the
+# changes incrementally (global_route -start_incremental before the first
+# change), and the detailed route starts from every wire left. No
+# extraction may run in such a session before the router: a trial with the
+# extraction in it ended its first iteration with 1.37 million violations,
+# one without it with 8,953, down to 839 after three (runs/fourth_pass.rst);
+# the stages read the parasitics that flow/extract.tcl wrote.
+#
+# The change stage (flow/eco.tcl) still holds every other net as special
+# wiring and routes only the nets without one (hold_routed_nets,
+# route_open_nets): a plain detailed_route there had rerouted nets whose
+# pins did not change, the clock trunks among them (64 trunk nets left
+# open on the second pass).
 
 proc hold_routed_nets {{only_clocks 0}} {
   set block [ord::get_db_block]
@@ -118,6 +129,52 @@ proc drc_count {report} {
   set count [regexp -all -line {^ *violation type:} [read $stream]]
   close $stream
   return $count
+}
+
+# the router's reader of an existing wire pairs a point that carries a
+# wire extension with the next path's point and stops on the result
+# (DRT-1010, "Unsupported non-orthogonal wire", on nets whose every segment
+# is orthogonal in the database: all 58 such nets of a trial had such a
+# point). The router writes these points where it reaches the SRAM pins,
+# so every net with one loses its wire and is routed again (3,037 nets on
+# the third pass)
+proc drop_extended_wires {} {
+  set decoder [odb::dbWireDecoder]
+  set dropped 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_POINT_EXT} {
+        odb::dbWire_destroy $wire
+        incr dropped
+        break
+      }
+    }
+  }
+  return $dropped
+}
+
+# ends the incremental global route that global_route -start_incremental
+# opened before the first change, then the detailed route from the existing
+# wires; a violation or an open net left stops the stage
+proc route_changed_nets {drc_report} {
+  puts "nets routed again for their extended points: [drop_extended_wires]"
+  puts "nets without a wire: [llength [open_nets]]"
+  global_route -end_incremental -verbose
+  detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  set violations [drc_count $drc_report]
+  set unrouted [llength [open_nets]]
+  puts "after the change routing: $violations violations, $unrouted nets without a wire"
+  if {$violations || $unrouted} {
+    error "change routing left $violations violations and $unrouted open nets (see $drc_report)"
+  }
 }
 
 # nets named in the router's violations, clock nets aside
@@ -288,6 +345,26 @@ proc place_changed_cells {} {
   check_placement -verbose
   source $::env(FLOW_HOOKS)/connect_supplies.tcl
   puts "nets to route again: [destroy_wires_of $changed]"
+}
+
+# a gate that placement repair cloned keeps its original's path in its
+# name (clone_1_u_core/u_ring_clk_mux/u_mux), though no module instance
+# holds it, and no timer then finds it or its net in an extracted SPEF:
+# such names lose their dividers, in the extraction's session and in every
+# session that reads its SPEF
+proc rename_cloned_paths {} {
+  set block [ord::get_db_block]
+  set modules {}
+  foreach child [[$block getTopModule] getChildren] {
+    dict set modules [$child getName] 1
+  }
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    set name [$object getName]
+    if {[regexp {^((?:[^/\\]|\\.)*)/} $name -> head] && ![dict exists $modules $head]} {
+      $object rename [string map {/ _} $name]
+      puts "renamed: $name"
+    }
+  }
 }
 
 # parasitics as sign-off extracts them: the kit's rules at nominal, with

@@ -14,6 +14,8 @@ if {[info exists ::env(TIMING_PROPAGATED)]} {
 # on a routed database, the extracted parasitics of the session's corner
 # (flow/extract.tcl); otherwise the placement estimate
 if {[info exists ::env(TIMING_SPEF)]} {
+  source $::env(FLOW_HOOKS)/post_route_nets.tcl
+  rename_cloned_paths
   read_spef $::env(RESULTS_DIR)/$::env(TIMING_SPEF)
 } else {
   estimate_parasitics -placement

@@ -113,6 +113,25 @@ session that the third left out: the electrical repair's changes, the
 decap and filler cells taken out and put back, or the extraction, which
 ran in the same session before the router read the wires.
 
+A fourth trial repeated the second with the extraction left out of the
+session: it read the corners' parasitics that the earlier extraction had
+written, took the decap and filler cells out, made the same electrical
+repair, put the cells back, took off the changed and extended-point wires
+(3,381 nets without a wire), and routed from the rest at 6 threads with at
+most 20 iterations. Violations after each iteration::
+
+    8,953  1,159  839  45  23  10
+
+So the extraction in the router's session is what broke the second trial
+(its wires as the extraction leaves them, not traced further). The
+post-route stages now work this way: ``flow/extract.tcl`` extracts in a
+session of its own and writes no database, the hold sessions and the
+electrical repair read its parasitics, the hold sessions leave their
+changed nets without wires, and the electrical repair's session routes all
+changes from the existing wires (``route_changed_nets``), then the antenna
+rounds the same way. The whole sequence has not yet run on a routed
+database of the fourth round.
+
 Floorplan trial: the input FIFO in a row, the east column off the edge
 ----------------------------------------------------------------------
 

@@ -1,6 +1,7 @@
 # repair after detailed routing: slew and capacitance at the corners'
-# extracted parasitics, then antenna diodes, each change routed with every
-# other net held (flow/post_route.tcl)
+# extracted parasitics (flow/extract.tcl), then antenna diodes; the hold
+# sessions' changes and these are routed together from the existing wires
+# (flow/post_route.tcl), at the detailed route's 12 threads
 ORFS6 = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
@@ -15,7 +16,7 @@ POST_ROUTE_CAP_MARGIN ?= 10
 .PHONY: post-route
 
 post-route:
-	$(ORFS6) run RUN_SCRIPT=$(CURDIR)/flow/post_route.tcl RUN_LOG_NAME_STEM=5_2_2_post_route \
+	$(ORFS12) run RUN_SCRIPT=$(CURDIR)/flow/post_route.tcl RUN_LOG_NAME_STEM=5_2_2_post_route \
 	  POST_ROUTE_IN=$(POST_ROUTE_IN) POST_ROUTE_OUT=$(POST_ROUTE_OUT) \
 	  POST_ROUTE_SLEW_MARGIN=$(POST_ROUTE_SLEW_MARGIN) POST_ROUTE_CAP_MARGIN=$(POST_ROUTE_CAP_MARGIN) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS)
 
