@@ -120,7 +120,11 @@ repair, put the cells back, took off the changed and extended-point wires
 (3,381 nets without a wire), and routed from the rest at 6 threads with at
 most 20 iterations. Violations after each iteration::
 
-    8,953  1,159  839  45  23  10
+    8,953  1,159  839  61  45  23  10  7  7  0
+
+It ended with no violation and no net without a wire after 10 iterations
+(90 minutes at 6 threads after 13 minutes of pin access; the first two
+iterations took 34 minutes each).
 
 So the extraction in the router's session is what broke the second trial
 (its wires as the extraction leaves them, not traced further). The
@@ -130,7 +134,8 @@ electrical repair read its parasitics, the hold sessions leave their
 changed nets without wires, and the electrical repair's session routes all
 changes from the existing wires (``route_changed_nets``), then the antenna
 rounds the same way. The whole sequence has not yet run on a routed
-database of the fourth round.
+database of the fourth round. Such a session costs about as much as a
+detailed route from scratch.
 
 Floorplan trial: the input FIFO in a row, the east column off the edge
 ----------------------------------------------------------------------
@@ -172,3 +177,22 @@ region lost the room that the row and the column took from the engine
 (about 700 x 180 um at the north and 60 um along the column), and the
 tree's hold repair at the slow corner started from -3.28 ns (reset and
 ring registers), against -1.38 ns.
+
+Repair on the global route's parasitics, fourth round
+-----------------------------------------------------
+
+With the stage at the slow corner alone and the repair in its hook
+(8 threads; pin access 17 minutes, global route 11 minutes with 28 extra
+iterations and no overflow), the fourth round read::
+
+    global route, before repair, slow: setup -2.787 ns, hold -1.506 ns
+
+The design repair took about 18 minutes (108 buffers, 25 cells resized; 105 slew
+and 45 capacitance misses). The setup repair, over 20% of the 1,257
+failing endpoints, took about 85 minutes and 2,500 iterations (704 cells sized up,
+240 buffers in, 40 out, 249 pin swaps) and ended at -0.935 ns with 979
+endpoints failing (TNS -150.5 ns), unable to repair the rest; its worst
+endpoints moved from the substream multiplexer to the ICH's error
+registers, the quantizer and the predictor's window. Hold then had 67
+failing endpoints at the slow corner, worst -1.506 ns at the pixel inputs
+(``data_q[26]``).

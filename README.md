@@ -32,15 +32,25 @@ The third round (`6014cf7`) was frozen first and taken through the whole
 flow up to detailed routing (`runs/third_pass.rst`): after the tree and its
 repair, core_clk read -0.331 ns with every hold met; global routing had no
 overflow and detailed routing ended with no violation. On the extracted
-routed design, however, core_clk reads -3.401 ns (1,143 endpoints): nets
-whose pins lie on both sides of an SRAM detour round it, because the SRAMs
-block both vertical routing layers, and the loop's paths lost about 1 ns
-to longer wires as well. Setup is therefore now repaired at global route
-on the global route's parasitics, which see the detours; on the fourth
-round that global route first overflowed at a channel mouth, and its
-second attempt was stopped after 45 extra iterations against overflow. The post-route stages cannot
-yet route their changes on the routed design, so `make route` does not end
-and no group-form database has a fill, a GDS or a sign-off run.
+routed design, however, core_clk reads -3.401 ns (1,143 endpoints;
+`make route-timing` gives the same figure). Read on that database
+(`runs/fourth_pass.rst`): the router laid many nets two to four times their
+pin box, round the SRAMs (the balance FIFOs' channels, the input FIFO
+pair's mouths) and through the dense engine, and each kept the smallest
+driver that the placement estimate had sized for its box.
+
+Setup and hold are therefore now repaired on the global route's parasitics
+at the slow corner, in the stage's own hook, followed by the whole global
+route again (`flow/global_route_repair.tcl`). On the fourth round that
+stage read -2.787 ns before its repair; the figures after it are in
+`runs/fourth_pass.rst`. A floorplan trial (input FIFO in a row on the north
+edge, the east column off the edge) was worse at every step read and is not
+in the flow. No group-form database has yet been through a whole
+`make route`, a fill, a GDS or a sign-off run. The post-route stages now route their changes from the
+existing wires, with the router's DRT-1010 avoided (points with wire
+extensions at the SRAM pins) and the extraction in a session of its own; a
+trial of the electrical repair's session on the third pass came down to 10
+violations in six iterations (`runs/fourth_pass.rst`).
 
 The fourth round (`0eb56bf`) places with 13 failing endpoints against the
 third round's 130 and is the RTL frozen now: 123,950 cells, bench 17 of 17,
@@ -94,8 +104,13 @@ Weaknesses found and not yet mended:
   design: with every other net held the router stalls at a few shorts on
   the new buffers' pins (12 on the third pass), with only the clock nets
   held it keeps them (24), and rerouting the other nets of each violation
-  stops with DRT-0218 (`runs/third_pass.rst`). So `make route` does not
-  yet end, and no group-form database has a fill, a GDS or a sign-off run.
+  stops with DRT-0218 (`runs/third_pass.rst`). The stages now route their
+  changes from the existing wires, with the extraction in a session of its
+  own and the wires with extended points (DRT-1010) taken off; a trial of
+  the electrical repair's session on the third pass came down to 10
+  violations in six iterations (`runs/fourth_pass.rst`), but the whole
+  sequence of `make route` has not yet run, and no group-form database has
+  a fill, a GDS or a sign-off run.
 - Icarus cannot elaborate the frozen RTL (`dsc_ich`, `dsc_history_select`),
   so the four-state reset check runs on the synthesized netlist.
 - The loop trial left out the history and the setup paths at first, and its
@@ -144,6 +159,7 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make loop-trial` | the loop's synthesized trial at the slow corner, unplaced, with the history and the setup paths |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow, each stage restarting from the saved database of the one before, in `build/flow/`; `route` ends with the post-route repair (`scripts/post_route.mk`), `finish` with the seal ring and fill in `dsc_chip.gds` |
+| `make route-timing` | the kit's extraction of the detailed route and setup and hold per path group in every mode at each corner alone, before any post-route change |
 | `make eco` | the change stage on the routed database (`flow/eco.tcl`), as the variant `eco`, for the last few violations |
 | `make scan-flush`, `make clock-report`, `make xcheck`, `make power-compare`, `make density GDS=...`, `make fill-rules GDS=...`, `make check-floorplan` | the project's own checks: scan flush through every chain with the memory enables watched, clock insertion and skew at every corner on sign-off's SPEF, four-state reset check in Icarus, virus power against every bench run, the kit's density, fill and grid rules, the floorplan and scan targets |
 | `make views`, `make ir-compare`, `make timing-excerpts` | the hand-off views, the drop maps before and after the hot-spot straps, the timing excerpts of the whole run |
