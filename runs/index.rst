@@ -252,6 +252,33 @@ ideal clocks before the clock tree; area is standard-cell area.
      - 2 (input FIFO channel mouth)
      - not run
      - 
+   * - fourth round, global route with repair on its parasitics
+     - ``0eb56bf``, flow of ``24e4b73``
+     - global route, design, setup and hold repair at the slow corner, global route again
+     - -2.787 before, -0.935 after the setup repair (global route parasitics)
+     - -476.7 before, -150.5 after
+     - -1.506 before (pixel inputs, slow)
+     - 0
+     - not run
+     - 
+   * - floorplan trial: input FIFO in a row, east column off the edge
+     - ``0eb56bf``, flow of ``24e4b73`` with the trial's macro placement
+     - placement, tree, global route with repair
+     - -0.545 (placed), -0.953 (tree), -3.144 (global route before repair)
+     - -33.8 (placed)
+     - -0.875 before repair (global route, slow)
+     - 0
+     - not run
+     - 
+   * - change routing from the existing wires, third pass
+     - ``6014cf7``
+     - electrical repair and detailed route of the changes on the routed database
+     - 
+     - 
+     - 
+     - 
+     - 1.37 million after one iteration with the extraction in the session; 0 after ten without it
+     - 
 
 Records: ``loop_trial.rst`` (where the loop's middle register goes, and why
 the loop misses), ``loop_trial_mmap.rst`` (the loop of the group prediction
@@ -264,4 +291,7 @@ the second, third and fourth rounds, and the loop fence), ``first_pass.rst``
 first IR maps), ``eco_pass.rst`` (the change stage on the routed database),
 ``placement_group_form.rst`` (the placements of the group-form loop),
 ``third_pass.rst`` (the group-form RTL through detailed routing, the
-detours round the SRAMs, the held post-route routing).
+detours round the SRAMs, the held post-route routing), ``fourth_pass.rst``
+(the causes read on the third pass's routed database, the repair on the
+global route's parasitics, the floorplan trial, the routing of changes
+from the existing wires).
