@@ -196,3 +196,13 @@ endpoints moved from the substream multiplexer to the ICH's error
 registers, the quantizer and the predictor's window. Hold then had 67
 failing endpoints at the slow corner, worst -1.506 ns at the pixel inputs
 (``data_q[26]``).
+
+The hold repair at the slow corner then moved slowly, since each round of
+buffers is followed by a legalization of all 149,000 cells: 10 delay
+buffers took the pixel inputs from -1.506 to -0.967 ns in its first ten
+minutes. On the tree stage's placement estimate these inputs had +0.031 ns,
+so on the global route's wires the ``pix_clk`` tree reaches the capture
+registers about 1.5 ns later than the estimate had it, as the routed third
+pass showed (-0.548 ns, ``runs/third_pass.rst``). The stage had not ended
+at this session's stop (hold repair, second global route and antennas
+still to run), so no detailed route of the fourth round exists.
