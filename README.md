@@ -42,15 +42,17 @@ driver that the placement estimate had sized for its box.
 Setup and hold are therefore now repaired on the global route's parasitics
 at the slow corner, in the stage's own hook, followed by the whole global
 route again (`flow/global_route_repair.tcl`). On the fourth round that
-stage read -2.787 ns before its repair; the figures after it are in
-`runs/fourth_pass.rst`. A floorplan trial (input FIFO in a row on the north
+stage read -2.787 ns before its repair and -0.935 ns (979 endpoints) after
+the setup repair; its hold repair at the pixel inputs (-1.506 ns there) had
+not ended at this stop, so the fourth round has no detailed route yet
+(`runs/fourth_pass.rst`, flow of `24e4b73`). A floorplan trial (input FIFO in a row on the north
 edge, the east column off the edge) was worse at every step read and is not
 in the flow. No group-form database has yet been through a whole
 `make route`, a fill, a GDS or a sign-off run. The post-route stages now route their changes from the
 existing wires, with the router's DRT-1010 avoided (points with wire
 extensions at the SRAM pins) and the extraction in a session of its own; a
-trial of the electrical repair's session on the third pass came down to 10
-violations in six iterations (`runs/fourth_pass.rst`).
+trial of the electrical repair's session on the third pass routed its
+changes to no violation in ten iterations (`runs/fourth_pass.rst`).
 
 The fourth round (`0eb56bf`) places with 13 failing endpoints against the
 third round's 130 and is the RTL frozen now: 123,950 cells, bench 17 of 17,
@@ -107,8 +109,8 @@ Weaknesses found and not yet mended:
   stops with DRT-0218 (`runs/third_pass.rst`). The stages now route their
   changes from the existing wires, with the extraction in a session of its
   own and the wires with extended points (DRT-1010) taken off; a trial of
-  the electrical repair's session on the third pass came down to 10
-  violations in six iterations (`runs/fourth_pass.rst`), but the whole
+  the electrical repair's session on the third pass routed its changes to
+  no violation in ten iterations (`runs/fourth_pass.rst`), but the whole
   sequence of `make route` has not yet run, and no group-form database has
   a fill, a GDS or a sign-off run.
 - Icarus cannot elaborate the frozen RTL (`dsc_ich`, `dsc_history_select`),
