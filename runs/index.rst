@@ -253,7 +253,7 @@ ideal clocks before the clock tree; area is standard-cell area.
      - not run
      - 
    * - fourth round, global route with repair on its parasitics
-     - ``0eb56bf``, flow of ``24e4b73``
+     - ``0eb56bf``, flow of ``9b3ed9f``
      - global route, design, setup and hold repair at the slow corner, global route again
      - -2.787 before, -0.935 after the setup repair (global route parasitics)
      - -476.7 before, -150.5 after

@@ -45,7 +45,7 @@ route again (`flow/global_route_repair.tcl`). On the fourth round that
 stage read -2.787 ns before its repair and -0.935 ns (979 endpoints) after
 the setup repair; its hold repair at the pixel inputs (-1.506 ns there) had
 not ended at this stop, so the fourth round has no detailed route yet
-(`runs/fourth_pass.rst`, flow of `24e4b73`). A floorplan trial (input FIFO in a row on the north
+(`runs/fourth_pass.rst`, flow of `9b3ed9f`). A floorplan trial (input FIFO in a row on the north
 edge, the east column off the edge) was worse at every step read and is not
 in the flow. No group-form database has yet been through a whole
 `make route`, a fill, a GDS or a sign-off run. The post-route stages now route their changes from the
@@ -66,7 +66,7 @@ the frozen outline that the locked limits hold the die to (57.6%,
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| core clock, setup at the slow corner | 9.434 ns; placed WNS within 5% (-0.47 ns) | placed: -0.314 ns, 13 endpoints (fourth round, frozen); -0.345 ns, 130 endpoints (third round). Third pass: -0.331 ns after the tree (placement parasitics, propagated clocks); -3.401 ns, 1,143 endpoints on the extracted routed design (drivers sized for pin boxes on nets routed two to four times longer). Fourth round on the global route's parasitics: -2.787 ns before and -0.935 ns after the setup repair there (979 endpoints), not yet detailed-routed. Serial loop: sign-off -4.854 ns | `runs/placement_group_form.rst` (`0eb56bf`, `6014cf7`), `runs/third_pass.rst`, `runs/fourth_pass.rst` (`0eb56bf`, flow of `24e4b73`) | open |
+| core clock, setup at the slow corner | 9.434 ns; placed WNS within 5% (-0.47 ns) | placed: -0.314 ns, 13 endpoints (fourth round, frozen); -0.345 ns, 130 endpoints (third round). Third pass: -0.331 ns after the tree (placement parasitics, propagated clocks); -3.401 ns, 1,143 endpoints on the extracted routed design (drivers sized for pin boxes on nets routed two to four times longer). Fourth round on the global route's parasitics: -2.787 ns before and -0.935 ns after the setup repair there (979 endpoints), not yet detailed-routed. Serial loop: sign-off -4.854 ns | `runs/placement_group_form.rst` (`0eb56bf`, `6014cf7`), `runs/third_pass.rst`, `runs/fourth_pass.rst` (`0eb56bf`, flow of `9b3ed9f`) | open |
 | other clocks and bounds, setup | met in every mode | met at both corners (second pass); met at placement of the group form | second pass, `make place-timing` | met |
 | hold | no violation in any mode or corner | third pass after the tree: every mode met at both corners (at least +0.060 ns slow, +0.100 ns fast, placement parasitics); -0.548 ns at the slow corner on the extracted routed design before the post-route hold sessions. Second pass (sign-off): pixel inputs -0.686 ns, BIST to SRAM -0.083 ns, stream outputs -0.262 ns | `make cts-timing`, `runs/third_pass.rst`; second pass | open |
 | electrical | Liberty's slew, capacitance and fanout | second pass: 329 slew and 154 capacitance misses at slow (SRAM outputs up to 501 fF, `test_mode` 3.98 ns); read registers now held at the SRAM pins (farthest 79 um) and `test_mode` buffered; the post-route repair on extracted parasitics took a copy from 395/177 to 237/106 before its routing stalled | second pass; trials | open |
