@@ -181,8 +181,8 @@ ring registers), against -1.38 ns.
 Repair on the global route's parasitics, fourth round
 -----------------------------------------------------
 
-With the stage at the slow corner alone and the repair in its hook
-(8 threads; pin access 17 minutes, global route 11 minutes with 28 extra
+With the stage at the slow corner alone and the repair in its hook (flow
+of ``9b3ed9f``, 6 threads; pin access 17 minutes, global route 11 minutes with 28 extra
 iterations and no overflow), the fourth round read::
 
     global route, before repair, slow: setup -2.787 ns, hold -1.506 ns
