@@ -168,9 +168,12 @@ Its timing was worse at every step that was read:
    * - tree, after setup and hold repair
      - -0.262 ns
      - -0.953 ns
-   * - global route, before repair
-     - -2.635 ns, hold -0.775 ns
-     - -3.146 ns, hold -0.875 ns
+   * - global route, before repair (slow corner alone)
+     - -2.787 ns, hold -1.506 ns
+     - -3.144 ns, hold -0.875 ns
+   * - global route, after its setup repair
+     - -0.935 ns, 979 endpoints, TNS -150.5 ns
+     - -1.206 ns, 1,187 endpoints, TNS -333.4 ns
 
 The worst paths of the trial stay in the quantizer (``left[54]``), whose
 region lost the room that the row and the column took from the engine

@@ -264,7 +264,7 @@ ideal clocks before the clock tree; area is standard-cell area.
    * - floorplan trial: input FIFO in a row, east column off the edge
      - ``0eb56bf``, flow of ``24e4b73`` with the trial's macro placement
      - placement, tree, global route with repair
-     - -0.545 (placed), -0.953 (tree), -3.144 (global route before repair)
+     - -0.545 (placed), -0.953 (tree), -3.144 before and -1.206 after the setup repair (global route)
      - -33.8 (placed)
      - -0.875 before repair (global route, slow)
      - 0
