@@ -24,7 +24,7 @@ ORFS12 = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=12
 
 .PHONY: synth floorplan place place-timing ci-flow check-placed check-floorplan clean-flow
-.PHONY: cts route finish layout cts-timing route-timing eco eco-edit eco-report grt-probe
+.PHONY: cts route finish layout cts-timing route-timing eco eco-edit eco-report grt-probe layer-rc
 
 synth:
 	$(ORFS) synth
@@ -142,6 +142,18 @@ route-timing:
 	      RUN_LOG_NAME_STEM=route_timing_$${mode}_$$corner CONSTRAINTS_MODE=$$mode || exit 1; \
 	  done; \
 	done
+
+# per-layer capacitance fitted to the kit's extraction of a detailed route
+LAYER_RC_ROUND ?= r4
+
+layer-rc:
+	mkdir -p build/layer_rc
+	$(ORFS) FLOW_VARIANT=$(LAYER_RC_ROUND) run RUN_SCRIPT=$(CURDIR)/scripts/layer_rc.tcl RUN_LOG_NAME_STEM=layer_rc \
+	  LAYER_RC_ODB=5_2_1_drt.odb LAYER_RC_SPEF=post_route_slow.spef LAYER_RC_CSV=$(CURDIR)/build/layer_rc/$(LAYER_RC_ROUND).csv \
+	  CORNERS=slow CONSTRAINTS_MODE=func
+	python3 scripts/layer_rc_fit.py build/layer_rc/$(LAYER_RC_ROUND).csv $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+	  > build/layer_rc/layer_rc.tcl
+	mv build/layer_rc/layer_rc.tcl flow/layer_rc.tcl
 
 # the first global route of a variant's tree and its timing, without the
 # repair (flow/grt_probe.tcl), to judge a routing setting; the stage ends

@@ -78,6 +78,16 @@ export MAX_ROUTING_LAYER = Metal5
 # and -2.554 ns, without overflow (make grt-probe)
 export CLOCK_ROUTING_LAYERS ?= Metal4-$(MAX_ROUTING_LAYER)
 
+# wire parasitics of the estimates: the platform's per-layer values, or
+# with LAYER_RC = fit the capacitance fitted to the kit's extraction of the
+# fourth round's detailed route (flow/layer_rc.tcl, make layer-rc). The
+# platform's Metal5 value is less than half the extracted one, and the
+# fourth round's global route read its worst net at 0.23 pF for 0.43
+LAYER_RC ?= platform
+ifeq ($(LAYER_RC),fit)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+endif
+
 # clock tree: clock roots beside their pads and the scan chains first; the
 # repair after the tree runs in its own sessions (flow/repair_mode.tcl)
 # the stage metrics' report_checks did not end after the tree (stopped

@@ -5,7 +5,7 @@ read_db $::env(ECO_IN)
 
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_DIR)/dsc_chip.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [expr {[info exists ::env(LAYER_PARASITICS_FILE)] ? $::env(LAYER_PARASITICS_FILE) : "$::env(PLATFORM_DIR)/setRC.tcl"}]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 

@@ -31,7 +31,7 @@ foreach mode $::env(REPAIR_MODES) {
 # over it; in any other order the resizer stops or the estimate wins
 clear_rows
 
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [expr {[info exists ::env(LAYER_PARASITICS_FILE)] ? $::env(LAYER_PARASITICS_FILE) : "$::env(PLATFORM_DIR)/setRC.tcl"}]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 read_spef $::env(RESULTS_DIR)/post_route_$corner.spef

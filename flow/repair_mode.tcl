@@ -27,7 +27,7 @@ foreach mode $::env(REPAIR_MODES) {
 foreach mode $::env(REPAIR_MODES) {
   define_scene ${mode}_$corner -mode $mode -liberty $libraries
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [expr {[info exists ::env(LAYER_PARASITICS_FILE)] ? $::env(LAYER_PARASITICS_FILE) : "$::env(PLATFORM_DIR)/setRC.tcl"}]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 

@@ -7,7 +7,7 @@ if {[info exists ::env(TIMING_PROPAGATED)]} {
   set ::clock_tree_built 1
 }
 source $::env(CONSTRAINTS_DIR)/dsc_chip.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [expr {[info exists ::env(LAYER_PARASITICS_FILE)] ? $::env(LAYER_PARASITICS_FILE) : "$::env(PLATFORM_DIR)/setRC.tcl"}]
 if {[info exists ::env(TIMING_PROPAGATED)]} {
   set_propagated_clock [all_clocks]
 }

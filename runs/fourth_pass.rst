@@ -435,3 +435,47 @@ the same sizing had gained 2.7 ns, where the worst drivers could still be
 sized. Why the detailed route lays a single-load net of the quantizer
 over 0.43 pF, against the global route's parasitics that the stage had
 repaired, has not been read yet.
+
+Global route estimate against the kit's extraction
+--------------------------------------------------
+
+The worst net of the detailed route (``g_setup[2].source_down_next[27]``,
+from ``u_setup/_1502_`` at (1930, 828) to ``source_down[87]`` at
+(2053, 351), 599 um of pin box) was read in both databases with
+``openroad -python`` (guides and wire per layer)::
+
+    database      Metal2  Metal3  Metal4  Metal5  total (um)
+    5_1_grt guides   108     346     562    1138   2168
+    5_2_1_drt wire    28     259     468    1110   1866
+
+So the detailed route follows its guides. The detour is the global
+route's: it leaves the quantizer westwards on Metal5, drops through the
+channel between the chroma line buffers at x = 1303 and returns eastwards
+on Metal5 along the bottom edge of the line buffers, where the direct way
+through the channel between ``u_line_buf_cg`` and ``u_rate_buf_lo`` is
+congested. The same route reads 0.228 pF of wire on the global route's
+parasitics (slack -0.988 ns) and 0.424 pF on the kit's extraction (slack
+-2.930 ns), in the same session setup. The loss is therefore the estimate,
+not the detailed route.
+
+A fit of the extracted wire capacitance (slow corner) against the detailed
+route's length per layer, over the 55,868 nets of at least 20 um
+(``make layer-rc``: ``scripts/layer_rc.tcl``, ``scripts/layer_rc_fit.py``),
+gives in fF/um::
+
+    layer    platform  fitted  share of wire
+    Metal2    0.169     0.174    21.4%
+    Metal3    0.183     0.211    40.7%
+    Metal4    0.166     0.190    23.6%
+    Metal5    0.086     0.183    14.3%
+
+The fit leaves 11.0% of the total capacitance as absolute error per net.
+Summed over the nets, the platform's values give 1.24 nF against 1.49 nF
+extracted, 0.170 nF against 0.258 nF on the 1,307 nets with more than
+300 um of Metal5. The platform's resistance predicts the two-pin nets'
+extracted resistance within 1.8% in total and is kept; a per-length fit of
+it is thrown off by the vias. The fitted values are in ``flow/layer_rc.tcl``
+(generated) and are used by every estimate when ``LAYER_RC = fit``. With
+the platform's Metal5 value every repair before detailed routing saw the
+long, upper-layer nets at about half their load, which is where the
+round lost 1.2 ns between the global route and the extraction.
