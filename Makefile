@@ -196,7 +196,7 @@ clean-flow:
 	rm -rf $(FLOW_WORK)/*/ihp-sg13g2/dsc_chip/$(FLOW_VARIANT)
 
 # sign-off and the project's checks
-SIGNOFF = signoff run signoff/dsc_chip.toml -j 4
+SIGNOFF = signoff run signoff/dsc_chip.toml -j 4 -D results=$(RESULTS)
 
 .PHONY: ci function early cases signoff
 
