@@ -479,3 +479,25 @@ it is thrown off by the vias. The fitted values are in ``flow/layer_rc.tcl``
 the platform's Metal5 value every repair before detailed routing saw the
 long, upper-layer nets at about half their load, which is where the
 round lost 1.2 ns between the global route and the extraction.
+
+Power comparison on the fourth round's netlist
+----------------------------------------------
+
+``make power-compare FLOW_VARIANT=r4`` on the synthesized netlist of
+``0eb56bf`` with the bench of ``aeed4de`` (every bench run simulated on the
+netlist, activity as SAIF, power at the typical corner with no wire
+load)::
+
+    run                   window_us   power_mw    core_mw  annotated_%
+    test=workload             350.7    139.148     95.999         99.6
+    test=bursts               756.4    138.549     95.438         99.6
+    test=throughput            60.7    132.843     91.511         99.6
+    test=input_error         1469.2    118.772     83.587         99.6
+    test=ich                  261.7    111.625     81.503         99.6
+    test=frames               573.1    105.058     77.250         99.6
+    POWER COMPARE PASS
+
+The virus run (``workload``) stays above every other run, by 0.6 mW over
+the burst run. This is the synthesized netlist without the tree, the
+buffers of the repairs or routed parasitics; the comparison has not been
+run on the routed netlist.
