@@ -82,8 +82,12 @@ export CLOCK_ROUTING_LAYERS ?= Metal4-$(MAX_ROUTING_LAYER)
 # with LAYER_RC = fit the capacitance fitted to the kit's extraction of the
 # fourth round's detailed route (flow/layer_rc.tcl, make layer-rc). The
 # platform's Metal5 value is less than half the extracted one, and the
-# fourth round's global route read its worst net at 0.23 pF for 0.43
-LAYER_RC ?= platform
+# fourth round's global route read its worst net at 0.23 pF for 0.43.
+# The fitted values are the default: the fourth round's sign-off run found
+# 105 slew and 42 capacitance misses at the slow corner on long upper-layer
+# nets that every repair before detailed routing had seen at about half
+# their load
+LAYER_RC ?= fit
 ifeq ($(LAYER_RC),fit)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 endif
