@@ -501,3 +501,100 @@ The virus run (``workload``) stays above every other run, by 0.6 mW over
 the burst run. This is the synthesized netlist without the tree, the
 buffers of the repairs or routed parasitics; the comparison has not been
 run on the routed netlist.
+
+Post-route sequence of the fourth round
+---------------------------------------
+
+``make route`` then ran the rest of its sequence on the fourth round's
+detailed route (variant ``r4``, post-route scripts of ``9db3564``, unchanged in effect up to ``d12390d``; the post-route setup
+session's database of the trial above was reused), each session reading
+the kit's extraction of the database before it:
+
+* hold at the fast corner: -0.189 ns to +0.031 ns with 47 delay buffers;
+  the shift links' -0.557 ns among them were mended;
+* hold at the slow corner in func: -0.268 ns to +0.200 ns with 8 buffers;
+  shift at the slow corner +0.141 ns;
+* post-route design repair: 164 slew and 70 capacitance misses before it,
+  1 buffer inserted and 6 cells resized;
+* change routing from the existing wires: no violation and no open net;
+* antennas: 95, 14, 3 and 0 nets over three rounds of diodes and
+  rerouting.
+
+The fill cells, the flow's final stage, its GDS and the seal ring and fill
+(``make finish``) then completed. The fourth round thus reached a GDS, the
+first database of the group-form loop to do so.
+
+Whole sign-off run of the fourth round
+--------------------------------------
+
+``signoff run signoff/dsc_chip.toml -j 10 -D results=.../r4 --out
+build/signoff/dsc_chip`` on that GDS and database took about 3.4 hours
+(its DRC about 110 minutes). Verdict: ``SIGNOFF FAIL``, 22 checks passed.
+
+Passed: lock, design, size, structure, placement, bench (17 of 17), equiv,
+coverage, grid, parasitics, corners, crossings, gatesim (24 of 24 on the
+final netlist, the BIST run and its fault-injection run among them),
+mutants (the scan output tie and ``line_cycles_toggle`` survive),
+constrained, exceptions, sdc, power (189.1 mW), macros, ir, lvs (24 of 24)
+and goals. The antenna and routing checks found nothing; they failed only
+because their pending rows named nothing that failed, and the rows are
+gone.
+
+Failed or open::
+
+    slack       setup core_clk -2.860 ns in func and bist at the slow corner,
+                703 of 20,396 endpoints, TNS -183.3 ns; hold only shift at
+                the fast corner, -0.081 ns (pix_data[3] to a write_group
+                register)
+    electrical  slow: 105 slew and 42 capacitance misses; worst u_setup/_1502_
+                (xnor2_1) on 428 fF with 5.46 ns, a fanout buffer on 408 fF;
+                typical: the input FIFO's B_DIN at 1.82 ns against 0.48 ns
+    clocks      u_write/vs_q clock pin at 373 ps slew at the typical corner;
+                shift: the divider register 1.98 ns (slow) and 1.32 ns
+                (typical) from the port registers' mean, limit 1.2 ns
+    drc         only GFil.g: global GatPoly density 14.96% against 15%;
+                Metal1 40.5%, Metal2 42.9%, Metal3 48.9%, Metal4 49.9%,
+                Metal5 49.9%, TopMetal1 45.8%, TopMetal2 41.9% pass
+    rtl         4,000 of 9,754 registers' next states and four SRAM inputs
+                (rate buffers' B_MEN and B_REN) differ from the RTL
+    record      figures differ from runs/signoff.csv (second pass); the run
+                was made without --record
+
+The ``rtl`` check is new to this run; ``equiv`` proves the same netlist
+against the synthesized one, and the RTL has not changed since its
+synthesis. Its report was not read before the working session ended, and
+the build folder with it did not survive to the next session.
+
+Global route stage with the fitted capacitance
+----------------------------------------------
+
+Variant ``r5``: the fourth round's database up to the tree (hard links to
+``r4``'s), then the global route stage with ``LAYER_RC = fit`` (4 threads,
+2 hours 28 minutes). Every figure is on the fitted estimate, which the
+platform's figures of the same stage do not compare with directly::
+
+    step                          core_clk WNS   endpoints   hold (slow)
+    first global route, no repair   -4.559                     -0.899
+    after the design and setup
+      repair                        -2.000          1,354      (TNS -879.5)
+    after the second global route   -2.854                     -0.086
+
+The repair added 235 buffers in the design repair, resized 581 cells and
+added 153 buffers in the timing repair. The platform's estimate of the
+same stage had read -1.716 ns after the second global route and became
+-2.930 ns on the extraction of its detailed route; the fitted estimate
+reads nearly that figure already at the global route. The second global
+route costs about 0.85 ns on either estimate. This variant was not
+detailed-routed; its build did not survive the session.
+
+Project checks on the fourth round's final database
+---------------------------------------------------
+
+* ``make scan-flush`` on ``6_final.v``: pass, 16 chains of 606 or 607
+  flops (9,706), memory enables held in the shift.
+* ``make density`` on ``dsc_chip.gds``: fail, one GFil.g marker (GatPoly
+  14.96%), as the sign-off DRC.
+* ``make power-compare``: pass (above).
+* ``make clock-report``, ``make views``, ``make ir-compare``,
+  ``make timing-excerpts`` and the four-state reset check were not run on
+  this database before the build was lost.

@@ -324,6 +324,33 @@ ideal clocks before the clock tree; area is standard-cell area.
      - 
      - 0 violations
      - 
+   * - fourth round, post-route sequence and finish (post-route scripts of ``9db3564``)
+     - ``0eb56bf``
+     - hold sessions, design repair, change routing, antennas, fill, GDS, seal ring and fill
+     - 
+     - 
+     - +0.031 (fast), +0.200 (slow func), +0.141 (slow shift)
+     - 
+     - 0 violations, 0 open nets, 0 antenna nets
+     - 
+   * - fourth round, whole sign-off run (``d12390d``)
+     - ``0eb56bf``
+     - ``SIGNOFF FAIL``: slack, electrical, clocks, drc (GFil.g 14.96%), rtl, record
+     - -2.860
+     - -183.3
+     - -0.081 (shift, fast)
+     - 
+     - GFil.g only
+     - 1.961
+   * - fitted capacitance, global route stage (``r5``, ``33d1de6``)
+     - ``0eb56bf``
+     - global route, repair, second global route (fitted estimate)
+     - -4.559 before, -2.000 after repair, -2.854 after the second route
+     - -879.5 after repair
+     - -0.086 (slow)
+     - 0
+     - not run
+     - 
 
 Records: ``loop_trial.rst`` (where the loop's middle register goes, and why
 the loop misses), ``loop_trial_mmap.rst`` (the loop of the group prediction
