@@ -129,6 +129,11 @@ export GRT_SETUP_MARGIN ?= 0.0
 export GRT_TNS_END_PERCENT ?= 20
 export GRT_HOLD_REPAIR ?= 0
 export GRT_HOLD_MARGIN ?= 0.05
+# a second setup repair on the second global route's parasitics, its
+# changes routed incrementally (flow/global_route_repair.tcl); the worst 5%
+# of the failing endpoints only, since it follows a full repair
+export GRT_SECOND_REPAIR ?= 1
+export GRT_SECOND_TNS_END_PERCENT ?= 5
 
 # decap cells before detailed routing, where they break no Metal1 rule
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decaps.tcl

@@ -68,6 +68,35 @@ detailed_placement
 check_placement -verbose
 
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt -verbose
+
+# The second route lays other detours than the first, for whose parasitics
+# the repair sized and buffered: on the fitted estimate the fourth round
+# went from -2.000 ns after the repair to -2.854 ns after the second route.
+# A second, smaller setup repair on the second route's parasitics follows,
+# and its changes are routed incrementally, in the stock stage's order
+# (the resizer routes its own changes on the global route's parasitics,
+# the router's incremental state then takes the legalization's moves). The
+# incremental route has no congestion iterations; if it ends with an
+# overflow, the whole route is run again with its iterations, and the log
+# says so.
+if {$::env(GRT_SECOND_REPAIR)} {
+  estimate_parasitics -global_routing
+  report_grt_timing "global route, before the second repair"
+  repair_design -verbose
+  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) \
+    -repair_tns $::env(GRT_SECOND_TNS_END_PERCENT) -verbose
+  global_route -start_incremental
+  detailed_placement
+  check_placement -verbose
+  if {[catch {global_route -end_incremental \
+                -congestion_report_file $::env(REPORTS_DIR)/congestion_second_repair.rpt -verbose} message]} {
+    puts "global route: the second repair's incremental route failed ($message); the whole route runs again"
+    global_route -congestion_iterations 30 \
+      -congestion_report_file $::env(REPORTS_DIR)/congestion_second_repair_full.rpt -verbose
+  }
+  estimate_parasitics -global_routing
+  report_grt_timing "global route, after the second repair"
+}
 repair_antennas -iterations $::env(GRT_ANTENNA_ITERATIONS)
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
