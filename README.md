@@ -10,65 +10,41 @@ prediction, indexed color history, midpoint prediction, delta-size VLC,
 three substreams, rate buffer); its bit-level syntax is defined in the
 specification.
 
-![routed chip](runs/layout_drt.png)
+![routed chip](runs/layout_routed.png)
 
-The third pass after detailed routing (RTL of `6014cf7`, flow of
-`620fb6d`): pad ring, ten SRAMs, the balance FIFOs and rate buffers
-stacked on the east side, 61% utilization of the core after placement.
+The fourth round's final database (RTL of `0eb56bf`, variant `r4`, post-route
+scripts of `9db3564`; `make runs/layout_routed.png`): pad ring, ten SRAMs,
+the balance FIFOs and rate buffers stacked on the east side, 57.6%
+utilization of the core at the floorplan.
 
 ## Status
 
-Not signed off. No database of the group-form RTL has reached a GDS or a
-whole `signoff run` yet. The last one that did is the second pass (RTL
-`9ad775c`, serial MMAP loop, `SIGNOFF OPEN`, `runs/second_pass.rst`), and
-the pending list still quotes its figures where no later run has replaced
-them.
+Not signed off; release 1.0 is not recorded. The last whole `signoff run`
+is the fourth round's (RTL `0eb56bf`, the group form of MMAP in its fourth
+round; flow of `d12390d`; `runs/fourth_pass.rst`): `SIGNOFF FAIL`, with
+22 checks passed. What fails is the core clock's setup (-2.860 ns), a
+shift hold of -0.081 ns, the electrical limits on the same detoured nets,
+two clock limits, the global GatPoly density (14.96% against 15%), the new
+`rtl` check, whose report was lost with that session's build before it was
+read, and the record, which was not renewed. That run's build did not
+survive into the next session, so no database of it exists now; every
+figure below names its run.
 
-The reconstruction loop now follows MMAP's group form (specification,
-Prediction), and four rounds of its RTL have brought the placed core clock
-from -4.124 ns (serial loop) to -2.592, -1.184, -0.345 and -0.314 ns, the
-last two within the gate of -0.47 ns (`runs/placement_group_form.rst`).
-The third round (`6014cf7`) was frozen first and taken through the whole
-flow up to detailed routing (`runs/third_pass.rst`): after the tree and its
-repair, core_clk read -0.331 ns with every hold met; global routing had no
-overflow and detailed routing ended with no violation. On the extracted
-routed design, however, core_clk reads -3.401 ns (1,143 endpoints;
-`make route-timing` gives the same figure). Read on that database
-(`runs/fourth_pass.rst`): the router laid many nets two to four times their
-pin box, round the SRAMs (the balance FIFOs' channels, the input FIFO
-pair's mouths) and through the dense engine, and each kept the smallest
-driver that the placement estimate had sized for its box.
-
-Setup is therefore repaired twice: on the global route's parasitics at the
-slow corner, in the stage's own hook, and again after detailed routing by
-sizing on the kit's extraction (`flow/post_route_setup.tcl`), before the
-hold sessions of each corner. Clock nets are now routed on Metal4 and
-Metal5, which took the fourth round's first global route from -2.787 to
--2.554 ns and its pixel-input hold from -1.506 to -0.531 ns. On the fourth
-round the stage's setup repair reached -1.136 ns (698 endpoints) and its
-second global route, which the repair's changes need, left -1.716 ns. On
-the third pass's routed database the post-route sizing took -3.401 ns to
--0.723 ns (458 endpoints) read on the same extraction; that database was
-not routed again. The fourth round's detailed route ended with no
-violation and reads -2.930 ns (807 endpoints) on its extraction before any
-post-route change; its worst net is a single-load `xnor2_1` on 0.43 pF.
-The post-route design repair and sizing took it only to -2.821 ns (not
-routed again), since no larger XNOR exists and the buffers did not mend
-the detour; why the detailed route lays such a net longer than the global
-route that the stage repaired has not been read yet
-(`runs/fourth_pass.rst`).
-
-The post-route sessions route their changes from the existing wires. On
-the third pass the change routing ended with no violation but with 5 nets
-of the hold sessions without guides or wire; those sessions now give
-their nets guides themselves. No group-form database has yet been through
-the whole `make route`, a fill, a GDS or a sign-off run.
-
-The fourth round (`0eb56bf`) places with 13 failing endpoints against the
-third round's 130 and is the RTL frozen now: 123,950 cells, bench 17 of 17,
-coverage and mutants pass, and the four-state reset check passes on its
-netlist. After its tree and repair it reads -0.262 ns with every hold met
-(`runs/third_pass.rst`).
+The cause of the core clock's miss, read on the fourth round's routed
+database: the global route detours nets round congested channels between
+the SRAMs (the worst net has 2,168 um of guides for a 599 um pin box), and
+its estimate read such nets at about half their extracted load, since the
+platform's Metal5 capacitance is less than half of the kit's extraction.
+Every repair before detailed routing therefore left their drivers too
+small, and after detailed routing a single-load `xnor2_1` on 0.43 pF has no
+larger cell to size to. The flow now estimates with the capacitance
+fitted to that extraction (`make layer-rc`, `LAYER_RC = fit`), with which
+the fourth round's global route stage read -2.854 ns after its second
+route, close to the -2.930 ns that the extraction later gave, and the global
+route stage repairs setup a second time on its second route's parasitics
+(`flow/global_route_repair.tcl`). No database has been routed with both
+yet. The finishing script's GatPoly fill bars are 5.3 um high instead of
+5.0 um for the density rule; no GDS has been filled with it yet.
 
 The cell area of the group-form RTL no longer fits 53% utilization inside
 the frozen outline that the locked limits hold the die to (57.6%,
@@ -76,53 +52,50 @@ the frozen outline that the locked limits hold the die to (57.6%,
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| core clock, setup at the slow corner | 9.434 ns; placed WNS within 5% (-0.47 ns) | placed: -0.314 ns, 13 endpoints (fourth round, frozen); -0.345 ns, 130 endpoints (third round). Third pass: -0.331 ns after the tree (placement parasitics, propagated clocks); -3.401 ns, 1,143 endpoints on the extracted routed design, -0.723 ns (458 endpoints) after the post-route sizing on the same extraction, not routed again. Fourth round on the global route's parasitics with the clocks on Metal4 and Metal5: -2.554 ns before, -1.136 ns after the setup repair (698 endpoints), -1.716 ns after the second global route; -2.930 ns (807 endpoints) on the extracted detailed route before the post-route sessions, -2.821 ns after the post-route design repair and sizing (not routed again). Serial loop: sign-off -4.854 ns | `runs/placement_group_form.rst` (`0eb56bf`, `6014cf7`), `runs/third_pass.rst`, `runs/fourth_pass.rst` (`0eb56bf`, flow of `2cb9ccf`; sizing trial flow of `c0aa2f7`) | open |
-| other clocks and bounds, setup | met in every mode | met at both corners (second pass); met at placement of the group form | second pass, `make place-timing` | met |
-| hold | no violation in any mode or corner | third pass after the tree: every mode met at both corners (at least +0.060 ns slow, +0.100 ns fast, placement parasitics); -0.548 ns at the slow corner on the extracted routed design before the post-route hold sessions. Second pass (sign-off): pixel inputs -0.686 ns, BIST to SRAM -0.083 ns, stream outputs -0.262 ns | `make cts-timing`, `runs/third_pass.rst`; second pass | open |
-| electrical | Liberty's slew, capacitance and fanout | second pass: 329 slew and 154 capacitance misses at slow (SRAM outputs up to 501 fF, `test_mode` 3.98 ns); read registers now held at the SRAM pins (farthest 79 um) and `test_mode` buffered; the post-route repair on extracted parasitics took a copy from 395/177 to 237/106 before its routing stalled | second pass; trials | open |
-| clock insertion and skew | 3.5 ns, 0.6 ns at every corner | second pass with sign-off's SPEF: slow 2.62 to 3.20 ns, skew 0.58 ns; typical 1.72 to 2.14 ns, 0.42 ns; fast 1.16 to 1.51 ns, 0.35 ns. Sign-off's clock check: ring leaf slew 186 ps (limit 150), divider register 2.04 ns from the port mean in shift (limit 1.2) | `make clock-report` on the second pass, second pass | open |
-| scan chains | 16, balanced within one flop | third pass: 16 chains of 604 or 605 flops (9,673), flush not run on it. Serial loop: 16 chains of 499 or 500 flops; flush passes, and no SRAM or BIST enable moves in the shift on a netlist of the test-mode hold (`8bd4564`) | `make cts` (third pass), `make scan-flush` | met on the serial loop |
-| engine rate | at most 2.0 core cycles a group | 2.000 | bench `test=throughput`, group-form RTL | met |
-| bench on RTL | every run bit-exact against the model | 12 runs, 17 of 17 items | `signoff run --only bench`, `6014cf7` and `0eb56bf` | met |
-| gate-level bench, equivalence, structure | every run on the netlists; proved, clean | 24 of 24; pass | second pass | met on the second pass; not run on the group form |
-| crossings | every crossing listed with its scheme | 10 of 10 (second pass); 12 of 12 on a placement of the test-mode hold | second pass; `--only crossings` | met |
-| coverage | 90% of lines and branches | passed | `--only coverage`, group-form RTL | met |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 on the frozen RTL with the bench's new checks (27 and 18 before); the scan output tie and `line_cycles_toggle` survive, the second with no difference at the ports (`runs/function.rst`) | `make function` at `aeed4de` | met |
+| core clock, setup at the slow corner | 9.434 ns; placed WNS within 5% (-0.47 ns) | sign-off: -2.860 ns, 703 of 20,396 endpoints, TNS -183.3 ns (fourth round). Placed: -0.314 ns, 13 endpoints. Global route stage: -1.136 ns after its repair and -1.716 ns after the second route on the platform's estimate; -2.000 and -2.854 ns on the fitted estimate (`r5`, not detailed-routed). Detailed route's extraction: -2.930 ns before the post-route sessions, -2.821 ns after the post-route repair and sizing. Serial loop (second pass): -4.854 ns | whole run of the fourth round (`d12390d`); `runs/placement_group_form.rst`, `runs/fourth_pass.rst` | open |
+| other clocks and bounds, setup | met in every mode | met in every mode at every corner | whole run of the fourth round | met |
+| hold | no violation in any mode or corner | one pixel input in shift at the fast corner, -0.081 ns (`pix_data[3]` to a `write_group` register); every other mode and corner met. The project's extraction read +0.031 ns after the fast hold session | whole run of the fourth round; `runs/fourth_pass.rst` | open |
+| electrical | Liberty's slew, capacitance and fanout | slow: 105 slew and 42 capacitance misses, worst the `xnor2_1` above on 428 fF and 5.46 ns; typical: the input FIFO's SRAM data input at 1.82 ns against 0.48 ns. Second pass: 329 and 154 | whole run of the fourth round | open |
+| clock insertion and skew | 3.5 ns, 0.6 ns at every corner; leaf slew 150 ps; divider within 1.2 ns of the port registers in shift | sign-off's clock check: one pixel capture register (`u_write/vs_q`) at 373 ps slew (typical); divider register 1.98 ns (slow) and 1.32 ns (typical) from the port registers' mean in shift. The project's clock report was not run on the fourth round; second pass: insertion 1.16 to 3.20 ns, skew at most 0.58 ns | whole run of the fourth round; `make clock-report` on the second pass | open |
+| scan chains | 16, balanced within one flop | 16 chains of 606 or 607 flops (9,706); flush passes with every memory enable held | `make scan-flush` on the fourth round's final netlist | met |
+| engine rate | at most 2.0 core cycles a group | 2.000 | bench `test=throughput`, `0eb56bf` | met |
+| bench on RTL | every run bit-exact against the model | 17 of 17 items | whole run of the fourth round | met |
+| gate-level bench, memory BIST on the final netlist | every run on the final netlist | 24 of 24, the BIST run and its fault-injection run among them | whole run of the fourth round (`gatesim`) | met |
+| equivalence, structure | proved, clean | pass | whole run of the fourth round | met |
+| final netlist against the RTL | matches | 4,000 of 9,754 registers' next states and four SRAM enables differ; cause not read | whole run of the fourth round (`rtl`) | open |
+| crossings | every crossing listed with its scheme | pass | whole run of the fourth round | met |
+| coverage | 90% of lines and branches | pass | whole run of the fourth round | met |
+| mutants | 26 of 30, 14 of 20 control | pass; 29 of 30 and 19 of 20 at `aeed4de`; the scan output tie and `line_cycles_toggle` survive, the second with no difference at the ports (`runs/function.rst`) | whole run of the fourth round; `make function` at `aeed4de` | met |
 | four-state reset check | no control output unknown after reset | passes on the synthesized netlist (17,133 samples, no unknown); Icarus cannot elaborate the frozen RTL itself | `make xcheck`, `0eb56bf` | met on the netlist |
-| virus power above every bench run | workload at or above all | workload 125.21 mW, burst run 124.61 mW (serial loop) | `make power-compare`, `9ad775c` | met on the serial loop; not run on the group form |
-| size | about 33,000 cells (estimate) | 123,950 cells in the synthesized netlist, buffers and ties aside (plan 100,000) | `--only size`, `0eb56bf` | size check passes; far over the estimate |
+| virus power above every bench run | workload at or above all | workload 139.148 mW, burst run 138.549 mW, throughput 132.843 mW (synthesized netlist, typical corner, no wire load); sign-off's power 189.1 mW | `make power-compare FLOW_VARIANT=r4` with the bench of `aeed4de`; whole run of the fourth round | met on the synthesized netlist; not run on the routed one |
+| size | about 33,000 cells (estimate) | 123,950 cells in the synthesized netlist, buffers and ties aside (plan 100,000) | whole run of the fourth round (`size`) | size check passes; far over the estimate |
 | utilization at floorplan | 53% | 57.6% in the frozen 2,315 um core | `make floorplan`, `0eb56bf` | open |
-| global route, detailed routing | no overflow; no violation | none (10.83 m); none after 14 iterations | third pass (`6014cf7`) | met on the third pass |
-| routing check | no violation, signals on Metal2 to Metal5 | second pass: 81 ports on TopMetal2; ports now made on Metal5 in the floorplan (the floorplan check passes) | second pass; `make check-floorplan` | open |
-| antennas | none | second pass: 70 nets | second pass | open |
-| static IR drop | 19.2 mV (1.6%) per rail at virus power | VDD 10.8 mV, VSS 8.85 mV at 132 mW in the core; at 1.25 times that power VDD 13.55 mV and VSS 11.07 mV, and 16.44 and 13.38 mV without the hot-spot straps | second pass; `make ir-compare` on it | met |
-| LVS | clean | 24 of 24 | second pass | met |
-| DRC | clean, with the kit's density rules | second pass: only the density rules (Metal2 25.14%, 63 windows). The fill of `7a3ff2c` on the change stage's GDS: every density rule (Metal2 43.98%), the off-grid table and the fill rules pass, 0 markers in the top cell | second pass; `make density` and `make fill-rules` | open |
+| global route, detailed routing | no overflow; no violation | none; none after the change routing, 8.33 m of wire | fourth round | met |
+| routing check | no violation, signals on Metal2 to Metal5 | pass, the ports on the bond pads' Metal5 | whole run of the fourth round | met |
+| antennas | none | none (95, 14, 3 and 0 nets over three rounds of diodes) | whole run of the fourth round | met |
+| static IR drop | 19.2 mV (1.6%) per rail at virus power | sign-off's IR check passes on the fourth round; the drop maps before and after the hot-spot straps were not drawn on it. Second pass: VDD 10.8 mV, VSS 8.85 mV at 132 mW; at 1.25 times that power 13.55 and 11.07 mV, 16.44 and 13.38 mV without the hot-spot straps | whole run of the fourth round; `make ir-compare` on the second pass | met; maps of the final database open |
+| LVS | clean | 24 of 24 | whole run of the fourth round | met |
+| DRC | clean, with the kit's density rules | only GFil.g: global GatPoly density 14.96% against 15%; every Metal density passes (Metal2 42.9%) | whole run of the fourth round; `make density` on its GDS | open |
 
-The second pass's open items stand on the pending list with their
-figures; `runs/index.rst` lists every run and record.
+The pending list holds each open item with its figures and the attempts
+made; `runs/index.rst` lists every run and record.
 
 Weaknesses found and not yet mended:
 
 - The placement estimate does not see that no signal can cross an SRAM
   from south to north, so the stacked balance FIFOs' channels, open only to
-  the west, hold logic whose nets detour round the SRAMs after routing
-  (third pass: -3.401 ns against -0.331 ns after the tree). Repair at
-  global route is the flow's answer now; keeping the multiplexer's logic
-  out of those channels has not been tried.
-- The setup repair on the routed design can only size cells: without the
-  global router's incremental state its first resize crashes in the
-  router's callback, and its buffering needs global routes that a routed
-  database no longer has (RSZ-0074). A second global route after the
-  stage's setup repair lays other detours and cost the fourth round
-  0.58 ns.
-- The post-route stages route their changes from the existing wires
-  (`flow/post_route.tcl`). On the third pass the electrical repair's and
-  the hold sessions' changes routed to no violation in eight iterations,
-  but 5 of the hold sessions' nets had no guides and stayed open; the
-  sessions now route their nets globally themselves, which has not yet
-  been followed by a change routing (`runs/fourth_pass.rst`). No
-  group-form database has a fill, a GDS or a sign-off run.
+  the west, hold logic whose nets detour round the SRAMs after routing.
+  Repair at global route is the flow's answer now; keeping the
+  multiplexer's logic out of those channels has not been tried.
+- The setup repair on the routed database can only size cells: buffering
+  needs global routes that a routed database no longer has (RSZ-0074), and
+  the worst driver of the fourth round has no larger cell.
+- A second global route after the stage's setup repair lays other detours
+  and cost the fourth round 0.58 ns on the platform's estimate, 0.85 ns on
+  the fitted one; the second repair that now follows it has not been run
+  on this design.
+- The fitted layer capacitance comes from one routed database and leaves
+  11% of the total capacitance as absolute error per net.
 - Icarus cannot elaborate the frozen RTL (`dsc_ich`, `dsc_history_select`),
   so the four-state reset check runs on the synthesized netlist.
 - The loop trial left out the history and the setup paths at first, and its
@@ -132,18 +105,19 @@ Weaknesses found and not yet mended:
 - The denser straps over the history array cover only its southern part on
   TopMetal2 (second pass's floorplan).
 - The pad currents of sign-off's drop solution add up to 77.5 mA (VDD)
-  against the 110 mA that the core's power implies; the difference is not
-  explained.
+  against the 110 mA that the core's power implies on the second pass; the
+  difference is not explained.
 - The bench's gearbox reset check switches `test_mode` inside a run, which
   the interface lists as static; the bench never runs with `test_mode` set,
-  so a fault in the new enable holds is seen only by the scan flush.
+  so a fault in the enable holds is seen only by the scan flush.
 - Two mutants survive on the frozen RTL: the scan output tie, and
   `line_cycles_toggle` never reset, which no test at the ports can tell
   apart (`runs/function.rst`).
-- The whole flow and the whole sign-off run together now take longer than
-  one working session (detailed routing about 2 hours, sign-off's DRC about
-  3 hours on the second pass), so `make signoff` from a clean checkout has
-  not been run on the group form.
+- The whole flow and the whole sign-off run together take longer than one
+  working session (global route stage about 2 hours, detailed routing
+  about 2 hours, the sign-off run about 3.4 hours), so `make signoff` from
+  a clean checkout has not completed on the group form; the build of the
+  fourth round did not survive to the next session.
 
 ## Hand-off
 
@@ -174,6 +148,7 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
 | `make loop-trial` | the loop's synthesized trial at the slow corner, unplaced, with the history and the setup paths |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow, each stage restarting from the saved database of the one before, in `build/flow/`; `route` ends with the post-route repair (`scripts/post_route.mk`), `finish` with the seal ring and fill in `dsc_chip.gds` |
 | `make route-timing` | the kit's extraction of the detailed route and setup and hold per path group in every mode at each corner alone, before any post-route change |
+| `make layer-rc` | fits the per-layer wire capacitance of the estimates to the kit's extraction of a detailed route (`LAYER_RC_ROUND`), into `flow/layer_rc.tcl`, which `LAYER_RC = fit` (the default) uses |
 | `make grt-probe` | the first global route of a variant's tree and its setup and hold at the slow corner, without repair, to judge a routing setting |
 | `make eco` | the change stage on the routed database (`flow/eco.tcl`), as the variant `eco`, for the last few violations |
 | `make scan-flush`, `make clock-report`, `make xcheck`, `make power-compare`, `make density GDS=...`, `make fill-rules GDS=...`, `make check-floorplan` | the project's own checks: scan flush through every chain with the memory enables watched, clock insertion and skew at every corner on sign-off's SPEF, four-state reset check in Icarus, virus power against every bench run, the kit's density, fill and grid rules, the floorplan and scan targets |
