@@ -55,7 +55,10 @@ report_scenes before
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
+# the margin is the session's own (POST_ROUTE_HOLD_MARGIN, scripts/post_route.mk):
+# the fourth round's fast session left +0.031 ns on the project's extraction
+# where sign-off's read -0.081 ns on the same pixel input in shift
+repair_timing -hold -hold_margin $::env(POST_ROUTE_HOLD_MARGIN) -allow_setup_violations -verbose
 report_scenes after
 
 # the changed nets lose their wires here and are routed with the

@@ -26,10 +26,16 @@ post-route:
 
 POST_ROUTE_HOLD = $(ORFS6) run RUN_SCRIPT=$(CURDIR)/flow/post_route_hold.tcl SCAN_EN_FREE=1
 
+# hold margins on the project's extraction: the fourth round's fast session
+# reached +0.031 ns where sign-off's extraction read -0.081 ns on the same
+# path, a difference of 0.11 ns, which the fast margin covers
+POST_ROUTE_HOLD_MARGIN_FAST ?= 0.15
+POST_ROUTE_HOLD_MARGIN_SLOW ?= 0.05
+
 post-route-hold:
-	$(POST_ROUTE_HOLD) RUN_LOG_NAME_STEM=5_2_2_hold_fast \
+	$(POST_ROUTE_HOLD) RUN_LOG_NAME_STEM=5_2_2_hold_fast POST_ROUTE_HOLD_MARGIN=$(POST_ROUTE_HOLD_MARGIN_FAST) \
 	  CORNERS=fast REPAIR_MODES="func bist shift" POST_ROUTE_IN=$(POST_ROUTE_IN) POST_ROUTE_OUT=5_2_2_hold_fast.odb
-	$(POST_ROUTE_HOLD) RUN_LOG_NAME_STEM=5_2_3_hold_slow \
+	$(POST_ROUTE_HOLD) RUN_LOG_NAME_STEM=5_2_3_hold_slow POST_ROUTE_HOLD_MARGIN=$(POST_ROUTE_HOLD_MARGIN_SLOW) \
 	  CORNERS=slow REPAIR_MODES="func bist shift" POST_ROUTE_IN=5_2_2_hold_fast.odb POST_ROUTE_OUT=5_2_3_hold_slow.odb
 
 # setup at the slow corner on the extracted parasitics, in func and bist
