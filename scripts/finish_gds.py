@@ -113,14 +113,15 @@ ROW_HEIGHT = 3.78
 
 PATTERNS = [
     # Activ and GatPoly fill share one cell so that neither lands on the
-    # other: a 4.4 x 5.0 um Activ box and a 2.4 x 5.3 um GatPoly bar 1.1 um
-    # beside it (GFil.d), on a 9.0 x 6.2 um grid, 39% Activ and 23% GatPoly.
-    # The bar keeps 0.9 um to the next one above (GFil.c asks 0.8); at
-    # 5.0 um the fourth round's GDS read 14.96% of global GatPoly density
-    # against the 15% of GFil.g
+    # other: a 4.2 x 5.0 um Activ box and a 2.6 x 5.3 um GatPoly bar 1.1 um
+    # beside it (GFil.d), on a 9.0 x 6.2 um grid, 38% Activ and 25% GatPoly.
+    # The bar keeps 0.9 um to the next one above (GFil.c asks 0.8). With a
+    # 4.4 um box and a 2.4 x 5.0 um bar the fourth round's GDS read 14.96%
+    # of global GatPoly density against the 15% of GFil.g; on the placed
+    # GDS of the next round the taller bar alone gave 13.08% against 12.92%
     Pattern("activ_gatpoly",
-            [((1, FILL_DATATYPE), pya.DBox(0.0, 0.0, 4.4, 5.0)),
-             ((5, FILL_DATATYPE), pya.DBox(5.5, 0.0, 7.9, 5.3))],
+            [((1, FILL_DATATYPE), pya.DBox(0.0, 0.0, 4.2, 5.0)),
+             ((5, FILL_DATATYPE), pya.DBox(5.3, 0.0, 7.9, 5.3))],
             9.0, 6.2, DEVICE_KEEPOUT, 1.5),
 
     # Metal1 fill runs along the rows, centred between the supply rails, so
