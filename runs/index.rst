@@ -351,6 +351,24 @@ ideal clocks before the clock tree; area is standard-cell area.
      - 0
      - not run
      - 
+   * - fifth pass, placement (``a33476e``, fitted capacitance)
+     - ``0eb56bf``
+     - placement and repair
+     - -0.251
+     - -6.8
+     - +0.066
+     - 
+     - not run
+     - 
+   * - fifth pass, tree and its repair
+     - ``0eb56bf``
+     - clock tree, repair at slow and fast
+     - -0.259
+     - 
+     - +0.034 (slow), +0.101 (fast)
+     - 
+     - not run
+     - 
 
 Records: ``loop_trial.rst`` (where the loop's middle register goes, and why
 the loop misses), ``loop_trial_mmap.rst`` (the loop of the group prediction
@@ -367,4 +385,7 @@ detours round the SRAMs, the held post-route routing), ``fourth_pass.rst``
 (the causes read on the third pass's routed database, the repair on the
 global route's parasitics, the floorplan trial, the routing of changes
 from the existing wires, the clock layers, the global route stage with
-them, the post-route sizing and the guides of the post-route sessions' nets).
+them, the post-route sizing and the guides of the post-route sessions' nets,
+the fourth round's whole sign-off run), ``fifth_pass.rst`` (the frozen RTL
+with the fitted layer capacitance, the fill trial, the rtl check on the
+floorplan's netlist).

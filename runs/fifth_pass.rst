@@ -1,0 +1,101 @@
+Fifth pass: the frozen RTL with the fitted layer capacitance
+===========================================================
+
+The fourth round's RTL (``0eb56bf``) taken through the flow again from a
+clean build folder (variant ``base``), with every estimate on the layer
+capacitance fitted to the fourth round's extraction (``LAYER_RC = fit``,
+``a33476e``) and, at the global route stage, a second setup repair on the
+second route's parasitics (``dad5dde``). Stages before the global route are
+those of ``make place`` and ``make cts`` at 4 and 8 threads.
+
+Synthesis gave the same netlist as the fourth round's (1,655,112 um2 of
+cells, 57.6% at the floorplan).
+
+Placement
+---------
+
+``make place`` (17 minutes) then ``make place-timing``, slow corner::
+
+    func   slow   setup core_clk          -0.251     -6.815       107
+    bist   slow   setup core_clk          -0.251     -6.815       107
+    func   slow   hold  core_clk           0.066
+
+The fourth round had placed at -0.314 ns (13 endpoints) on the platform's
+estimate; the gate of -0.47 ns is met on the fitted one.
+
+Clock tree and its repair
+-------------------------
+
+::
+
+    repair before, func_slow:  setup -1.082 ns, hold -1.375 ns
+    repair after,  func_slow:  setup -0.259 ns, hold +0.034 ns
+    repair after,  shift_slow: hold +0.061 ns
+    repair after,  fast (every mode): hold +0.101 ns
+
+The slow session inserted 115 buffers and resized 180 cells for setup and
+put in 87 hold buffers; the fast session 451 hold buffers.
+
+Global route stage
+------------------
+
+Pin access 4 minutes, first route 5 minutes (10.78 m, no overflow after
+the congestion iterations). On the fitted estimate, slow corner::
+
+    step                                     core_clk WNS    hold
+    first route, before repair                  -2.954      -0.883
+    after the design and setup repair           -1.102
+    after the second route                      -1.905      -0.638
+
+The design repair found 187 slew and 77 capacitance misses (220 buffers in
+245 nets, 50 resized); the setup repair (20% of 1,394 failing endpoints)
+removed 32 buffers, inserted 167 and sized 424 cells up. On the fourth
+round's tree the same estimate had read -4.559 ns before the repair and
+-2.854 ns after the second route (``runs/fourth_pass.rst``), so the
+placement and tree made on the fitted estimate start the global route
+1.6 ns better and end it about 0.95 ns better.
+
+Fill trial on the placed GDS
+----------------------------
+
+``make -f scripts/finish.mk placed-gds STAGE=3_place FILL_CELLS=...`` then
+the seal ring and fill and ``make density``, once with the fourth round's
+fill cell and once with the new one::
+
+    fill cell                              Activ     GatPoly
+    4.4 x 5.0 Activ, 2.4 x 5.0 GatPoly     36.43%    12.92%
+    4.4 x 5.0 Activ, 2.4 x 5.3 GatPoly     36.43%    13.08%
+    4.2 x 5.0 Activ, 2.6 x 5.3 GatPoly     36.20%    13.32%
+
+The placed GDS has filler cells where the final one has decap cells, so
+its GatPoly density lies about 2% under the final one's (the fourth
+round's final GDS read 14.96% with the first fill cell). ``make
+fill-rules`` on the last one: 0 markers in the top cell, the 8 known
+off-grid Metal1 pins inside the kit's SRAM cell ``RM_IHPSG13_1P_BLDRV``.
+
+Sign-off's rtl check on the floorplan's netlist
+-----------------------------------------------
+
+``signoff run ... -D layout=2_floorplan.odb --only rtl`` (218 s), to see
+whether the fourth round's ``rtl`` failure comes from the layout or from
+synthesis::
+
+    ports       pass
+    outputs     23 of 23 proved equal to the RTL
+    clocks      9,700 of 9,700 proved equal
+    resets      9,700 of 9,700 proved equal
+    registers   fail: 9,673 of 9,733 registers' next states differ
+    macros      fail: the rate buffers' B_MEN and B_REN
+    notes       107 RTL registers without a partner, 15 netlist registers
+                without one
+
+So it fails before any layout step. Among the registers reported as
+differing is ``u_core.div_toggle``, whose next state is an inverter of its
+own output in the RTL (``dsc_core.sv``) and in the synthesized netlist
+alike (``sg13g2_inv_1`` into ``sg13g2_dfrbpq_1``, reset by ``core_rst_n``),
+and the reset synchronizers' second stages, whose next state is the first
+stage in both. Registers that the note lists as only in the netlist
+(``u_predictor.u_fetch.count``, ``credits``, ``pending_valid``) are in
+the RTL under those names. The cause has not been shown; the register
+pairing of the check is the likely place, not the netlist, which ``equiv``
+proved against the synthesized one in the fourth round's whole run.
