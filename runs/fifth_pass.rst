@@ -55,6 +55,25 @@ round's tree the same estimate had read -4.559 ns before the repair and
 placement and tree made on the fitted estimate start the global route
 1.6 ns better and end it about 0.95 ns better.
 
+The second repair on the second route's parasitics (``dad5dde``) then ran
+from -1.905 ns: its design repair found 42 slew and 23 capacitance misses
+(46 buffers in 60 nets), after which the setup repair started at
+-1.517 ns; on the worst 5% of the 1,362 failing endpoints it removed 25
+buffers, inserted 463 and sized 773 cells up. The incremental route
+rerouted 1,571 nets with no overflow (10.62 m), so the fallback to a whole
+route was not needed; the legalization moved one cell 181 um. Antennas:
+26, 14, 1 and 0 violations over four iterations::
+
+    global route, after the second repair, slow: setup -0.725 ns, hold -0.292 ns
+    global route, after repair (antennas),  slow: setup -0.724 ns, hold -0.271 ns
+
+The hook took 53 minutes. Against the fourth round at the same point
+(-1.716 ns on the platform's estimate, -2.930 ns on the extraction of its
+detailed route), this is the best global route of the group-form loop;
+whether the detailed route keeps it is read on the kit's extraction after
+detailed routing. Hold at the slow corner is left to the post-route hold
+sessions, as before.
+
 Fill trial on the placed GDS
 ----------------------------
 

@@ -369,6 +369,15 @@ ideal clocks before the clock tree; area is standard-cell area.
      - 
      - not run
      - 
+   * - fifth pass, global route stage (``dad5dde``, second repair)
+     - ``0eb56bf``
+     - global route, repair, second route, second repair, incremental route, antennas (fitted estimate)
+     - -2.954 before, -1.102 after the repair, -1.905 after the second route, -0.724 after the second repair
+     - 
+     - -0.271 (slow)
+     - 0
+     - not run
+     - 
 
 Records: ``loop_trial.rst`` (where the loop's middle register goes, and why
 the loop misses), ``loop_trial_mmap.rst`` (the loop of the group prediction
