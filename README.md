@@ -42,9 +42,16 @@ fitted to that extraction (`make layer-rc`, `LAYER_RC = fit`), with which
 the fourth round's global route stage read -2.854 ns after its second
 route, close to the -2.930 ns that the extraction later gave, and the global
 route stage repairs setup a second time on its second route's parasitics
-(`flow/global_route_repair.tcl`). No database has been routed with both
-yet. The finishing script's GatPoly fill bars are 5.3 um high instead of
-5.0 um for the density rule; no GDS has been filled with it yet.
+(`flow/global_route_repair.tcl`). The fifth pass (`runs/fifth_pass.rst`)
+takes the frozen RTL through the flow with both: placed at -0.251 ns,
+-0.259 ns after the tree with every hold met, and -0.724 ns at the end of
+the global route stage on the fitted estimate, against -1.716 ns (platform
+estimate) for the fourth round at the same point. Its detailed route and
+the post-route sessions had not finished when these figures were written.
+The finishing script's fill cell now holds more GatPoly (2.6 x 5.3 um
+bars); on the fifth pass's placed GDS it raised the global GatPoly density
+by 0.40% and passes every fill and grid rule, and no final GDS has been
+filled with it yet.
 
 The cell area of the group-form RTL no longer fits 53% utilization inside
 the frozen outline that the locked limits hold the die to (57.6%,
@@ -52,7 +59,7 @@ the frozen outline that the locked limits hold the die to (57.6%,
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| core clock, setup at the slow corner | 9.434 ns; placed WNS within 5% (-0.47 ns) | sign-off: -2.860 ns, 703 of 20,396 endpoints, TNS -183.3 ns (fourth round). Placed: -0.314 ns, 13 endpoints. Global route stage: -1.136 ns after its repair and -1.716 ns after the second route on the platform's estimate; -2.000 and -2.854 ns on the fitted estimate (`r5`, not detailed-routed). Detailed route's extraction: -2.930 ns before the post-route sessions, -2.821 ns after the post-route repair and sizing. Serial loop (second pass): -4.854 ns | whole run of the fourth round (`d12390d`); `runs/placement_group_form.rst`, `runs/fourth_pass.rst` | open |
+| core clock, setup at the slow corner | 9.434 ns; placed WNS within 5% (-0.47 ns) | sign-off: -2.860 ns, 703 of 20,396 endpoints, TNS -183.3 ns (fourth round). Fifth pass on the fitted estimate: placed -0.251 ns (107 endpoints), -0.259 ns after the tree, -0.724 ns at the end of the global route stage; not yet read after detailed routing. Fourth round placed: -0.314 ns, 13 endpoints. Global route stage: -1.136 ns after its repair and -1.716 ns after the second route on the platform's estimate; -2.000 and -2.854 ns on the fitted estimate (`r5`, not detailed-routed). Detailed route's extraction: -2.930 ns before the post-route sessions, -2.821 ns after the post-route repair and sizing. Serial loop (second pass): -4.854 ns | whole run of the fourth round (`d12390d`); `runs/placement_group_form.rst`, `runs/fourth_pass.rst`, `runs/fifth_pass.rst` (`dad5dde`) | open |
 | other clocks and bounds, setup | met in every mode | met in every mode at every corner | whole run of the fourth round | met |
 | hold | no violation in any mode or corner | one pixel input in shift at the fast corner, -0.081 ns (`pix_data[3]` to a `write_group` register); every other mode and corner met. The project's extraction read +0.031 ns after the fast hold session | whole run of the fourth round; `runs/fourth_pass.rst` | open |
 | electrical | Liberty's slew, capacitance and fanout | slow: 105 slew and 42 capacitance misses, worst the `xnor2_1` above on 428 fF and 5.46 ns; typical: the input FIFO's SRAM data input at 1.82 ns against 0.48 ns. Second pass: 329 and 154 | whole run of the fourth round | open |
@@ -143,7 +150,7 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants under `signoff`, beside the flow through global placement (without the placer's timing and routability modes; the checks legalize in their own session), `signoff run --early` on that database, and the floorplan check; about 21 minutes on this machine (the function run took 16 minutes beside the flow's 15, then 4 for the early run) |
+| `make ci` | the test command: lock, design, bench, coverage and mutants under `signoff`, beside the flow through global placement (without the placer's timing and routability modes; the checks legalize in their own session), `signoff run --early` on that database, and the floorplan check; 12 minutes in a clean clone of `bd7fb85` on this machine with a detailed route running beside it (`.ci/run`, empty `HOME`, passed) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make loop-trial` | the loop's synthesized trial at the slow corner, unplaced, with the history and the setup paths |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow, each stage restarting from the saved database of the one before, in `build/flow/`; `route` ends with the post-route repair (`scripts/post_route.mk`), `finish` with the seal ring and fill in `dsc_chip.gds` |
