@@ -536,41 +536,38 @@ because the two modes differ only in what the ring starts.
 Open items
 ----------
 
-The second pass ended at ``SIGNOFF OPEN``: every failure is listed as
-pending, and the chip is not signed off. The items an integrator must know
-are:
+The last whole sign-off run is the fourth round's (the frozen RTL with
+the group form of MMAP): ``SIGNOFF FAIL``, and the chip is not signed off.
+A fifth pass with the estimates fitted to the kit's extraction is under
+way (project README). The items an integrator must know are, from the
+fourth round's run:
 
-- The core clock misses setup by 4.854 ns at the slow corner in the
-  functional and BIST modes, on 2,114 endpoints in the two-cycle
-  reconstruction loop. It meets 106 MHz at the typical and fast corners
-  (0.718 and 3.798 ns of slack).
-- Hold misses at the pins: the pixel bus needs 1.69 ns of hold at the slow
-  corner against the 1.0 ns budget, and the stream bus changes up to
-  0.21 ns before ``stream_clk`` at the typical and fast corners.
-- Hold misses inside: 17 paths from BIST registers to SRAM inputs at the
-  fast corner, by up to 0.084 ns, in every mode, and one to four of them at
-  the slow and typical corners in shift.
-- Slew and capacitance: 329 pins over their slew limit and 154 over their
-  capacitance limit at the slow corner, at the balance FIFOs' and the input
-  FIFO's SRAM pins and on the ``test_mode`` net (3.98 ns). A cloned ring
-  clock buffer drives 16 loads against a fanout limit of 8.
-- Clocks: 11 ring register clock pins see 186 ps of slew at the typical
-  corner against 150 ps. In shift, the divider register is clocked 2.04 ns
-  before the mean of the port registers at the slow corner, against 1.2 ns.
-  The project's own insertion and skew check has been run on the clock
-  tree database with placement parasitics only, where it passes.
-- Antennas: 70 nets over the antenna ratio, with no repair round.
-- DRC: the GDS fails only the density rules, Metal2 at 25.14% against 35%
-  and 63 fill windows below their minimum. A newer fill meets every density
-  rule but puts boxes off the 5 nm grid and too close to one another.
-- Routing: in the second pass the 81 signal ports sit on the bond pads'
-  TopMetal2, above the Metal5 limit for signals, although no signal wire
-  runs above Metal5.
-- In scan shift the chains drive the SRAMs' enables at random, because
-  memory enables are not held off in test mode.
-- A change stage on the routed database meets the pixel, SRAM and stream
-  hold misses and most antennas, but its routing leaves 64 clock trunk
-  nets open, so its database is not the handed-off one.
+- The core clock misses setup by 2.860 ns at the slow corner in the
+  functional and BIST modes, on 703 of 20,396 endpoints, on nets that the
+  global route laid round congested channels between the SRAMs. The
+  typical and fast corners have not been read for this figure here; see
+  the run's records.
+- Hold: one pixel input in shift at the fast corner misses by 0.081 ns;
+  every other mode and corner is met, the pixel bus and the stream bus
+  among them.
+- Slew and capacitance: 105 pins over their slew limit and 42 over their
+  capacitance limit at the slow corner, on the same detoured nets, the
+  input FIFO's SRAM data inputs among them.
+- Clocks: one pixel capture register's clock pin sees 373 ps of slew at the
+  typical corner against 150 ps. In shift, the divider register is clocked
+  1.98 ns before the mean of the port registers at the slow corner (1.32 ns
+  at the typical one), against 1.2 ns.
+- DRC: the GDS fails only the global GatPoly density rule, 14.96% against
+  15%; every metal density passes. The fill cell has since been changed
+  for more GatPoly, and no final GDS has been filled with it yet.
+- Sign-off's comparison of the final netlist with the RTL reports most
+  registers as differing, although the equivalence proof against the
+  synthesized netlist passes and the RTL is unchanged; the cause has not
+  been shown.
+- Antennas, routing layers (every signal port on the bond pads' Metal5),
+  LVS, the gate-level bench with the memory BIST and its fault injection
+  on the final netlist, and the scan flush with the memory enables held
+  pass.
 - The core pad currents of the drop solution fall about 30% short of the
   power figure (section Supplies).
 - The bitstream follows the structure of VESA DSC 1.2 with the syntax of
