@@ -118,3 +118,28 @@ stage in both. Registers that the note lists as only in the netlist
 the RTL under those names. The cause has not been shown; the register
 pairing of the check is the likely place, not the netlist, which ``equiv``
 proved against the synthesized one in the fourth round's whole run.
+
+Detailed route and the post-route sessions
+------------------------------------------
+
+Detailed routing (12 threads) ended with no violation at its ninth
+iteration after 45 minutes, with 8.18 m of wire (the fourth round: 1 hour
+52 minutes, 8.33 m). The kit's extraction in a session of its own, then the
+post-route sessions of ``make route``, each on the extraction of the
+database before it, slow corner unless named::
+
+    post-route setup before,                  func_slow: setup -0.576 ns, hold -0.036 ns
+    post-route setup after the design repair, func_slow: setup -1.252 ns
+    post-route setup after,                   func_slow: setup -0.132 ns
+    post-route hold before,  shift_fast: hold -0.512 ns (func_fast -0.120 ns)
+    post-route hold after,   every mode at the fast corner: hold +0.150 ns
+    post-route hold before,  shift_slow: hold -0.379 ns (func_slow -0.036 ns)
+    post-route hold after,   func_slow +0.051 ns, shift_slow +0.129 ns; setup -0.160 ns
+
+So the detailed route read -0.576 ns on the extraction, where the fourth
+round had read -2.930 ns: the estimate that every earlier repair saw now
+matches what the route gives. The post-route design repair found 31 slew,
+33 capacitance and 19 fanout misses (46 buffers in 79 nets, 6 resized) and
+the sizing then brought 277 failing endpoints to -0.132 ns (77 cells sized
+up, 20% of them). The fast hold session inserted 116 buffers (margin
+0.15 ns), the slow one 3 (margin 0.05 ns).
