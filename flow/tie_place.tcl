@@ -1,0 +1,83 @@
+# tie cells next to the pin that they tie. The floorplan's tie repair puts
+# them before the macros are placed and the placer leaves many far from
+# their loads: on the fifth pass a tiehi on an input FIFO's B_BM pin stood
+# 990 um from it and sign-off read 1.48 ns of slew at the pin (limit
+# 0.595 ns). Each tie cell with one load is moved onto that load's pin;
+# the caller legalizes afterwards.
+proc ::place_ties_at_loads {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  set worst_before 0
+  set worst_after 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[$inst isFixed] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set output $iterm
+      }
+    }
+    if {$output eq ""} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {$iterm ne $output} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      continue
+    }
+    lassign [[lindex $loads 0] getAvgXY] found x y
+    if {!$found} {
+      continue
+    }
+    lassign [$output getAvgXY] found tx ty
+    set distance [expr {(abs($tx - $x) + abs($ty - $y)) / double($dbu)}]
+    set worst_before [expr {max($worst_before, $distance)}]
+    if {$distance > $::env(TIE_MOVE_DISTANCE)} {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  puts [format "tie cells: %d moved onto their load's pin, farthest before %.0f um" $moved $worst_before]
+  return $moved
+}
+
+# the farthest tie cell from its single load, after legalization
+proc ::report_tie_distance {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set worst 0
+  set name ""
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found tx ty
+      foreach load [[$iterm getNet] getITerms] {
+        if {$load eq $iterm} continue
+        lassign [$load getAvgXY] found x y
+        set distance [expr {(abs($tx - $x) + abs($ty - $y)) / double($dbu)}]
+        if {$distance > $worst} {
+          set worst $distance
+          set name [$inst getName]
+        }
+      }
+    }
+  }
+  puts [format "tie cells: farthest load %.0f um (%s)" $worst $name]
+  return $worst
+}
