@@ -143,3 +143,76 @@ matches what the route gives. The post-route design repair found 31 slew,
 the sizing then brought 277 failing endpoints to -0.132 ns (77 cells sized
 up, 20% of them). The fast hold session inserted 116 buffers (margin
 0.15 ns), the slow one 3 (margin 0.05 ns).
+
+Change routing, antennas and finish
+-----------------------------------
+
+The post-route electrical repair (both corners' extraction) found 23 slew,
+36 capacitance and 2 fanout misses and inserted 11 buffers in 57 nets;
+the change routing from the existing wires ended with no violation, and
+the antenna rounds went 99, 8, 2 and 0 nets. Fill cells, ``5_route.odb``,
+then ``make finish`` (the flow's final report and GDS, seal ring and the
+new fill: 20,586 Activ/GatPoly fill boxes, 3.1% of the die). ``make
+route`` took 3 hours 23 minutes from the tree to ``5_route.odb``.
+
+Sign-off's checks on the fifth pass
+-----------------------------------
+
+No whole run: it takes about 3.4 hours, more than was left of the working
+session. Sign-off was run in groups, each with its own ``--out``, the
+timing and layout groups on ``5_route.odb`` (``-D layout=5_route.odb``,
+the routed database before the final report and GDS, with the same cells
+and wires), the decks on the finished GDS::
+
+    group    checks                                                 verdict
+    timing   corners, parasitics, sdc, constrained, exceptions      pass
+             slack, clocks, electrical                              fail (below)
+    layout   placement, macros, grid, routing, antenna, equiv,
+             structure, crossings                                   pass
+
+Slack (every mode at every corner, 63 items, 60 pass)::
+
+    setup func/bist slow   -0.255 ns, 184 of 20,394 endpoints, -9.70 ns in all
+                           u_quant held_under_choice[31] to u_quant left[70]
+    hold  shift fast       -0.073 ns, 1 endpoint: pix_data[6] to a scan input
+                           (u_predictor held_neighbours[14], SCD)
+
+Against the fourth round's whole run (-2.860 ns, 703 endpoints) the core
+clock's miss is 11 times smaller. The worst path's one slow stage is a
+``nand2_2`` in the quantizer on 273 fF (0.99 ns of delay, 1.33 ns slew).
+
+Electrical: 32 slew and 8 capacitance misses at the slow corner (30 and 1
+at the typical, 41 slew at the fast). Of the 32 slow slew misses, 23 are
+SRAM inputs tied off by ``sg13g2_tiehi`` and ``sg13g2_tielo`` cells that
+stand 180 to 776 um from their pin (read from the database: the input
+FIFOs' B_BM, BIST byte masks and BIST data inputs; worst B_BM[11] at
+1.475 ns against 0.595 ns); the resizer does not buffer a tie cell's net.
+The others: the input FIFOs' address nets (376 to 655 um), one data net
+(457 um) and four SRAM enables (75 to 168 um). The capacitance misses are
+the pixel capture registers' outputs and a buffer before the input FIFO
+(up to 345 fF against 300). The stream and ring output pads' outside pins
+(3.75 ns, 2.1 pF against the 10 pF board load) are listed board loads.
+
+A trial on the placed database (``flow/tie_place.tcl``, not in the flow):
+moving each tie cell with one load onto that load's pin and legalizing
+moved 1,970 ties (309 of them more than 100 um away) and left the farthest
+at 207 um, since the legalizer spreads the ties that pile up in front of
+the input FIFOs' pins; the same misses at 181 to 234 um show that this is
+not enough.
+
+Clocks: four register clock pins at 287 ps of slew at the typical corner
+(the div_clk datapath reset synchronizer's two stages among them); in
+shift the divider register is clocked 1.906 ns (slow) and 1.255 ns
+(typical) before the port registers' mean (limit 1.2 ns).
+
+Project checks on the same database:
+
+* ``make scan-flush`` on ``6_final.v``: pass, 16 chains of 606 or 607
+  flops, no memory enable raised in the shift (10 of 10 macros watched).
+* ``make clock-report`` (``5_route.odb``, sign-off's SPEF of the timing
+  group): typical and fast pass (skew 0.499 and 0.393 ns, insertion at
+  most 2.100 and 1.498 ns); slow fails on skew, 0.814 ns over core_clk and
+  div_clk together (core_clk alone 0.668 ns; insertion 2.474 to 3.288 ns,
+  within 3.5 ns). The latest sinks are the div_clk datapath reset
+  synchronizer (3.288 ns) and the input FIFOs' read registers (3.142 ns),
+  the earliest the quantizer's and predictor's registers (about 2.47 ns).
