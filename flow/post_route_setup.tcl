@@ -62,7 +62,10 @@ report_scenes "after the design repair"
 # routed net on pins that it no longer connects, and buffering builds its
 # trees from global routes, which a routed database no longer has (RSZ-0074
 # on the third pass)
-repair_timing -setup -setup_margin 0.0 -repair_tns $::env(POST_ROUTE_TNS_END_PERCENT) \
+# the margin covers the difference between the project's extraction and
+# sign-off's: the fifth pass's session ended at -0.132 ns (and -0.160 ns
+# after the hold sessions) where sign-off read -0.255 ns
+repair_timing -setup -setup_margin $::env(POST_ROUTE_SETUP_MARGIN) -repair_tns $::env(POST_ROUTE_TNS_END_PERCENT) \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose
 report_scenes after
 
