@@ -216,3 +216,11 @@ Project checks on the same database:
   within 3.5 ns). The latest sinks are the div_clk datapath reset
   synchronizer (3.288 ns) and the input FIFOs' read registers (3.142 ns),
   the earliest the quantizer's and predictor's registers (about 2.47 ns).
+* ``make density`` on the fifth pass's ``dsc_chip.gds``: pass, 0 markers;
+  GatPoly 15.29% (the fourth round 14.96%), Activ 39.25%, Metal1 to
+  Metal5 40.53%, 43.16%, 49.06%, 50.06%, 49.98%, TopMetal1 45.80%,
+  TopMetal2 41.89%.
+* ``signoff run ... --only gatesim`` on ``6_final.odb``: pass, 24 of 24
+  (every bench run on the synthesized and the final netlist from three
+  random starts and from all ones, ``test=bist`` and ``test=bist_fault``
+  among them), 657 s.
