@@ -12,46 +12,47 @@ specification.
 
 ![routed chip](runs/layout_routed.png)
 
-The fourth round's final database (RTL of `0eb56bf`, variant `r4`, post-route
-scripts of `9db3564`; `make runs/layout_routed.png`): pad ring, ten SRAMs,
-the balance FIFOs and rate buffers stacked on the east side, 57.6%
-utilization of the core at the floorplan.
+The fifth pass's final database (RTL of `0eb56bf`, flow of `e334447`;
+`make runs/layout_routed.png`): pad ring, ten SRAMs, the balance FIFOs and
+rate buffers stacked on the east side, 57.6% utilization of the core at
+the floorplan.
 
 ## Status
 
-Not signed off; release 1.0 is not recorded. The last whole `signoff run`
-is the fourth round's (RTL `0eb56bf`, the group form of MMAP in its fourth
-round; flow of `d12390d`; `runs/fourth_pass.rst`): `SIGNOFF FAIL`, with
-22 checks passed. What fails is the core clock's setup (-2.860 ns), a
-shift hold of -0.081 ns, the electrical limits on the same detoured nets,
-two clock limits, the global GatPoly density (14.96% against 15%), the new
-`rtl` check, whose report was lost with that session's build before it was
-read, and the record, which was not renewed. That run's build did not
-survive into the next session, so no database of it exists now; every
-figure below names its run.
+Not signed off; release 1.0 is not recorded.
 
-The cause of the core clock's miss, read on the fourth round's routed
-database: the global route detours nets round congested channels between
-the SRAMs (the worst net has 2,168 um of guides for a 599 um pin box), and
-its estimate read such nets at about half their extracted load, since the
-platform's Metal5 capacitance is less than half of the kit's extraction.
-Every repair before detailed routing therefore left their drivers too
-small, and after detailed routing a single-load `xnor2_1` on 0.43 pF has no
-larger cell to size to. The flow now estimates with the capacitance
-fitted to that extraction (`make layer-rc`, `LAYER_RC = fit`), with which
-the fourth round's global route stage read -2.854 ns after its second
-route, close to the -2.930 ns that the extraction later gave, and the global
-route stage repairs setup a second time on its second route's parasitics
-(`flow/global_route_repair.tcl`). The fifth pass (`runs/fifth_pass.rst`)
-takes the frozen RTL through the flow with both: placed at -0.251 ns,
--0.259 ns after the tree with every hold met, and -0.724 ns at the end of
-the global route stage on the fitted estimate, against -1.716 ns (platform
-estimate) for the fourth round at the same point. Its detailed route and
-the post-route sessions had not finished when these figures were written.
-The finishing script's fill cell now holds more GatPoly (2.6 x 5.3 um
-bars); on the fifth pass's placed GDS it raised the global GatPoly density
-by 0.40% and passes every fill and grid rule, and no final GDS has been
-filled with it yet.
+The fifth pass (`runs/fifth_pass.rst`) took the frozen RTL through the
+whole flow to a GDS with two changes: every estimate uses the wire
+capacitance fitted to the kit's extraction (`make layer-rc`,
+`LAYER_RC = fit`), and the global route stage repairs setup a second time
+on its second route's parasitics. Sign-off's timing checks on its routed
+database read core_clk at -0.255 ns (184 endpoints) where the fourth
+round's whole run read -2.860 ns (703 endpoints). Its GDS passes the kit's
+density deck (GatPoly 15.29%, which the fourth round had missed), and the
+gate-level bench, the memory BIST and its fault injection among them,
+passes on its final netlist.
+
+No whole `signoff run` has been made of the fifth pass: it takes about
+3.4 hours, longer than was left of the working session, so sign-off was
+run in groups (`runs/fifth_pass.rst`). The last whole run is the fourth
+round's (`SIGNOFF FAIL`, `runs/fourth_pass.rst`). What is open on the
+fifth pass: the core clock (-0.255 ns), one shift hold at the fast corner
+(-0.073 ns), 32 slew and 8 capacitance misses at the slow corner (23 of
+them SRAM inputs tied by tie cells that stand 180 to 776 um from their
+pins), four clock pins at 287 ps of slew and the divider register's
+offset in shift, the project's clock report at the slow corner (skew
+0.814 ns), and sign-off's `rtl` check, which fails already on the
+floorplan's netlist although the outputs, clocks and resets are proved
+equal; its cause has not been shown.
+
+Why the fourth round missed by so much, read on its routed database: the
+global route detours nets round congested channels between the SRAMs (the
+worst net has 2,168 um of guides for a 599 um pin box), and the estimate
+read such nets at about half their extracted load, since the platform's
+Metal5 capacitance is less than half of the kit's extraction. Every repair
+before detailed routing therefore left their drivers too small. With the
+fitted capacitance the fifth pass's detailed route read -0.576 ns on the
+extraction where the fourth round's read -2.930 ns.
 
 The cell area of the group-form RTL no longer fits 53% utilization inside
 the frozen outline that the locked limits hold the die to (57.6%,
@@ -59,30 +60,29 @@ the frozen outline that the locked limits hold the die to (57.6%,
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| core clock, setup at the slow corner | 9.434 ns; placed WNS within 5% (-0.47 ns) | sign-off: -2.860 ns, 703 of 20,396 endpoints, TNS -183.3 ns (fourth round). Fifth pass on the fitted estimate: placed -0.251 ns (107 endpoints), -0.259 ns after the tree, -0.724 ns at the end of the global route stage; not yet read after detailed routing. Fourth round placed: -0.314 ns, 13 endpoints. Global route stage: -1.136 ns after its repair and -1.716 ns after the second route on the platform's estimate; -2.000 and -2.854 ns on the fitted estimate (`r5`, not detailed-routed). Detailed route's extraction: -2.930 ns before the post-route sessions, -2.821 ns after the post-route repair and sizing. Serial loop (second pass): -4.854 ns | whole run of the fourth round (`d12390d`); `runs/placement_group_form.rst`, `runs/fourth_pass.rst`, `runs/fifth_pass.rst` (`dad5dde`) | open |
-| other clocks and bounds, setup | met in every mode | met in every mode at every corner | whole run of the fourth round | met |
-| hold | no violation in any mode or corner | one pixel input in shift at the fast corner, -0.081 ns (`pix_data[3]` to a `write_group` register); every other mode and corner met. The project's extraction read +0.031 ns after the fast hold session | whole run of the fourth round; `runs/fourth_pass.rst` | open |
-| electrical | Liberty's slew, capacitance and fanout | slow: 105 slew and 42 capacitance misses, worst the `xnor2_1` above on 428 fF and 5.46 ns; typical: the input FIFO's SRAM data input at 1.82 ns against 0.48 ns. Second pass: 329 and 154 | whole run of the fourth round | open |
-| clock insertion and skew | 3.5 ns, 0.6 ns at every corner; leaf slew 150 ps; divider within 1.2 ns of the port registers in shift | sign-off's clock check: one pixel capture register (`u_write/vs_q`) at 373 ps slew (typical); divider register 1.98 ns (slow) and 1.32 ns (typical) from the port registers' mean in shift. The project's clock report was not run on the fourth round; second pass: insertion 1.16 to 3.20 ns, skew at most 0.58 ns | whole run of the fourth round; `make clock-report` on the second pass | open |
-| scan chains | 16, balanced within one flop | 16 chains of 606 or 607 flops (9,706); flush passes with every memory enable held | `make scan-flush` on the fourth round's final netlist | met |
+| core clock, setup at the slow corner | 9.434 ns; placed WNS within 5% (-0.47 ns) | fifth pass: sign-off -0.255 ns, 184 of 20,394 endpoints, TNS -9.70 ns; placed -0.251 ns; -0.724 ns at the end of the global route stage (fitted estimate); -0.576 ns on the extracted detailed route, -0.132 ns after the post-route sizing. Fourth round: sign-off -2.860 ns, 703 endpoints. Serial loop (second pass): -4.854 ns | sign-off's timing group on the fifth pass (`e334447`); whole run of the fourth round (`d12390d`); `runs/fifth_pass.rst`, `runs/fourth_pass.rst` | open |
+| other clocks and bounds, setup | met in every mode | met in every mode at every corner | sign-off's timing group on the fifth pass | met |
+| hold | no violation in any mode or corner | one pixel input in shift at the fast corner, -0.073 ns (`pix_data[6]` to a scan input); every other mode and corner met | sign-off's timing group on the fifth pass | open |
+| electrical | Liberty's slew, capacitance and fanout | slow: 32 slew and 8 capacitance misses (23 are tie cells far from SRAM pins, worst B_BM[11] 1.475 ns against 0.595 ns); typical 30 and 1; fast 41 slew. Fourth round: 105 and 42 | sign-off's timing group on the fifth pass | open |
+| clock insertion and skew | 3.5 ns, 0.6 ns at every corner; leaf slew 150 ps; divider within 1.2 ns of the port registers in shift | project's clock report: insertion at most 3.288 ns (slow), skew 0.814 ns slow (fail), 0.499 typical, 0.393 fast. Sign-off: 4 clock pins at 287 ps (typical); divider 1.906 ns (slow) and 1.255 ns (typical) from the port registers' mean in shift | `make clock-report` and sign-off's timing group on the fifth pass | open |
+| scan chains | 16, balanced within one flop | 16 chains of 606 or 607 flops; flush passes, no memory enable raised in the shift | `make scan-flush` on the fifth pass's final netlist | met |
 | engine rate | at most 2.0 core cycles a group | 2.000 | bench `test=throughput`, `0eb56bf` | met |
-| bench on RTL | every run bit-exact against the model | 17 of 17 items | whole run of the fourth round | met |
-| gate-level bench, memory BIST on the final netlist | every run on the final netlist | 24 of 24, the BIST run and its fault-injection run among them | whole run of the fourth round (`gatesim`) | met |
-| equivalence, structure | proved, clean | pass | whole run of the fourth round | met |
-| final netlist against the RTL | matches | 4,000 of 9,754 registers' next states and four SRAM enables differ; cause not read | whole run of the fourth round (`rtl`) | open |
-| crossings | every crossing listed with its scheme | pass | whole run of the fourth round | met |
-| coverage | 90% of lines and branches | pass | whole run of the fourth round | met |
+| bench on RTL | every run bit-exact against the model | 17 of 17 items | whole run of the fourth round; `make ci` at `bd7fb85` | met |
+| gate-level bench, memory BIST on the final netlist | every run on the final netlist | 24 of 24, `test=bist` and `test=bist_fault` among them | sign-off's gatesim on the fifth pass | met |
+| equivalence, structure, crossings | proved, clean, listed | pass | sign-off's layout group on the fifth pass | met |
+| final netlist against the RTL | matches | fails already on the floorplan's netlist: 9,673 of 9,733 registers' next states differ while outputs, clocks and resets are proved equal; cause not shown | `--only rtl` on the fifth pass's floorplan; whole run of the fourth round | open |
+| coverage | 90% of lines and branches | pass | whole run of the fourth round; `make ci` | met |
 | mutants | 26 of 30, 14 of 20 control | pass; 29 of 30 and 19 of 20 at `aeed4de`; the scan output tie and `line_cycles_toggle` survive, the second with no difference at the ports (`runs/function.rst`) | whole run of the fourth round; `make function` at `aeed4de` | met |
 | four-state reset check | no control output unknown after reset | passes on the synthesized netlist (17,133 samples, no unknown); Icarus cannot elaborate the frozen RTL itself | `make xcheck`, `0eb56bf` | met on the netlist |
-| virus power above every bench run | workload at or above all | workload 139.148 mW, burst run 138.549 mW, throughput 132.843 mW (synthesized netlist, typical corner, no wire load); sign-off's power 189.1 mW | `make power-compare FLOW_VARIANT=r4` with the bench of `aeed4de`; whole run of the fourth round | met on the synthesized netlist; not run on the routed one |
+| virus power above every bench run | workload at or above all | workload 139.148 mW, burst run 138.549 mW, throughput 132.843 mW (synthesized netlist, typical corner, no wire load); sign-off's power 189.1 mW (fourth round) | `make power-compare FLOW_VARIANT=r4` with the bench of `aeed4de`; whole run of the fourth round | met on the synthesized netlist; not run on the routed one |
 | size | about 33,000 cells (estimate) | 123,950 cells in the synthesized netlist, buffers and ties aside (plan 100,000) | whole run of the fourth round (`size`) | size check passes; far over the estimate |
 | utilization at floorplan | 53% | 57.6% in the frozen 2,315 um core | `make floorplan`, `0eb56bf` | open |
-| global route, detailed routing | no overflow; no violation | none; none after the change routing, 8.33 m of wire | fourth round | met |
-| routing check | no violation, signals on Metal2 to Metal5 | pass, the ports on the bond pads' Metal5 | whole run of the fourth round | met |
-| antennas | none | none (95, 14, 3 and 0 nets over three rounds of diodes) | whole run of the fourth round | met |
+| global route, detailed routing | no overflow; no violation | none; none (8.18 m of wire), and none after the change routing | fifth pass | met |
+| routing check | no violation, signals on Metal2 to Metal5 | pass | sign-off's layout group on the fifth pass | met |
+| antennas | none | none (99, 8, 2 and 0 nets over three rounds of diodes) | sign-off's layout group on the fifth pass | met |
 | static IR drop | 19.2 mV (1.6%) per rail at virus power | sign-off's IR check passes on the fourth round; the drop maps before and after the hot-spot straps were not drawn on it. Second pass: VDD 10.8 mV, VSS 8.85 mV at 132 mW; at 1.25 times that power 13.55 and 11.07 mV, 16.44 and 13.38 mV without the hot-spot straps | whole run of the fourth round; `make ir-compare` on the second pass | met; maps of the final database open |
-| LVS | clean | 24 of 24 | whole run of the fourth round | met |
-| DRC | clean, with the kit's density rules | only GFil.g: global GatPoly density 14.96% against 15%; every Metal density passes (Metal2 42.9%) | whole run of the fourth round; `make density` on its GDS | open |
+| LVS | clean | 24 of 24 (fourth round) | whole run of the fourth round | met on the fourth round |
+| DRC | clean, with the kit's density rules | fifth pass: the kit's density deck passes (GatPoly 15.29%, Activ 39.25%, Metal2 43.16%); the whole deck not yet run on its GDS. Fourth round: only GFil.g (14.96%) | `make density` on the fifth pass's GDS; whole run of the fourth round | open until the whole deck has run |
 
 The pending list holds each open item with its figures and the attempts
 made; `runs/index.rst` lists every run and record.
@@ -98,9 +98,15 @@ Weaknesses found and not yet mended:
   needs global routes that a routed database no longer has (RSZ-0074), and
   the worst driver of the fourth round has no larger cell.
 - A second global route after the stage's setup repair lays other detours
-  and cost the fourth round 0.58 ns on the platform's estimate, 0.85 ns on
-  the fitted one; the second repair that now follows it has not been run
-  on this design.
+  (0.80 ns on the fifth pass); the second repair that follows it took the
+  fifth pass from -1.905 to -0.724 ns on the estimate, but its
+  incremental route has no congestion iterations of its own.
+- Tie cells are placed before the macros and end up to 776 um from the
+  SRAM pins that they tie, and the resizer does not buffer their nets; a
+  trial that moves them to their pins left the farthest at 207 um.
+- The project's post-route sessions read setup and hold about 0.1 ns
+  better than sign-off's extraction; both sessions now keep a margin for
+  it, which no routed pass has used yet.
 - The fitted layer capacitance comes from one routed database and leaves
   11% of the total capacitance as absolute error per net.
 - Icarus cannot elaborate the frozen RTL (`dsc_ich`, `dsc_history_select`),
@@ -121,10 +127,10 @@ Weaknesses found and not yet mended:
   `line_cycles_toggle` never reset, which no test at the ports can tell
   apart (`runs/function.rst`).
 - The whole flow and the whole sign-off run together take longer than one
-  working session (global route stage about 2 hours, detailed routing
-  about 2 hours, the sign-off run about 3.4 hours), so `make signoff` from
-  a clean checkout has not completed on the group form; the build of the
-  fourth round did not survive to the next session.
+  working session (the fifth pass took 4 hours from synthesis to GDS, the
+  sign-off run takes about 3.4 hours), so `make signoff` from a clean
+  checkout has not completed on the group form; the build of the fourth
+  round did not survive to the next session.
 
 ## Hand-off
 
