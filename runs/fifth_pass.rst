@@ -224,3 +224,28 @@ Project checks on the same database:
   (every bench run on the synthesized and the final netlist from three
   random starts and from all ones, ``test=bist`` and ``test=bist_fault``
   among them), 657 s.
+
+Post-route setup margin trial
+-----------------------------
+
+Variant ``r6m``: the fifth pass's detailed route (hard links), then ``make
+route`` with the post-route setup session's new 0.15 ns margin
+(``9bf96c8``)::
+
+    post-route setup after, func_slow: setup -0.131 ns   (-0.132 ns without the margin)
+
+The sizing had already reached every cell that it can size: the worst
+path's slow stage is a ``nand2_2`` on 273 fF, and the kit has no larger
+two-input NAND. The margin therefore changes nothing there; only a buffer
+mends that net, which the post-route session cannot place on a routed
+net. The variant was stopped after its hold sessions (the same figures as
+the fifth pass's), before its change routing.
+
+Sign-off's power and IR on the fifth pass
+-----------------------------------------
+
+``signoff run ... --only power,ir`` on ``6_final.odb``: pass. Power of the
+virus workload (``test=workload``, func, typical corner, 100% of pins
+annotated) 188.6 mW: internal 109.5, switching 79.0, clock 41.7, macros
+21.3, pads 39.3 mW. Static drop at that power: VDD 12.3 mV (1.03%, at a
+core_clk tree buffer at (692, 2169)), VSS 10.0 mV (0.83%), limit 1.6%.
