@@ -249,3 +249,10 @@ virus workload (``test=workload``, func, typical corner, 100% of pins
 annotated) 188.6 mW: internal 109.5, switching 79.0, clock 41.7, macros
 21.3, pads 39.3 mW. Static drop at that power: VDD 12.3 mV (1.03%, at a
 core_clk tree buffer at (692, 2169)), VSS 10.0 mV (0.83%), limit 1.6%.
+
+``make ir-compare IR_POWER=build/signoff/power/power/instances.tsv`` on
+``6_final.odb`` failed at its first step, the rebuild of the flow's grid
+with and without the hot-spot straps: ``[ERROR PDN-0235] Design has
+unplaced macros``, although every instance of that database reads as
+placed (an OpenROAD query over all instances found none unplaced). The
+cause has not been read; the drop maps of the final database are open.

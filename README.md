@@ -74,13 +74,13 @@ the frozen outline that the locked limits hold the die to (57.6%,
 | coverage | 90% of lines and branches | pass | whole run of the fourth round; `make ci` | met |
 | mutants | 26 of 30, 14 of 20 control | pass; 29 of 30 and 19 of 20 at `aeed4de`; the scan output tie and `line_cycles_toggle` survive, the second with no difference at the ports (`runs/function.rst`) | whole run of the fourth round; `make function` at `aeed4de` | met |
 | four-state reset check | no control output unknown after reset | passes on the synthesized netlist (17,133 samples, no unknown); Icarus cannot elaborate the frozen RTL itself | `make xcheck`, `0eb56bf` | met on the netlist |
-| virus power above every bench run | workload at or above all | workload 139.148 mW, burst run 138.549 mW, throughput 132.843 mW (synthesized netlist, typical corner, no wire load); sign-off's power 189.1 mW (fourth round) | `make power-compare FLOW_VARIANT=r4` with the bench of `aeed4de`; whole run of the fourth round | met on the synthesized netlist; not run on the routed one |
+| virus power above every bench run | workload at or above all | workload 139.148 mW, burst run 138.549 mW, throughput 132.843 mW (synthesized netlist, typical corner, no wire load); sign-off's power of the workload on the fifth pass's final netlist with its parasitics 188.6 mW | `make power-compare FLOW_VARIANT=r4` with the bench of `aeed4de`; sign-off's power on the fifth pass | met on the synthesized netlist; not run on the routed one |
 | size | about 33,000 cells (estimate) | 123,950 cells in the synthesized netlist, buffers and ties aside (plan 100,000) | whole run of the fourth round (`size`) | size check passes; far over the estimate |
 | utilization at floorplan | 53% | 57.6% in the frozen 2,315 um core | `make floorplan`, `0eb56bf` | open |
 | global route, detailed routing | no overflow; no violation | none; none (8.18 m of wire), and none after the change routing | fifth pass | met |
 | routing check | no violation, signals on Metal2 to Metal5 | pass | sign-off's layout group on the fifth pass | met |
 | antennas | none | none (99, 8, 2 and 0 nets over three rounds of diodes) | sign-off's layout group on the fifth pass | met |
-| static IR drop | 19.2 mV (1.6%) per rail at virus power | sign-off's IR check passes on the fourth round; the drop maps before and after the hot-spot straps were not drawn on it. Second pass: VDD 10.8 mV, VSS 8.85 mV at 132 mW; at 1.25 times that power 13.55 and 11.07 mV, 16.44 and 13.38 mV without the hot-spot straps | whole run of the fourth round; `make ir-compare` on the second pass | met; maps of the final database open |
+| static IR drop | 19.2 mV (1.6%) per rail at virus power | fifth pass at 188.6 mW: VDD 12.3 mV (1.03%), VSS 10.0 mV (0.83%). The drop maps before and after the hot-spot straps failed on the fifth pass's database at their grid step (PDN-0235, "Design has unplaced macros", though every instance reads as placed); last drawn on the second pass: at 1.25 times its power 13.55 and 11.07 mV, 16.44 and 13.38 mV without the hot-spot straps | sign-off's ir on the fifth pass; `make ir-compare` | met; maps of the final database open |
 | LVS | clean | 24 of 24 (fourth round) | whole run of the fourth round | met on the fourth round |
 | DRC | clean, with the kit's density rules | fifth pass: the kit's density deck passes (GatPoly 15.29%, Activ 39.25%, Metal2 43.16%); the whole deck not yet run on its GDS. Fourth round: only GFil.g (14.96%) | `make density` on the fifth pass's GDS; whole run of the fourth round | open until the whole deck has run |
 
