@@ -256,3 +256,18 @@ with and without the hot-spot straps: ``[ERROR PDN-0235] Design has
 unplaced macros``, although every instance of that database reads as
 placed (an OpenROAD query over all instances found none unplaced). The
 cause has not been read; the drop maps of the final database are open.
+
+Tie cells in front of the input FIFOs
+-------------------------------------
+
+A second trial on the placed database (``flow/tie_place.tcl``, still not
+in the flow): neighbouring SRAM pins tied to the same value share one tie
+cell (at most 8 pins within 15 um), which stands at the pins' mean, and the
+other ties are moved onto their load's pin, then legalized. The 1,609 ties
+on SRAM pins became 537, and the farthest tied pin still lies 198 um from
+its tie: the legalizer spreads them sideways out of the 100 um channel
+between the two input FIFOs' pin edges (the input FIFO pair's mouth, at
+y = 2,426 and 2,527 um), whose rows are full; 695 of the 9,319 tie loads
+stay more than 50 um away. So tie placement alone does not mend the
+input FIFOs' tied pins; room in that channel, or a stronger driver per
+group of pins, is needed.
