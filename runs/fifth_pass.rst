@@ -271,3 +271,14 @@ y = 2,426 and 2,527 um), whose rows are full; 695 of the 9,319 tie loads
 stay more than 50 um away. So tie placement alone does not mend the
 input FIFOs' tied pins; room in that channel, or a stronger driver per
 group of pins, is needed.
+
+Timing excerpts
+---------------
+
+``runs/timing_func.rst``, ``runs/timing_shift.rst`` and
+``runs/timing_bist.rst`` are written by ``scripts/timing_excerpts.py``
+(``make timing-excerpts SIGNOFF_OUT=build/signoff/timing``) from the
+timing group above, not from a whole run: worst setup and hold per clock
+and path group at the three corners, the port budgets and the five worst
+paths of each clock. In func the core clock meets setup at the typical and
+fast corners (+3.444 and +5.406 ns) and misses only at the slow one.
