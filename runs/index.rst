@@ -378,6 +378,33 @@ ideal clocks before the clock tree; area is standard-cell area.
      - 0
      - not run
      - 
+   * - fifth pass, detailed route and post-route sessions (``e334447``)
+     - ``0eb56bf``
+     - detailed route, extraction, setup and hold sessions, change routing, antennas, finish
+     - -0.576 extracted, -0.132 after sizing
+     - 
+     - +0.150 (fast), +0.051 (slow)
+     - 0
+     - density deck passes
+     - 
+   * - fifth pass, sign-off in groups (timing, layout, gatesim, power and IR)
+     - ``0eb56bf``
+     - ``SIGNOFF PARTIAL``: slack, clocks, electrical open; the rest of these groups pass
+     - -0.255
+     - -9.70
+     - -0.073 (shift, fast)
+     - 
+     - not run in these groups
+     - 
+   * - post-route setup margin trial (``r6m``, ``9bf96c8``)
+     - ``0eb56bf``
+     - post-route setup and hold sessions, stopped before change routing
+     - -0.131 (from -0.576)
+     - 
+     - +0.150 (fast), +0.051 (slow)
+     - 
+     - not run
+     - 
 
 Records: ``loop_trial.rst`` (where the loop's middle register goes, and why
 the loop misses), ``loop_trial_mmap.rst`` (the loop of the group prediction
