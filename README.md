@@ -141,8 +141,11 @@ each corner and the SDC of each mode, from the final database and its whole
 sign-off run. `make ir-compare` draws the drop maps of both rails before and
 after the hot-spot straps, and `scripts/timing_excerpts.py` writes the
 timing excerpts of every mode and corner. The integration guide is
-`doc/integration.rst`. All were tried on the second pass; the closing
-database does not exist yet, so release 1.0 is not recorded.
+`doc/integration.rst`. All were tried on the second pass. On the fifth
+pass the timing excerpts were written from sign-off's timing group
+(`runs/timing_func.rst`, `runs/timing_shift.rst`, `runs/timing_bist.rst`)
+and the drop maps failed at their grid step; the views need a whole run,
+which has not been made of it, so release 1.0 is not recorded.
 
 ## Tools
 
