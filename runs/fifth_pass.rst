@@ -282,3 +282,26 @@ timing group above, not from a whole run: worst setup and hold per clock
 and path group at the three corners, the port budgets and the five worst
 paths of each clock. In func the core clock meets setup at the typical and
 fast corners (+3.444 and +5.406 ns) and misses only at the slow one.
+
+Drop maps before and after the hot-spot straps
+----------------------------------------------
+
+``make ir-compare IR_POWER=build/signoff/power/power/instances.tsv`` after
+the fix of ``scripts/ir_compare.tcl`` (the final database's SRAMs read
+PLACED, which pdngen takes for unplaced; the script now fixes them in its
+own session's copy). Each instance's power from sign-off's power run
+times 1.25, pads left out (186.66 mW); "before" is the same database with
+the hot-spot straps on TopMetal1 and TopMetal2 taken out. Limit 24 mV::
+
+    rail  run      worst mV  mean mV  worst cell
+    VDD   before     18.36    15.21   clkbuf_6_44_0_core_clk_p2c_regs (962, 2094), in the ICH array
+    VDD   after      15.39    12.81   clkbuf_8_174__f_core_clk_p2c_regs (692, 2169)
+    VSS   before     14.68    11.82   clkbuf_6_47_0_core_clk_p2c_regs (1159, 2294), in the ICH array
+    VSS   after      12.52    10.03   the same cell
+
+Worst drop per hot spot, VDD before and after: ICH array 18.3 and 15.4 mV
+(36.5 mW in it), input FIFO 17.5 and 14.8, clock tree top 16.2 and 13.5,
+SAD array 15.0 and 12.5, line buffers 13.6 and 11.2, clock root 8.0 and
+7.9 mV. Maps: ``runs/ir_fifth_before_VDD.png``, ``ir_fifth_after_VDD.png``,
+``ir_fifth_before_VSS.png``, ``ir_fifth_after_VSS.png`` (copied from
+``build/ir_compare``, drawn by ``scripts/ir_map.py``).

@@ -4,6 +4,15 @@ set tech [ord::get_db_tech]
 set step $::env(IR_STEP)
 set out $::env(IR_OUT)
 
+# pdngen takes a macro that is not fixed for an unplaced one (PDN-0235);
+# the fifth pass's SRAMs read PLACED in the final database, so they are
+# fixed where they stand in this session's copy
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # one line a shape of the core supplies' special wiring
 proc write_grid {path} {
   set file [open $path w]

@@ -80,7 +80,7 @@ the frozen outline that the locked limits hold the die to (57.6%,
 | global route, detailed routing | no overflow; no violation | none; none (8.18 m of wire), and none after the change routing | fifth pass | met |
 | routing check | no violation, signals on Metal2 to Metal5 | pass | sign-off's layout group on the fifth pass | met |
 | antennas | none | none (99, 8, 2 and 0 nets over three rounds of diodes) | sign-off's layout group on the fifth pass | met |
-| static IR drop | 19.2 mV (1.6%) per rail at virus power | fifth pass at 188.6 mW: VDD 12.3 mV (1.03%), VSS 10.0 mV (0.83%). The drop maps before and after the hot-spot straps failed on the fifth pass's database at their grid step (PDN-0235, "Design has unplaced macros", though every instance reads as placed); last drawn on the second pass: at 1.25 times its power 13.55 and 11.07 mV, 16.44 and 13.38 mV without the hot-spot straps | sign-off's ir on the fifth pass; `make ir-compare` | met; maps of the final database open |
+| static IR drop | 19.2 mV (1.6%) per rail at virus power; 24 mV at 1.25 times it | fifth pass at 188.6 mW: VDD 12.3 mV (1.03%), VSS 10.0 mV (0.83%). At 1.25 times the core's power (186.7 mW, pads aside): VDD 15.39 mV after and 18.36 mV before the hot-spot straps, VSS 12.52 and 14.68 mV (`runs/ir_fifth_*.png`) | sign-off's ir and `make ir-compare` on the fifth pass | met |
 | LVS | clean | 24 of 24 (fourth round) | whole run of the fourth round | met on the fourth round |
 | DRC | clean, with the kit's density rules | fifth pass: the kit's density deck passes (GatPoly 15.29%, Activ 39.25%, Metal2 43.16%); the whole deck not yet run on its GDS. Fourth round: only GFil.g (14.96%) | `make density` on the fifth pass's GDS; whole run of the fourth round | open until the whole deck has run |
 
