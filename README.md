@@ -144,7 +144,8 @@ timing excerpts of every mode and corner. The integration guide is
 `doc/integration.rst`. All were tried on the second pass. On the fifth
 pass the timing excerpts were written from sign-off's timing group
 (`runs/timing_func.rst`, `runs/timing_shift.rst`, `runs/timing_bist.rst`)
-and the drop maps failed at their grid step; the views need a whole run,
+and the drop maps drawn before and after the hot-spot straps
+(`runs/ir_fifth_*.png`); the views need a whole run,
 which has not been made of it, so release 1.0 is not recorded.
 
 ## Tools
