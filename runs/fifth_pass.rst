@@ -305,3 +305,9 @@ SAD array 15.0 and 12.5, line buffers 13.6 and 11.2, clock root 8.0 and
 7.9 mV. Maps: ``runs/ir_fifth_before_VDD.png``, ``ir_fifth_after_VDD.png``,
 ``ir_fifth_before_VSS.png``, ``ir_fifth_after_VSS.png`` (copied from
 ``build/ir_compare``, drawn by ``scripts/ir_map.py``).
+
+The timing group was run again on ``6_final.odb`` (``--out
+build/signoff/timing_final``) so that the hand-off views could take its
+extraction: the same figures to the last digit (setup -0.25526 ns, 184
+endpoints, -9.696 ns; hold -0.073025 ns; corners, parasitics, sdc,
+constrained and exceptions pass; slack, clocks and electrical open).
