@@ -311,3 +311,19 @@ build/signoff/timing_final``) so that the hand-off views could take its
 extraction: the same figures to the last digit (setup -0.25526 ns, 184
 endpoints, -9.696 ns; hold -0.073025 ns; corners, parasitics, sdc,
 constrained and exceptions pass; slack, clocks and electrical open).
+
+Hand-off views and LVS
+----------------------
+
+``make views SIGNOFF_OUT=build/signoff/timing_final`` built, from
+``6_final.odb`` and that run's extraction: the GDS with seal ring and fill,
+the LEF abstract, Liberty models at the three corners (each in a session
+with only its corner), the netlists with and without physical cells,
+sign-off's SPEF of each corner and the SDC of each mode (``build/views``,
+not committed). Each Liberty session reported "Found 733 unannotated
+drivers" after reading the SPEF, where sign-off's parasitics check passes
+("every loaded net annotated"); which drivers these are has not been read.
+They rest on a group run, not on a whole sign-off run.
+
+``signoff run ... --only drc,lvs`` on the fifth pass's GDS: lvs passes, 24
+of 24 (3,837 s; the SRAMs, bond pads and I/O cells are black boxes).

@@ -81,7 +81,7 @@ the frozen outline that the locked limits hold the die to (57.6%,
 | routing check | no violation, signals on Metal2 to Metal5 | pass | sign-off's layout group on the fifth pass | met |
 | antennas | none | none (99, 8, 2 and 0 nets over three rounds of diodes) | sign-off's layout group on the fifth pass | met |
 | static IR drop | 19.2 mV (1.6%) per rail at virus power; 24 mV at 1.25 times it | fifth pass at 188.6 mW: VDD 12.3 mV (1.03%), VSS 10.0 mV (0.83%). At 1.25 times the core's power (186.7 mW, pads aside): VDD 15.39 mV after and 18.36 mV before the hot-spot straps, VSS 12.52 and 14.68 mV (`runs/ir_fifth_*.png`) | sign-off's ir and `make ir-compare` on the fifth pass | met |
-| LVS | clean | 24 of 24 (fourth round) | whole run of the fourth round | met on the fourth round |
+| LVS | clean | 24 of 24 | sign-off's decks group on the fifth pass | met |
 | DRC | clean, with the kit's density rules | fifth pass: the kit's density deck passes (GatPoly 15.29%, Activ 39.25%, Metal2 43.16%); the whole deck not yet run on its GDS. Fourth round: only GFil.g (14.96%) | `make density` on the fifth pass's GDS; whole run of the fourth round | open until the whole deck has run |
 
 The pending list holds each open item with its figures and the attempts
