@@ -145,8 +145,10 @@ timing excerpts of every mode and corner. The integration guide is
 pass the timing excerpts were written from sign-off's timing group
 (`runs/timing_func.rst`, `runs/timing_shift.rst`, `runs/timing_bist.rst`)
 and the drop maps drawn before and after the hot-spot straps
-(`runs/ir_fifth_*.png`); the views need a whole run,
-which has not been made of it, so release 1.0 is not recorded.
+(`runs/ir_fifth_*.png`), and `make views` built every view from its
+final database with the extraction of sign-off's timing group
+(`SIGNOFF_OUT=build/signoff/timing_final`). No whole run has been made of
+it, so release 1.0 is not recorded.
 
 ## Tools
 
