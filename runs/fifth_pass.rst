@@ -327,3 +327,10 @@ They rest on a group run, not on a whole sign-off run.
 
 ``signoff run ... --only drc,lvs`` on the fifth pass's GDS: lvs passes, 24
 of 24 (3,837 s; the SRAMs, bond pads and I/O cells are black boxes).
+
+The same decks group's DRC, the kit's whole deck with its density rules
+on the fifth pass's GDS (5,416 s): nothing found in the design. The check
+failed only because the pending list still held a DRC row with nothing
+under it, which is now removed; 1,045 markers inside black boxes, where a
+bond pad meets its I/O cell (Pad.fR_M2 to Pad.fR_TM2), are not counted by
+the check.

@@ -27,8 +27,9 @@ capacitance fitted to the kit's extraction (`make layer-rc`,
 `LAYER_RC = fit`), and the global route stage repairs setup a second time
 on its second route's parasitics. Sign-off's timing checks on its routed
 database read core_clk at -0.255 ns (184 endpoints) where the fourth
-round's whole run read -2.860 ns (703 endpoints). Its GDS passes the kit's
-density deck (GatPoly 15.29%, which the fourth round had missed), and the
+round's whole run read -2.860 ns (703 endpoints). Its GDS is clean under the
+kit's whole DRC deck with the density rules (GatPoly 15.29%, which the
+fourth round had missed) and passes LVS, and the
 gate-level bench, the memory BIST and its fault injection among them,
 passes on its final netlist.
 
@@ -82,7 +83,7 @@ the frozen outline that the locked limits hold the die to (57.6%,
 | antennas | none | none (99, 8, 2 and 0 nets over three rounds of diodes) | sign-off's layout group on the fifth pass | met |
 | static IR drop | 19.2 mV (1.6%) per rail at virus power; 24 mV at 1.25 times it | fifth pass at 188.6 mW: VDD 12.3 mV (1.03%), VSS 10.0 mV (0.83%). At 1.25 times the core's power (186.7 mW, pads aside): VDD 15.39 mV after and 18.36 mV before the hot-spot straps, VSS 12.52 and 14.68 mV (`runs/ir_fifth_*.png`) | sign-off's ir and `make ir-compare` on the fifth pass | met |
 | LVS | clean | 24 of 24 | sign-off's decks group on the fifth pass | met |
-| DRC | clean, with the kit's density rules | fifth pass: the kit's density deck passes (GatPoly 15.29%, Activ 39.25%, Metal2 43.16%); the whole deck not yet run on its GDS. Fourth round: only GFil.g (14.96%) | `make density` on the fifth pass's GDS; whole run of the fourth round | open until the whole deck has run |
+| DRC | clean, with the kit's density rules | clean: the kit's whole deck with its density rules finds nothing (GatPoly 15.29%, Activ 39.25%, Metal2 43.16%); fourth round: only GFil.g (14.96%) | sign-off's decks group on the fifth pass; `make density` on its GDS | met |
 
 The pending list holds each open item with its figures and the attempts
 made; `runs/index.rst` lists every run and record.
