@@ -536,38 +536,32 @@ because the two modes differ only in what the ring starts.
 Open items
 ----------
 
-The last whole sign-off run is the fourth round's (the frozen RTL with
-the group form of MMAP): ``SIGNOFF FAIL``, and the chip is not signed off.
-A fifth pass with the estimates fitted to the kit's extraction is under
-way (project README). The items an integrator must know are, from the
-fourth round's run:
+The chip is not signed off. The figures below are from sign-off's checks
+on the fifth pass, the last database (run in groups, not as one whole run;
+the project README names each run):
 
-- The core clock misses setup by 2.860 ns at the slow corner in the
-  functional and BIST modes, on 703 of 20,396 endpoints, on nets that the
-  global route laid round congested channels between the SRAMs. The
-  typical and fast corners have not been read for this figure here; see
-  the run's records.
-- Hold: one pixel input in shift at the fast corner misses by 0.081 ns;
-  every other mode and corner is met, the pixel bus and the stream bus
-  among them.
-- Slew and capacitance: 105 pins over their slew limit and 42 over their
-  capacitance limit at the slow corner, on the same detoured nets, the
-  input FIFO's SRAM data inputs among them.
-- Clocks: one pixel capture register's clock pin sees 373 ps of slew at the
-  typical corner against 150 ps. In shift, the divider register is clocked
-  1.98 ns before the mean of the port registers at the slow corner (1.32 ns
-  at the typical one), against 1.2 ns.
-- DRC: the GDS fails only the global GatPoly density rule, 14.96% against
-  15%; every metal density passes. The fill cell has since been changed
-  for more GatPoly, and no final GDS has been filled with it yet.
+- The core clock misses setup by 0.255 ns at the slow corner in the
+  functional and BIST modes, on 184 of 20,394 endpoints; it meets at the
+  typical and fast corners (+3.444 and +5.406 ns).
+- Hold: one pixel input in shift at the fast corner misses by 0.073 ns;
+  every other mode and corner is met, the pixel and stream buses included.
+- Slew and capacitance: 32 pins over their slew limit and 8 over their
+  capacitance limit at the slow corner, most of them input FIFO SRAM
+  inputs tied off by cells that stand far from the pins.
+- Clocks: four register clock pins see 287 ps of slew at the typical
+  corner against 150 ps; in shift the divider register is clocked
+  1.906 ns before the mean of the port registers at the slow corner,
+  against 1.2 ns; the project's clock report reads 0.814 ns of skew at
+  the slow corner against 0.6 ns.
 - Sign-off's comparison of the final netlist with the RTL reports most
   registers as differing, although the equivalence proof against the
   synthesized netlist passes and the RTL is unchanged; the cause has not
   been shown.
-- Antennas, routing layers (every signal port on the bond pads' Metal5),
-  LVS, the gate-level bench with the memory BIST and its fault injection
-  on the final netlist, and the scan flush with the memory enables held
-  pass.
+- DRC with the density rules, LVS, antennas, routing layers, the
+  gate-level bench with the memory BIST and its fault injection on the
+  final netlist, power (188.6 mW on the virus workload), the static drop
+  (VDD 12.3 mV, VSS 10.0 mV) and the scan flush with the memory enables
+  held pass.
 - The core pad currents of the drop solution fall about 30% short of the
   power figure (section Supplies).
 - The bitstream follows the structure of VESA DSC 1.2 with the syntax of
