@@ -24,7 +24,7 @@ ORFS12 = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=12
 
 .PHONY: synth floorplan place place-timing ci-flow check-placed check-floorplan clean-flow
-.PHONY: cts route finish layout cts-timing route-timing eco eco-edit eco-report grt-probe layer-rc
+.PHONY: cts route finish layout cts-timing route-timing eco eco-edit eco-parasitics grt-probe layer-rc
 
 synth:
 	$(ORFS) synth
@@ -85,33 +85,34 @@ finish:
 
 layout: finish
 
-# the engineering change on the routed database, as a variant of its own
-# (flow/eco.tcl), then the flow's final report, GDS, seal ring and fill
+# the change stage on the routed database, as a variant of its own
+# (flow/eco.tcl): its edits and repairs read sign-off's extraction of the
+# routed database (a sign-off run of the parasitics alone), and its
+# changes are routed from the existing wires; then the flow's final
+# report, GDS, seal ring and fill of that variant
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/dsc_chip/$(ECO_VARIANT)
+ECO_SIGNOFF_OUT = build/signoff/eco_input
+ECO_SPEF_DIR ?= $(ECO_SIGNOFF_OUT)/parasitics
 ECO_ROUTE ?= 1
-ECO_ANTENNA_ROUNDS ?= 1
+ECO_OUT ?= 5_route.odb
+ECO_ANTENNA_ROUNDS ?= 3
 
-eco-edit:
-	test -f $(RESULTS)/6_final.spef || $(MAKE) finish
+eco-parasitics:
+	test -f $(RESULTS)/5_route.odb || $(MAKE) route
+	ls $(ECO_SPEF_DIR)/slow*.spef $(ECO_SPEF_DIR)/fast*.spef > /dev/null 2>&1 || \
+	  $(SIGNOFF) --only parasitics -D layout=5_route.odb --out $(ECO_SIGNOFF_OUT)
+
+eco-edit: eco-parasitics
 	mkdir -p $(ECO_RESULTS)
-	$(ORFS8) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_IN=$(CURDIR)/$(RESULTS)/5_route.odb ECO_SPEF_DIR=$(CURDIR)/build/signoff/dsc_chip/parasitics \
-	  ECO_ROUTE=$(ECO_ROUTE) ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/scan_chains.tsv $(RESULTS)/5_route.sdc $(ECO_RESULTS)/
+	$(ORFS8) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_IN=$(CURDIR)/$(RESULTS)/5_route.odb ECO_SPEF_DIR=$(CURDIR)/$(ECO_SPEF_DIR) \
+	  ECO_ROUTE=$(ECO_ROUTE) ECO_OUT=$(ECO_OUT) ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)
 
 eco:
-	test -f $(ECO_RESULTS)/6_1_fill.odb || $(MAKE) eco-edit ECO_ROUTE=1
-	$(MAKE) eco-report
-	$(MAKE) seal-fill IN=$(ECO_RESULTS)/6_final.gds OUT=$(ECO_RESULTS)/dsc_chip.gds
-
-# the flow's final report and GDS of the changed database, whose
-# constraints are the routed database's
-eco-report:
-	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/scan_chains.tsv $(ECO_RESULTS)/
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(ORFS8) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report
-	$(ORFS8) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+	test -f $(ECO_RESULTS)/5_route.odb || $(MAKE) eco-edit
+	$(MAKE) finish FLOW_VARIANT=$(ECO_VARIANT)
 
 # setup slack at the slow corner in the modes that run the core at speed
 place-timing:
@@ -198,7 +199,7 @@ clean-flow:
 # sign-off and the project's checks
 SIGNOFF = signoff run signoff/dsc_chip.toml -j 4 -D results=$(RESULTS)
 
-.PHONY: ci function early cases signoff
+.PHONY: ci function early cases signoff signoff-results
 
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
@@ -219,10 +220,15 @@ ci:
 cases:
 	python3 model/gen_cases.py
 
-# the whole run from the flow's GDS, then the project's own checks; each
-# runs whatever the one before gave, and any failure fails the target
+# the whole run on the change stage's GDS (make eco), then the project's
+# own checks; each runs whatever the one before gave, and any failure
+# fails the target
 signoff:
-	test -f $(RESULTS)/dsc_chip.gds || $(MAKE) finish
+	test -f $(ECO_RESULTS)/dsc_chip.gds || $(MAKE) eco
+	$(MAKE) signoff-results FLOW_VARIANT=$(ECO_VARIANT)
+
+# the same on one variant's results (FLOW_VARIANT)
+signoff-results:
 	status=0; \
 	$(SIGNOFF) || status=1; \
 	$(MAKE) scan-flush NETLIST=$(RESULTS)/6_final.v CHAINS=$(RESULTS)/scan_chains.tsv || status=1; \

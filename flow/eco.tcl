@@ -1,3 +1,27 @@
+# the change stage on the routed database (make eco): the last violations
+# that sign-off's timing checks read on the flow's routed database, mended
+# at sign-off's own extraction of that database (its slow and fast SPEF),
+# in one session with both corners, and routed from the existing wires as
+# the post-route stages route their changes (flow/post_route_nets.tcl).
+#
+# The edits, each for a cause read on the fifth pass's routed database
+# (runs/fifth_pass.rst, runs/eco_pass.rst):
+# - setup: a gate whose stage on a failing path takes longer than
+#   ECO_STAGE_DELAY on a long net gets a buffer at its output (the worst,
+#   a nand2_2 on 273 fF, lay on 154 of the 184 failing paths); no repair
+#   after routing buffers, since buffering builds from global routes that a
+#   routed database no longer has
+# - clock slew: a register clock pin over ECO_CLOCK_SLEW at the slow corner
+#   gets a clock buffer between its leaf driver and it, half way along
+# - hold: one delay cell ahead of each pin of flow/eco_hold_pins.tcl
+# - slew and capacitance: the driver of each violating net at either
+#   corner grows or gets a buffer, a tie cell far from the SRAM pin that it
+#   ties among them (the resizer does not buffer a tie cell's net). A first
+#   trial buffered every tie cell 100 um or more from an SRAM pin (256),
+#   and the incremental global route of the changes had not ended after 33
+#   minutes
+# The edits are judged on sign-off's parasitics, with the placement
+# estimate for every net that they make or change
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(FLOW_HOOKS)/post_route_nets.tcl
@@ -9,153 +33,289 @@ source [expr {[info exists ::env(LAYER_PARASITICS_FILE)] ? $::env(LAYER_PARASITI
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-set block [ord::get_db_block]
-set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
-
-# a gate cloned in placement repair keeps its original's path in its name,
-# which no timer finds in a SPEF; a database of the current flow has lost
-# these dividers already
-set modules {}
-foreach child [[$block getTopModule] getChildren] {
-  dict set modules [$child getName] 1
-}
-foreach object [concat [$block getInsts] [$block getNets]] {
-  set name [$object getName]
-  if {[regexp {^((?:[^/\\]|\\.)*)/} $name -> head] && ![dict exists $modules $head]} {
-    $object rename [string map {/ _} $name]
-    puts "eco: $name renamed"
+# settings: the environment's, else these defaults
+foreach {name default} {
+  ECO_SETUP_MARGIN 0.05
+  ECO_STAGE_DELAY 0.45
+  ECO_STAGE_DELAY_2 0.35
+  ECO_STAGE_DELAY_3 0.30
+  ECO_NET_LENGTH 100
+  ECO_SETUP_BUFFER sg13g2_buf_8
+  ECO_CLOCK_SLEW 0.16
+  ECO_CLOCK_BUFFER sg13g2_buf_8
+  ECO_HOLD_CELL sg13g2_dlygate4sd3_1
+  ECO_ELECTRICAL_BUFFER sg13g2_buf_8
+  ECO_ROUTE 1
+  ECO_OUT 5_route.odb
+} {
+  if {![info exists ::env($name)]} {
+    set ::env($name) $default
   }
 }
+# the hold pins: the endpoints that sign-off's timing checks of the routed
+# database read under hold (flow/eco_hold_pins.tcl)
+source $::env(FLOW_HOOKS)/eco_hold_pins.tcl
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+
+rename_cloned_paths
 clear_rows
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# sign-off's parasitics over the placement estimate, which the nets that
+# this stage makes keep
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   set spef [glob -nocomplain $::env(ECO_SPEF_DIR)/$corner*.spef]
   if {[llength $spef] != 1} {
-    error "expected one $corner*.spef in $::env(ECO_SPEF_DIR)"
+    error "expected one $corner*.spef in $::env(ECO_SPEF_DIR), found [llength $spef]"
   }
   read_spef -corner $corner [lindex $spef 0]
 }
 
+proc count_violators {check} {
+  sta::redirect_string_begin
+  report_check_types -$check -violators
+  set report [sta::redirect_string_end]
+  return [regexp -all -line {\(VIOLATED\)$} $report]
+}
+
 proc eco_report {stage} {
-  puts "eco $stage:"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_check_types -max_slew -max_capacitance -max_fanout
+  set setup [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+  puts [format "eco %s: setup %.3f ns (%d endpoints), hold %.3f ns; slew %d, capacitance %d, fanout %d" $stage \
+    [sta::worst_slack -max] [llength $setup] [sta::worst_slack -min] \
+    [count_violators max_slew] [count_violators max_capacitance] [count_violators max_fanout]]
 }
 eco_report before
 
-# signal ports on the bond pads' Metal5, the top routing layer;
-# place_bondpad puts them on TopMetal2, and the pad carries every metal
-set metal5 [[ord::get_db_tech] findLayer Metal5]
-set moved_ports 0
-foreach bterm [$block getBTerms] {
-  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
-    continue
+proc location_um {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
   }
-  foreach bpin [$bterm getBPins] {
-    set boxes [lmap box [$bpin getBoxes] {
-      if {[[$box getTechLayer] getName] ne "TopMetal2"} {
-        continue
+  return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+}
+
+proc distance_um {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc db_pin {pin} {
+  return [sta::sta_to_db_pin $pin]
+}
+
+# --- setup: a buffer behind each slow gate stage on a long net, a
+# stronger cell for each slow buffer or inverter stage ------------------
+# The resizer's sizing on these parasitics made the slack worse (-0.123
+# to -0.181 ns in a trial of this stage): each resized cell's nets lose
+# sign-off's parasitics for the placement estimate. So the stages are
+# mended here, in rounds, each on the slack that the one before left
+proc setup_round {round stage_delay} {
+  set buffered {}
+  set resized {}
+  set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_SETUP_MARGIN)]
+  foreach path $paths {
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [$pin is_driver] && ![$pin is_top_level_port]} {
+        set delay [expr {$arrival - $previous}]
+        set iterm [db_pin $pin]
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set net [$iterm getNet]
+        if {$delay > $stage_delay && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          set from [location_um $iterm]
+          set farthest 0
+          foreach load [$net getITerms] {
+            if {$load ne $iterm} {
+              set farthest [expr {max($farthest, [distance_um $from [location_um $load]])}]
+            }
+          }
+          if {[regexp {^sg13g2_(buf|inv)_(1|2|4)$} $master -> kind]} {
+            dict set resized [$inst getName] [list $kind $master $delay $farthest]
+          } elseif {![regexp {^sg13g2_(buf|dly|inv)} $master] && $farthest >= $::env(ECO_NET_LENGTH)} {
+            dict set buffered [$net getName] [list [$pin net] $from $delay $farthest $master]
+          }
+        }
       }
-      list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    }]
-    if {![llength $boxes]} {
-      continue
+      set previous $arrival
     }
-    set status [$bpin getPlacementStatus]
-    odb::dbBPin_destroy $bpin
-    set new_pin [odb::dbBPin_create $bterm]
-    foreach box $boxes {
-      odb::dbBox_create $new_pin $metal5 {*}$box
-    }
-    $new_pin setPlacementStatus $status
-    incr moved_ports
+  }
+  set count 0
+  dict for {name entry} $buffered {
+    lassign $entry sta_net from delay farthest master
+    incr count
+    insert_buffer -net $sta_net -buffer_cell $::env(ECO_SETUP_BUFFER) -location $from \
+      -buffer_name eco_setup_${round}_$count -net_name eco_setup_net_${round}_$count
+    puts [format "eco setup round %d buffer: net %s (%s, stage %.3f ns, loads up to %.0f um)" \
+      $round $name $master $delay $farthest]
+  }
+  dict for {name entry} $resized {
+    lassign $entry kind master delay farthest
+    set stronger [dict get {buf sg13g2_buf_8 inv sg13g2_inv_8} $kind]
+    replace_cell [get_cells $name] $stronger
+    puts [format "eco setup round %d: %s %s to %s (stage %.3f ns, loads up to %.0f um)" \
+      $round $name $master $stronger $delay $farthest]
+  }
+  puts "eco setup round $round: [dict size $buffered] buffers, [dict size $resized] cells resized"
+  eco_report "after setup round $round"
+}
+setup_round 1 $::env(ECO_STAGE_DELAY)
+setup_round 2 $::env(ECO_STAGE_DELAY_2)
+setup_round 3 $::env(ECO_STAGE_DELAY_3)
+
+# --- clock pins over the slew limit: a buffer half way to them ---------
+set over {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
+    set iterm [db_pin $pin]
+    dict lappend over [[$iterm getNet] getName] [list $pin $iterm]
   }
 }
-puts "eco signal ports moved to Metal5: $moved_ports"
-
-# a clock buffer over the kit's fanout limit of 8 (the tree built on the
-# clone of a clock mux): a twin of the same master takes the loads on one
-# side; the buffer's own nets go, so that they are routed again
-set split_nets {}
-foreach inst [$block getInsts] {
-  if {![string match "sg13g2_buf*" [[$inst getMaster] getName]] || ![string match "clkbuf*" [$inst getName]]} {
-    continue
-  }
-  set net [[$inst findITerm X] getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set loads {}
+set count 0
+dict for {name entries} $over {
+  set net [$block findNet $name]
+  set driver ""
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set box [[$iterm getInst] getBBox]
-      lappend loads [list [expr {[$box xMin] + [$box yMin]}] $iterm]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
     }
   }
-  if {[llength $loads] <= 8} {
-    continue
+  if {$driver eq ""} {
+    error "clock net $name has no driver"
   }
-  set moved [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
-  set twin [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split"]
-  set twin_net [odb::dbNet_create $block "[$net getName]_split"]
-  $twin_net setSigType CLOCK
-  [$twin findITerm A] connect [[$inst findITerm A] getNet]
-  [$twin findITerm X] connect $twin_net
-  set sx 0
-  set sy 0
-  foreach pair $moved {
-    set iterm [lindex $pair 1]
-    $iterm disconnect
-    $iterm connect $twin_net
-    set box [[$iterm getInst] getBBox]
-    incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
+  set from [location_um $driver]
+  set sx 0.0
+  set sy 0.0
+  foreach entry $entries {
+    lassign [location_um [lindex $entry 1]] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
   }
-  $twin setLocation [expr {$sx / [llength $moved]}] [expr {$sy / [llength $moved]}]
-  $twin setPlacementStatus PLACED
-  lappend split_nets $net
-  puts "eco clock buffer [$inst getName] ([llength $loads] loads) split: [llength $moved] to [$twin getName]"
+  set n [llength $entries]
+  set at [list [expr {([lindex $from 0] + $sx / $n) / 2}] [expr {([lindex $from 1] + $sy / $n) / 2}]]
+  incr count
+  insert_buffer -load_pins [lmap entry $entries { lindex $entry 0 }] -buffer_cell $::env(ECO_CLOCK_BUFFER) \
+    -location $at -buffer_name eco_clock_$count -net_name eco_clock_net_$count
+  # insert_buffer appends a number to the names given; the new net is
+  # found from a load pin
+  set new_net [[lindex $entries 0 1] getNet]
+  $new_net setSigType CLOCK
+  set buffer ""
+  foreach iterm [$new_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [[$iterm getInst] getName]
+    }
+  }
+  if {$buffer eq ""} {
+    error "no driver on the new clock net [$new_net getName]"
+  }
+  puts "eco clock buffer $buffer: $name, $n pins, at $at"
 }
+puts "eco clock buffers: $count"
 
-# single hold endpoints that the flow's repair leaves: one delay cell
-# ahead of each pin
-set units [[ord::get_db_tech] getDbUnitsPerMicron]
-set hold_pins {}
-if {[info exists ::env(ECO_HOLD_PINS)]} {
-  set hold_pins $::env(ECO_HOLD_PINS)
-}
-foreach name $hold_pins {
+# --- hold: one delay cell ahead of each named pin ----------------------
+set count 0
+foreach name $::eco_hold_pins {
   set pin [get_pins $name]
-  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
-    -buffer_name "eco_hold_[string map {/ _ [ _ ] {}} $name]" \
-    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
-}
-puts "eco hold delay cells: [llength $hold_pins]"
-
-place_changed_cells
-foreach net $split_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {[llength $pin] != 1} {
+    error "hold pin $name not found"
   }
+  incr count
+  insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin \
+    -location [location_um [db_pin $pin]] -buffer_name eco_hold_$count -net_name eco_hold_net_$count
 }
+puts "eco hold delay cells: $count"
 eco_report "after the edits"
 
-if {!$::env(ECO_ROUTE)} {
-  write_db $::env(RESULTS_DIR)/5_eco_edit.odb
-  exit 0
+# --- slew and capacitance at sign-off's parasitics ---------------------
+# The design repair's buffers, on nets that carry sign-off's parasitics,
+# left every count where it was and cost setup (-0.123 to -0.347 ns in a
+# trial of this stage), so each driver of a violating net is mended
+# here: a buffer or inverter takes the strongest cell of its kind, any
+# other driver (a register, a gate, a tie cell) gets a buffer at its output.
+# The output pads' outside pins are board loads (sign-off's macro_pin
+# listing) and are left out.
+proc violating_drivers {} {
+  set drivers {}
+  foreach check {max_slew max_capacitance} {
+    sta::redirect_string_begin
+    report_check_types -$check -violators
+    set report [sta::redirect_string_end]
+    foreach line [split $report "\n"] {
+      if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line -> name]} {
+        continue
+      }
+      if {[string match u_pad_* $name]} {
+        continue
+      }
+      set pin [get_pins $name]
+      if {[llength $pin] != 1} {
+        error "violating pin $name not found"
+      }
+      set iterm [db_pin $pin]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver $other
+          }
+        }
+        if {$driver eq ""} {
+          error "no driver on the net of $name"
+        }
+      }
+      dict set drivers "[[$driver getInst] getName]/[[$driver getMTerm] getName]" $driver
+    }
+  }
+  return $drivers
 }
 
-route_open_nets $drc_report
-source $::env(FLOW_HOOKS)/antennas.tcl
-if {![design_is_routed]} {
-  error "design has unrouted nets"
+set resized 0
+set count 0
+dict for {name driver} [violating_drivers] {
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
+    set strongest [dict get {buf sg13g2_buf_16 inv sg13g2_inv_16} $kind]
+    if {$master ne $strongest} {
+      replace_cell [get_cells [$inst getName]] $strongest
+      incr resized
+      puts "eco electrical: $name $master to $strongest"
+      continue
+    }
+  }
+  incr count
+  insert_buffer -net [[get_pins $name] net] -buffer_cell $::env(ECO_ELECTRICAL_BUFFER) \
+    -location [location_um $driver] -buffer_name eco_drive_$count -net_name eco_drive_net_$count
+  puts "eco electrical: $name ($master) buffered"
 }
+puts "eco electrical: $resized drivers resized, $count buffered"
+eco_report "after the electrical fixes"
 
+place_changed_cells
+eco_report "placed"
+if {$::env(ECO_ROUTE)} {
+  route_changed_nets $drc_report
+  source $::env(FLOW_HOOKS)/antennas.tcl
+  if {![design_is_routed]} {
+    error "design has unrouted nets"
+  }
+} else {
+  global_route -end_incremental -verbose
+  report_unguided_nets
+}
 filler_placement $::env(FILL_CELLS)
 source $::env(FLOW_HOOKS)/connect_supplies.tcl
 check_placement -verbose
 report_design_area
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
+puts "eco: written $::env(ECO_OUT)"
