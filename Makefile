@@ -24,7 +24,7 @@ ORFS12 = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=12
 
 .PHONY: synth floorplan place place-timing ci-flow check-placed check-floorplan clean-flow
-.PHONY: cts route finish layout cts-timing route-timing eco eco-edit eco-parasitics grt-probe layer-rc
+.PHONY: cts route finish layout cts-timing route-timing eco eco2 eco-edit eco-parasitics grt-probe layer-rc
 
 synth:
 	$(ORFS) synth
@@ -92,7 +92,7 @@ layout: finish
 # report, GDS, seal ring and fill of that variant
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/dsc_chip/$(ECO_VARIANT)
-ECO_SIGNOFF_OUT = build/signoff/eco_input
+ECO_SIGNOFF_OUT ?= build/signoff/eco_input
 ECO_SPEF_DIR ?= $(ECO_SIGNOFF_OUT)/parasitics
 ECO_ROUTE ?= 1
 ECO_OUT ?= 5_route.odb
@@ -108,11 +108,23 @@ eco-edit: eco-parasitics
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/scan_chains.tsv $(RESULTS)/5_route.sdc $(ECO_RESULTS)/
 	$(ORFS8) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_IN=$(CURDIR)/$(RESULTS)/5_route.odb ECO_SPEF_DIR=$(CURDIR)/$(ECO_SPEF_DIR) \
-	  ECO_ROUTE=$(ECO_ROUTE) ECO_OUT=$(ECO_OUT) ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)
+	  ECO_ROUTE=$(ECO_ROUTE) ECO_OUT=$(ECO_OUT) ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+	  $(if $(ECO_HOLD_PINS_FILE),ECO_HOLD_PINS_FILE=$(ECO_HOLD_PINS_FILE)) $(if $(ECO_STAGE_DELAY_3),ECO_STAGE_DELAY_3=$(ECO_STAGE_DELAY_3))
 
 eco:
 	test -f $(ECO_RESULTS)/5_route.odb || $(MAKE) eco-edit
 	$(MAKE) finish FLOW_VARIANT=$(ECO_VARIANT)
+
+# a second round on the first round's database and sign-off's extraction
+# of it, for what the first round's own changes left (flow/eco2_hold_pins.tcl)
+ECO2_VARIANT = eco2
+ECO2_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/dsc_chip/$(ECO2_VARIANT)
+
+eco2:
+	test -f $(ECO_RESULTS)/6_final.odb || $(MAKE) eco
+	test -f $(ECO2_RESULTS)/5_route.odb || $(MAKE) eco-edit FLOW_VARIANT=$(ECO_VARIANT) ECO_VARIANT=$(ECO2_VARIANT) \
+	  ECO_SIGNOFF_OUT=build/signoff/eco2_input ECO_HOLD_PINS_FILE=$(CURDIR)/flow/eco2_hold_pins.tcl ECO_STAGE_DELAY_3=0.25
+	$(MAKE) finish FLOW_VARIANT=$(ECO2_VARIANT)
 
 # setup slack at the slow corner in the modes that run the core at speed
 place-timing:
@@ -224,8 +236,8 @@ cases:
 # own checks; each runs whatever the one before gave, and any failure
 # fails the target
 signoff:
-	test -f $(ECO_RESULTS)/dsc_chip.gds || $(MAKE) eco
-	$(MAKE) signoff-results FLOW_VARIANT=$(ECO_VARIANT)
+	test -f $(ECO2_RESULTS)/dsc_chip.gds || $(MAKE) eco2
+	$(MAKE) signoff-results FLOW_VARIANT=$(ECO2_VARIANT)
 
 # the same on one variant's results (FLOW_VARIANT)
 signoff-results:

@@ -45,6 +45,7 @@ foreach {name default} {
   ECO_CLOCK_BUFFER sg13g2_buf_8
   ECO_HOLD_CELL sg13g2_dlygate4sd3_1
   ECO_ELECTRICAL_BUFFER sg13g2_buf_8
+  ECO_TIE_NEIGHBOUR 30
   ECO_ROUTE 1
   ECO_OUT 5_route.odb
 } {
@@ -54,7 +55,10 @@ foreach {name default} {
 }
 # the hold pins: the endpoints that sign-off's timing checks of the routed
 # database read under hold (flow/eco_hold_pins.tcl)
-source $::env(FLOW_HOOKS)/eco_hold_pins.tcl
+if {![info exists ::env(ECO_HOLD_PINS_FILE)]} {
+  set ::env(ECO_HOLD_PINS_FILE) $::env(FLOW_HOOKS)/eco_hold_pins.tcl
+}
+source $::env(ECO_HOLD_PINS_FILE)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -114,6 +118,13 @@ proc db_pin {pin} {
 # sign-off's parasitics for the placement estimate. So the stages are
 # mended here, in rounds, each on the slack that the one before left
 proc setup_round {round stage_delay} {
+  # a round on paths that already meet only moves them: the second
+  # round's trial on the first round's database met at +0.006 ns after two
+  # rounds, and a third round at 0.25 ns took it back to -0.041 ns
+  if {[sta::worst_slack -max] >= 0} {
+    puts "eco setup round $round: setup met, no changes"
+    return
+  }
   set buffered {}
   set resized {}
   set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
@@ -228,7 +239,7 @@ foreach name $::eco_hold_pins {
     error "hold pin $name not found"
   }
   incr count
-  insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin \
+  insert_buffer -buffer_cell [expr {[info exists ::eco_hold_cell] ? $::eco_hold_cell : $::env(ECO_HOLD_CELL)}] -load_pins $pin \
     -location [location_um [db_pin $pin]] -buffer_name eco_hold_$count -net_name eco_hold_net_$count
 }
 puts "eco hold delay cells: $count"
@@ -279,9 +290,114 @@ proc violating_drivers {} {
   return $drivers
 }
 
+# the constant that a net carries from a tie cell, through buffers: 1, 0,
+# or empty for any other net
+proc tie_value {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {$master eq "sg13g2_tiehi"} {
+      return 1
+    } elseif {$master eq "sg13g2_tielo"} {
+      return 0
+    } elseif {[regexp {^sg13g2_buf_} $master]} {
+      set input [[$iterm getInst] findITerm A]
+      if {[$input getNet] ne "NULL"} {
+        return [tie_value [$input getNet]]
+      }
+    }
+  }
+  return ""
+}
+
+# a tied SRAM pin whose own net misses a limit joins the net of the
+# nearest pin of the same SRAM that carries the same constant and meets
+# the limits, within ECO_TIE_NEIGHBOUR um: the rows in front of the input
+# FIFOs' pins are full, so a tie cell or buffer for the pin stands far off
+# and its route detours (after the first change stage, buffers 185 um from
+# their pins drove 0.40 and 0.50 pF of wire and 0.95 and 1.31 ns of slew);
+# a neighbour's net needs only a short route along the pin edge. The tie
+# cell and buffers left without a load go. Returns the pins moved.
+proc join_tied_neighbours {drivers} {
+  set block [ord::get_db_block]
+  set violating {}
+  dict for {name driver} $drivers {
+    dict set violating [[$driver getNet] getName] 1
+  }
+  set moved 0
+  set ::removed_insts {}
+  dict for {name driver} $drivers {
+    if {[dict exists $::removed_insts [file dirname $name]]} {
+      continue
+    }
+    set net [$driver getNet]
+    set value [tie_value $net]
+    if {$value eq ""} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    foreach load $loads {
+      set macro [$load getInst]
+      if {![[$macro getMaster] isBlock]} {
+        continue
+      }
+      set at [location_um $load]
+      set best ""
+      set best_distance $::env(ECO_TIE_NEIGHBOUR)
+      foreach other [$macro getITerms] {
+        set other_net [$other getNet]
+        if {$other eq $load || $other_net eq "NULL" || [dict exists $violating [$other_net getName]]
+            || ![$other isInputSignal] || [tie_value $other_net] ne $value} {
+          continue
+        }
+        set distance [distance_um $at [location_um $other]]
+        if {$distance < $best_distance} {
+          set best $other_net
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        puts "eco electrical: no tied neighbour for [$macro getName]/[[$load getMTerm] getName]"
+        continue
+      }
+      $load disconnect
+      $load connect $best
+      if {[$best getWire] ne "NULL"} {
+        odb::dbWire_destroy [$best getWire]
+      }
+      incr moved
+      puts [format "eco electrical: %s/%s joins %s (%.1f um)" [$macro getName] [[$load getMTerm] getName] \
+        [$best getName] $best_distance]
+    }
+    # the chain of tie cell and buffers that drives nothing now
+    while {$net ne "NULL" && [$net getITermCount] == 1} {
+      set iterm [lindex [$net getITerms] 0]
+      set inst [$iterm getInst]
+      set next "NULL"
+      set input [$inst findITerm A]
+      if {$input ne "NULL"} {
+        set next [$input getNet]
+      }
+      puts "eco electrical: [$inst getName] ([[$inst getMaster] getName]) removed"
+      dict set ::removed_insts [$inst getName] 1
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      set net $next
+    }
+  }
+  return $moved
+}
+
+set drivers [violating_drivers]
+set joined [join_tied_neighbours $drivers]
 set resized 0
 set count 0
-dict for {name driver} [violating_drivers] {
+dict for {name driver} $drivers {
+  if {[dict exists $::removed_insts [file dirname $name]]} {
+    continue
+  }
   set inst [$driver getInst]
   set master [[$inst getMaster] getName]
   if {[regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
@@ -298,7 +414,7 @@ dict for {name driver} [violating_drivers] {
     -location [location_um $driver] -buffer_name eco_drive_$count -net_name eco_drive_net_$count
   puts "eco electrical: $name ($master) buffered"
 }
-puts "eco electrical: $resized drivers resized, $count buffered"
+puts "eco electrical: $joined tied pins joined to a neighbour, $resized drivers resized, $count buffered"
 eco_report "after the electrical fixes"
 
 place_changed_cells

@@ -1,0 +1,130 @@
+Change stage on the fifth pass's routed database
+================================================
+
+``make eco`` (``flow/eco.tcl``) on the fifth pass's routed database
+(variant ``base``, ``5_route.odb``, RTL ``0eb56bf``), written as the
+variant ``eco``. The stage reads sign-off's own extraction of that database
+(the slow and fast SPEF of its timing group, ``build/signoff/timing``,
+copied to ``build/signoff/eco_input/parasitics``; from a clean build ``make
+eco-parasitics`` runs ``signoff run --only parasitics`` on it), both corners
+in one session, mode func. Each edit answers a cause that sign-off's
+reports of the fifth pass show (``runs/fifth_pass.rst``).
+
+What sign-off read before the change
+------------------------------------
+
+From sign-off's timing group on ``5_route.odb``:
+
+- setup core_clk -0.255 ns at the slow corner in func and bist, 184 of
+  20,394 endpoints. A probe of the 184 failing paths on sign-off's slow SPEF
+  (``report_checks``, stages with more than 120 fF or 0.45 ns) found one
+  stage on 154 of them: ``u_core/u_quant/_06736_`` (``nand2_2``) driving
+  273 fF in 0.992 ns, a net whose loads lie 555 um apart. The others were
+  single gates or ``buf_1`` cells on 100 to 230 fF.
+- hold -0.073 ns in shift at the fast corner: ``pix_data[6]`` to the scan
+  input of ``u_core/u_predictor/held_neighbours[14]``, already behind two
+  delay cells of the post-route hold sessions.
+- slew and capacitance: tie cells 180 to 776 um from the input FIFOs' SRAM
+  pins, buffers and registers on 300 to 345 fF, four SRAM enables.
+- clock-pin slew 287 ps at typical (351 ps at slow) on
+  ``u_div_datapath_reset/stages[0]`` and ``[1]``: their leaf net
+  (``clknet_2_0_0_u_core/div_clk_regs``) runs 600 um from its buffer at
+  y = 614 um to them at y = 1,215 um, with four gearbox registers near the
+  buffer (341 fF of wire).
+
+The edits and what the stage's own timer read
+---------------------------------------------
+
+The stage's timer is sign-off's SPEF for every net that the stage leaves
+alone and the placement estimate (fitted layer capacitance) for each net
+that it makes or changes::
+
+    eco before:                 setup -0.255 ns (184 endpoints); slew 70, capacitance 31
+    setup round 1 (0.45 ns):    21 buffers, 13 cells resized  -> -0.123 ns (45)
+    setup round 2 (0.35 ns):    12 buffers, 16 cells resized  -> -0.076 ns (16)
+    setup round 3 (0.30 ns):    11 buffers,  4 cells resized  -> -0.015 ns (4)
+    clock buffers:              3 (div_clk reset synchronizer, two pixel capture pairs)
+    hold delay cells:           1
+    electrical:                 6 drivers resized, 45 buffered (37 of them tie cells)
+                                -> slew 25, capacitance 23 (the 23 stream and ring
+                                   output pads' outside pins, board loads)
+
+The counts of slew and capacitance are over both corners and include the
+output pads' outside pins, which sign-off lists as board loads.
+
+Three trials before this run, each stopped and each read in its log:
+
+- the resizer's design repair (``repair_design``) on sign-off's parasitics
+  inserted 28 buffers in 61 nets and left the slew and capacitance counts
+  where they were, while setup fell from -0.123 to -0.347 ns; its changes
+  to nets that carry sign-off's parasitics are not seen as they will be
+  routed. Replaced by the driver fixes above.
+- the resizer's setup sizing (``repair_timing`` with buffering, cloning
+  and swaps off) then took the slack from -0.123 to -0.181 ns (153
+  endpoints): each resized cell's nets drop sign-off's parasitics for the
+  estimate. Replaced by the setup rounds above, which size only the slow
+  buffers and inverters on the failing paths.
+- a buffer beside every tie cell 100 um or more from an SRAM pin (256):
+  the incremental global route of the changes (580 nets) had not ended
+  after 33 minutes, with the pixel clock's root net losing its non-default
+  rule to congestion. The driver fixes now buffer only the tie cells whose
+  nets miss a limit (37); the global route then rerouted 202 nets in about
+  three minutes.
+
+Routing of the changes
+----------------------
+
+The changed nets (3,229 without a wire, among them 2,758 that lost their
+wires for the router's extended points) were routed from the existing
+wires: the detailed route read 5,949 violations after its first pass and
+none after its sixth; no net was left open. Antenna nets after routing: 19.
+After three antenna rounds (19, 2, 1 nets) one net was left:
+``net2443`` on Metal3 at the input FIFO's ``A_BM[11]`` (ratio 233.5
+against 200), the repair's diodes finding no place near that pin. The
+flow's final report, GDS, seal ring and fill followed (``make finish
+FLOW_VARIANT=eco``).
+
+Sign-off of the first round, in groups
+--------------------------------------
+
+Each group with its own ``--out`` on the variant's results
+(``6_final.odb``, ``dsc_chip.gds``)::
+
+    group                     verdict (checks)
+    timing                    corners, parasitics, sdc, constrained, exceptions pass;
+                              slack, clocks, electrical open (below)
+    gatesim, power, ir        pass: 24 of 24 on both netlists, BIST and its fault
+                              injection among them; 188.6 mW; VDD 12.3 mV, VSS 10.0 mV
+    layout                    placement, grid, routing, macros pass;
+                              antenna fails (net2443, ratio 233.5 against 200)
+
+Slack, against the fifth pass's routed database::
+
+                              fifth pass                      first round
+    setup func/bist slow      -0.255 ns, 184 endpoints        -0.0146 ns, 3 endpoints, -0.044 ns in all
+                              (u_quant held_under_choice      (u_quant scaled_signed[10] to
+                              to left[70])                    left[68], left[59], left[77])
+    hold shift fast           -0.073 ns (pix_data[6])         met
+    hold func/bist fast       met                             -0.021 ns, 2 endpoints: the input
+                                                              FIFO's read enable register to
+                                                              in_fifo_hi B_REN and B_MEN
+
+The new hold miss is the first round's own: it buffered the read enable
+register's output for its load (330 fF), which made that path 0.05 ns
+faster.
+
+Electrical at the slow corner: 7 slew and 1 capacitance misses (fifth
+pass 32 and 8). Six of the seven slew misses are tied input FIFO pins
+whose new buffer stands 185 um south of the pin and still drives 0.40 to
+0.50 pF of detoured wire (``B_BIST_DIN[6]`` 1.308 ns against 0.595 ns);
+the capacitance miss is another pixel capture register
+(``data_q[32]``, 312 fF). Clocks: the two ``u_div_datapath_reset`` clock
+pins read 171.9 ps at the typical corner (287 ps before; limit 150); the
+divider register and the ring's registers in shift are as before (1.906 ns
+from the mean at the slow corner, 189 of 2,155 over).
+
+The project's checks on the first round: the scan flush passes (16
+chains, no memory enable raised in the shift); the clock report fails at
+the slow corner (skew 0.879 ns, insertion at most 3.351 ns, the new clock
+buffer adding to the div_clk reset synchronizer's arrival), typical 0.515
+and fast 0.384 pass.

@@ -170,10 +170,10 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
 | `make route-timing` | the kit's extraction of the detailed route and setup and hold per path group in every mode at each corner alone, before any post-route change |
 | `make layer-rc` | fits the per-layer wire capacitance of the estimates to the kit's extraction of a detailed route (`LAYER_RC_ROUND`), into `flow/layer_rc.tcl`, which `LAYER_RC = fit` (the default) uses |
 | `make grt-probe` | the first global route of a variant's tree and its setup and hold at the slow corner, without repair, to judge a routing setting |
-| `make eco` | the change stage on the routed database (`flow/eco.tcl`), as the variant `eco`, for the last few violations |
+| `make eco` | the change stage on the routed database (`flow/eco.tcl`), as the variant `eco`: on sign-off's extraction of the routed database (`make eco-parasitics`), buffers and stronger cells on the failing paths' slow stages, a driver fix for each net over slew or capacitance, clock buffers for pins over the slew limit, delay cells on the hold pins of `flow/eco_hold_pins.tcl`; the changes routed from the existing wires, then the final report, GDS, seal ring and fill |
 | `make scan-flush`, `make clock-report`, `make xcheck`, `make power-compare`, `make density GDS=...`, `make fill-rules GDS=...`, `make check-floorplan` | the project's own checks: scan flush through every chain with the memory enables watched, clock insertion and skew at every corner on sign-off's SPEF, four-state reset check in Icarus, virus power against every bench run, the kit's density, fill and grid rules, the floorplan and scan targets |
 | `make views`, `make ir-compare`, `make timing-excerpts` | the hand-off views, the drop maps before and after the hot-spot straps, the timing excerpts of the whole run |
-| `make signoff` | every level from a clean checkout through GDS and the whole `signoff run`, then the project's checks, the views and the drop maps |
+| `make signoff` | every level from a clean checkout through GDS and the change stage (`make eco`), the whole `signoff run` of the change stage's variant, then the project's checks, the views and the drop maps (`make signoff-results FLOW_VARIANT=...` runs the same on another variant) |
 
 `build/` may be a link to a scratch folder; CI starts with it empty.
 
