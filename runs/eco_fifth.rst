@@ -128,3 +128,56 @@ chains, no memory enable raised in the shift); the clock report fails at
 the slow corner (skew 0.879 ns, insertion at most 3.351 ns, the new clock
 buffer adding to the div_clk reset synchronizer's arrival), typical 0.515
 and fast 0.384 pass.
+
+Second round
+------------
+
+``make eco2``: the same stage on the first round's routed database
+(variant ``eco2``), reading sign-off's extraction of the first round (its
+timing group's SPEF, copied to ``build/signoff/eco2_input/parasitics``),
+with the hold pins of ``flow/eco2_hold_pins.tcl`` (the two enables, one
+``dlygate4sd1_1`` each) and a third setup round at 0.25 ns. Two changes to
+the stage came from the first round's reports:
+
+- a tied SRAM pin whose net misses a limit joins the net of the nearest
+  pin of the same SRAM that carries the same constant and meets the
+  limits (7 pins, each 1.4 to 1.5 um from its neighbour); its tie cell
+  and buffer go;
+- a setup round on paths that already meet makes no change: a trial of
+  this round met at +0.006 ns after two rounds on the stage's own timer,
+  and the third round at 0.25 ns took it back to -0.041 ns (6 endpoints)
+  before it was stopped.
+
+The stage's own timer::
+
+    eco before:              setup -0.015 ns (3 endpoints)
+    setup round 1:           1 buffer            -> -0.008 ns (3)
+    setup round 2:           1 cell resized      -> +0.006 ns (0)
+    setup round 3:           setup met, no changes
+    clock buffers:           1 (div_clk reset synchronizer, half way to its two pins)
+    hold delay cells:        2
+    electrical:              7 tied pins joined, 1 driver resized, 2 buffered
+
+Routing of the changes: 3,026 nets without a wire, 4,407 violations after
+the first pass, none at the end; antenna nets 2, 1, 0 over two rounds.
+
+Sign-off's timing and antenna checks on the second round's routed
+database (``signoff run ... -D layout=5_route.odb --only timing,antenna``,
+``build/signoff/eco2_timing``)::
+
+    check        verdict
+    antenna      pass (net2443's pin now shares a neighbour's route)
+    electrical   pass at every corner in every mode
+    slack        setup met, +0.0060 ns; hold -0.000244 ns at the slow corner
+                 in func and bist, 1 endpoint: pix_data[4] to data_q[4]
+    clocks       clock-pin slew passes; port skew in shift fails as before
+                 (divider register 1.905 ns from the mean at the slow
+                 corner, 187 of 2,155 over; 1.254 ns at the typical)
+    corners, parasitics, sdc, constrained, exceptions   pass
+
+The run failed the antenna and electrical checks only on their pending
+rows, which matched nothing any more; the rows are removed. Not run on the
+second round in this session: the layout group's placement, grid,
+routing and macros checks, gatesim, power, IR, DRC and LVS, the logic
+checks and the whole run; its GDS was being written when the session
+ended its runs.

@@ -405,6 +405,33 @@ ideal clocks before the clock tree; area is standard-cell area.
      - 
      - not run
      - 
+   * - change stage, trials (``eco``, ``a40de19``)
+     - ``0eb56bf``
+     - edits on sign-off's extraction, stopped: design repair, setup sizing, a buffer on every far tie cell
+     - -0.347, -0.181 (stage's own timer); the third stopped in its global route after 33 minutes
+     - 
+     - 
+     - 
+     - not run
+     - 
+   * - change stage, first round (``eco``, ``a40de19``)
+     - ``0eb56bf``
+     - edits, change routing, antennas, finish; sign-off in groups
+     - -0.0146 (3 endpoints)
+     - -0.044
+     - -0.021 (func and bist, fast)
+     - 0
+     - LVS 24/24; DRC in the record
+     - 1.993
+   * - change stage, second round (``eco2``, ``f46f360``)
+     - ``0eb56bf``
+     - edits on the first round's extraction, change routing, antennas; sign-off's timing and antenna checks
+     - see ``eco_fifth.rst``
+     - 
+     - 
+     - 0
+     - not run
+     - 
 
 Records: ``loop_trial.rst`` (where the loop's middle register goes, and why
 the loop misses), ``loop_trial_mmap.rst`` (the loop of the group prediction
@@ -424,4 +451,5 @@ from the existing wires, the clock layers, the global route stage with
 them, the post-route sizing and the guides of the post-route sessions' nets,
 the fourth round's whole sign-off run), ``fifth_pass.rst`` (the frozen RTL
 with the fitted layer capacitance, the fill trial, the rtl check on the
-floorplan's netlist).
+floorplan's netlist), ``eco_fifth.rst`` (the change stage on the fifth
+pass's routed database, its trials and two rounds).

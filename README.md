@@ -12,8 +12,8 @@ specification.
 
 ![routed chip](runs/layout_routed.png)
 
-The fifth pass's final database (RTL of `0eb56bf`, flow of `e334447`;
-`make runs/layout_routed.png`): pad ring, ten SRAMs, the balance FIFOs and
+The fifth pass's final database before the change stage (RTL of
+`0eb56bf`, flow of `e334447`; `make runs/layout_routed.png`): pad ring, ten SRAMs, the balance FIFOs and
 rate buffers stacked on the east side, 57.6% utilization of the core at
 the floorplan.
 
@@ -33,18 +33,35 @@ fourth round had missed) and passes LVS, and the
 gate-level bench, the memory BIST and its fault injection among them,
 passes on its final netlist.
 
-No whole `signoff run` has been made of the fifth pass: it takes about
-3.4 hours, longer than was left of the working session, so sign-off was
-run in groups (`runs/fifth_pass.rst`). The last whole run is the fourth
-round's (`SIGNOFF FAIL`, `runs/fourth_pass.rst`). What is open on the
-fifth pass: the core clock (-0.255 ns), one shift hold at the fast corner
-(-0.073 ns), 32 slew and 8 capacitance misses at the slow corner (23 of
-them SRAM inputs tied by tie cells that stand 180 to 776 um from their
-pins), four clock pins at 287 ps of slew and the divider register's
-offset in shift, the project's clock report at the slow corner (skew
-0.814 ns), and sign-off's `rtl` check, which fails already on the
-floorplan's netlist although the outputs, clocks and resets are proved
-equal; its cause has not been shown.
+A change stage on the fifth pass's routed database (`make eco`,
+`flow/eco.tcl`, `runs/eco_fifth.rst`) then mended the last violations on
+sign-off's own extraction of that database: a buffer or a stronger cell on
+each slow stage of the failing paths (one `nand2_2` on 273 fF lay on 154
+of the 184), a driver fix on each net over a slew or capacitance limit, a
+clock buffer half way to clock pins over the slew limit, and a delay cell
+on the hold pin, routed from the existing wires. Its first round read
+core_clk at -0.0146 ns on 3 endpoints in sign-off's timing checks (LVS 24
+of 24, gatesim 24 of 24, power, IR, placement, grid, routing, macros,
+equiv, structure and crossings pass on it). A second round on the first
+round's extraction (`make eco2`, the database that `make signoff` now
+signs) joins tied SRAM pins whose routes detour to a neighbouring pin's
+tie net and puts delay cells on two SRAM enables; sign-off's timing and
+antenna checks on it: setup met (+0.0060 ns), electrical and antenna
+pass, clock-pin slew passes, and one hold endpoint misses by 0.000244 ns
+at the slow corner (`pix_data[4]` to its capture register).
+
+No whole `signoff run` has been made of either change round: the whole run
+takes about 3.4 hours. A whole run of the fifth pass itself with
+`--record`, started at the session's start, was ended by the kernel's
+out-of-memory killer after its routing check and gave no verdict. Open on
+the second round: the one hold endpoint (0.000244 ns), the divider
+register's and the ring registers' offset from the port registers' mean in
+shift (1.905 ns against 1.2 ns at the slow corner), the project's clock
+report at the slow corner (skew 0.879 ns on the first round), sign-off's
+`rtl` check, which fails already on the floorplan's netlist although the
+outputs, clocks and resets are proved equal (its cause has not been
+shown), and every check that has not yet run on the second round (DRC,
+LVS and the whole run among them; `runs/eco_fifth.rst` lists what has).
 
 Why the fourth round missed by so much, read on its routed database: the
 global route detours nets round congested channels between the SRAMs (the
@@ -61,15 +78,15 @@ the frozen outline that the locked limits hold the die to (57.6%,
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| core clock, setup at the slow corner | 9.434 ns; placed WNS within 5% (-0.47 ns) | fifth pass: sign-off -0.255 ns, 184 of 20,394 endpoints, TNS -9.70 ns; placed -0.251 ns; -0.724 ns at the end of the global route stage (fitted estimate); -0.576 ns on the extracted detailed route, -0.132 ns after the post-route sizing. Fourth round: sign-off -2.860 ns, 703 endpoints. Serial loop (second pass): -4.854 ns | sign-off's timing group on the fifth pass (`e334447`); whole run of the fourth round (`d12390d`); `runs/fifth_pass.rst`, `runs/fourth_pass.rst` | open |
+| core clock, setup at the slow corner | 9.434 ns; placed WNS within 5% (-0.47 ns) | change stage, second round: met, +0.0060 ns; first round -0.0146 ns (3 endpoints); fifth pass before it -0.255 ns (184 of 20,394 endpoints), placed -0.251 ns, -0.724 ns at the end of the global route stage, -0.576 ns on the extracted detailed route. Fourth round: -2.860 ns. Serial loop (second pass): -4.854 ns | sign-off's timing checks on each database (`build/signoff/eco2_timing`, `eco_timing`, `timing`), `f46f360` and `a40de19`; `runs/eco_fifth.rst`, `runs/fifth_pass.rst` | met on the second round; its whole run not made |
 | other clocks and bounds, setup | met in every mode | met in every mode at every corner | sign-off's timing group on the fifth pass | met |
-| hold | no violation in any mode or corner | one pixel input in shift at the fast corner, -0.073 ns (`pix_data[6]` to a scan input); every other mode and corner met | sign-off's timing group on the fifth pass | open |
-| electrical | Liberty's slew, capacitance and fanout | slow: 32 slew and 8 capacitance misses (23 are tie cells far from SRAM pins, worst B_BM[11] 1.475 ns against 0.595 ns); typical 30 and 1; fast 41 slew. Fourth round: 105 and 42 | sign-off's timing group on the fifth pass | open |
-| clock insertion and skew | 3.5 ns, 0.6 ns at every corner; leaf slew 150 ps; divider within 1.2 ns of the port registers in shift | project's clock report: insertion at most 3.288 ns (slow), skew 0.814 ns slow (fail), 0.499 typical, 0.393 fast. Sign-off: 4 clock pins at 287 ps (typical); divider 1.906 ns (slow) and 1.255 ns (typical) from the port registers' mean in shift | `make clock-report` and sign-off's timing group on the fifth pass | open |
-| scan chains | 16, balanced within one flop | 16 chains of 606 or 607 flops; flush passes, no memory enable raised in the shift | `make scan-flush` on the fifth pass's final netlist | met |
+| hold | no violation in any mode or corner | second round: one endpoint at the slow corner in func and bist, -0.000244 ns (`pix_data[4]` to `data_q[4]`); first round: -0.021 ns on two SRAM enables at the fast corner; fifth pass: -0.073 ns in shift | sign-off's timing checks on each round | open |
+| electrical | Liberty's slew, capacitance and fanout | second round: pass at every corner in every mode; first round 7 slew and 1 capacitance misses; fifth pass 32 and 8 (23 of them tied SRAM pins 180 to 776 um from their tie cells) | sign-off's timing checks on each round | met on the second round |
+| clock insertion and skew | 3.5 ns, 0.6 ns at every corner; leaf slew 150 ps; divider within 1.2 ns of the port registers in shift | sign-off: clock-pin slew passes on the second round (287 ps on the fifth pass); divider register 1.905 ns (slow) and 1.254 ns (typical) from the port registers' mean in shift, with the ring's registers up to 1.48 ns after it. Project's clock report on the first round: insertion at most 3.351 ns, skew 0.879 ns slow (fail), 0.515 typical, 0.384 fast | sign-off's timing checks on the second round; `make clock-report` on the first round | open |
+| scan chains | 16, balanced within one flop | 16 chains of 606 or 607 flops; flush passes, no memory enable raised in the shift | `make scan-flush` on the final netlists of the fifth pass and the change stage's first round | met |
 | engine rate | at most 2.0 core cycles a group | 2.000 | bench `test=throughput`, `0eb56bf` | met |
 | bench on RTL | every run bit-exact against the model | 17 of 17 items | whole run of the fourth round; `make ci` at `bd7fb85` | met |
-| gate-level bench, memory BIST on the final netlist | every run on the final netlist | 24 of 24, `test=bist` and `test=bist_fault` among them | sign-off's gatesim on the fifth pass | met |
+| gate-level bench, memory BIST on the final netlist | every run on the final netlist | 24 of 24, `test=bist` and `test=bist_fault` among them, on the first round's final netlist (and the fifth pass's) | sign-off's gatesim on the change stage's first round | met on the first round |
 | equivalence, structure, crossings | proved, clean, listed | pass | sign-off's layout group on the fifth pass | met |
 | final netlist against the RTL | matches | fails already on the floorplan's netlist: 9,673 of 9,733 registers' next states differ while outputs, clocks and resets are proved equal; cause not shown | `--only rtl` on the fifth pass's floorplan; whole run of the fourth round | open |
 | coverage | 90% of lines and branches | pass | whole run of the fourth round; `make ci` | met |
@@ -80,9 +97,9 @@ the frozen outline that the locked limits hold the die to (57.6%,
 | utilization at floorplan | 53% | 57.6% in the frozen 2,315 um core | `make floorplan`, `0eb56bf` | open |
 | global route, detailed routing | no overflow; no violation | none; none (8.18 m of wire), and none after the change routing | fifth pass | met |
 | routing check | no violation, signals on Metal2 to Metal5 | pass | sign-off's layout group on the fifth pass | met |
-| antennas | none | none (99, 8, 2 and 0 nets over three rounds of diodes) | sign-off's layout group on the fifth pass | met |
+| antennas | none | second round: none (2, 1 and 0 nets over two rounds of diodes); first round: one net left (ratio 233.5 against 200 at an SRAM pin); fifth pass none | sign-off's antenna check on each round | met on the second round |
 | static IR drop | 19.2 mV (1.6%) per rail at virus power; 24 mV at 1.25 times it | fifth pass at 188.6 mW: VDD 12.3 mV (1.03%), VSS 10.0 mV (0.83%). At 1.25 times the core's power (186.7 mW, pads aside): VDD 15.39 mV after and 18.36 mV before the hot-spot straps, VSS 12.52 and 14.68 mV (`runs/ir_fifth_*.png`) | sign-off's ir and `make ir-compare` on the fifth pass | met |
-| LVS | clean | 24 of 24 | sign-off's decks group on the fifth pass | met |
+| LVS | clean | 24 of 24 on the change stage's first round and on the fifth pass | sign-off's decks on each | met on the first round; not run on the second |
 | DRC | clean, with the kit's density rules | clean: the kit's whole deck with its density rules finds nothing (GatPoly 15.29%, Activ 39.25%, Metal2 43.16%); fourth round: only GFil.g (14.96%) | sign-off's decks group on the fifth pass; `make density` on its GDS | met |
 
 The pending list holds each open item with its figures and the attempts
@@ -95,16 +112,19 @@ Weaknesses found and not yet mended:
   the west, hold logic whose nets detour round the SRAMs after routing.
   Repair at global route is the flow's answer now; keeping the
   multiplexer's logic out of those channels has not been tried.
-- The setup repair on the routed database can only size cells: buffering
-  needs global routes that a routed database no longer has (RSZ-0074), and
-  the worst driver of the fourth round has no larger cell.
+- The post-route setup repair of the flow can only size cells, and the
+  resizer's repairs on nets that carry sign-off's parasitics misjudge
+  what they change (`runs/eco_fifth.rst`); the change stage therefore
+  inserts its buffers itself, stage by stage, and its setup rounds have no
+  undo: a round on paths that already meet made them worse in a trial.
 - A second global route after the stage's setup repair lays other detours
   (0.80 ns on the fifth pass); the second repair that follows it took the
   fifth pass from -1.905 to -0.724 ns on the estimate, but its
   incremental route has no congestion iterations of its own.
 - Tie cells are placed before the macros and end up to 776 um from the
-  SRAM pins that they tie, and the resizer does not buffer their nets; a
-  trial that moves them to their pins left the farthest at 207 um.
+  SRAM pins that they tie, and the resizer does not buffer their nets; the
+  change stage buffers them or joins the pin to a neighbouring pin's tie
+  net, which the flow before it does not do.
 - The project's post-route sessions read setup and hold about 0.1 ns
   better than sign-off's extraction; both sessions now keep a margin for
   it, which no routed pass has used yet.
@@ -131,7 +151,9 @@ Weaknesses found and not yet mended:
   working session (the fifth pass took 4 hours from synthesis to GDS, the
   sign-off run takes about 3.4 hours), so `make signoff` from a clean
   checkout has not completed on the group form; the build of the fourth
-  round did not survive to the next session.
+  round did not survive to the next session. A whole run beside the
+  change stage's sessions and another DRC was ended by the kernel's
+  out-of-memory killer (47 GB on this machine).
 
 ## Hand-off
 
