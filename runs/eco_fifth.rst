@@ -176,8 +176,16 @@ database (``signoff run ... -D layout=5_route.odb --only timing,antenna``,
     corners, parasitics, sdc, constrained, exceptions   pass
 
 The run failed the antenna and electrical checks only on their pending
-rows, which matched nothing any more; the rows are removed. Not run on the
-second round in this session: the layout group's placement, grid,
-routing and macros checks, gatesim, power, IR, DRC and LVS, the logic
-checks and the whole run; its GDS was being written when the session
-ended its runs.
+rows, which matched nothing any more; the rows are removed.
+
+On the second round's final database and GDS (``build/signoff/eco2_layout``,
+``-j 3``)::
+
+    placement, structure, crossings, equiv, grid,
+    routing, macros                                  pass
+    gatesim                                          pass, 24 of 24 on both netlists,
+                                                     test=bist and test=bist_fault among them
+
+The project's scan flush passes on its final netlist (16 chains, no
+memory enable raised in the shift). Not run on the second round in this
+session: power, IR, DRC, LVS and the whole run.

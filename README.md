@@ -48,7 +48,9 @@ signs) joins tied SRAM pins whose routes detour to a neighbouring pin's
 tie net and puts delay cells on two SRAM enables; sign-off's timing and
 antenna checks on it: setup met (+0.0060 ns), electrical and antenna
 pass, clock-pin slew passes, and one hold endpoint misses by 0.000244 ns
-at the slow corner (`pix_data[4]` to its capture register).
+at the slow corner (`pix_data[4]` to its capture register); gatesim (24
+of 24), placement, grid, routing, macros, equiv, structure and crossings
+pass on it, and so does the project's scan flush.
 
 No whole `signoff run` has been made of either change round: the whole run
 takes about 3.4 hours. A whole run of the fifth pass itself with
@@ -86,7 +88,7 @@ the frozen outline that the locked limits hold the die to (57.6%,
 | scan chains | 16, balanced within one flop | 16 chains of 606 or 607 flops; flush passes, no memory enable raised in the shift | `make scan-flush` on the final netlists of the fifth pass and the change stage's first round | met |
 | engine rate | at most 2.0 core cycles a group | 2.000 | bench `test=throughput`, `0eb56bf` | met |
 | bench on RTL | every run bit-exact against the model | 17 of 17 items | whole run of the fourth round; `make ci` at `bd7fb85` | met |
-| gate-level bench, memory BIST on the final netlist | every run on the final netlist | 24 of 24, `test=bist` and `test=bist_fault` among them, on the first round's final netlist (and the fifth pass's) | sign-off's gatesim on the change stage's first round | met on the first round |
+| gate-level bench, memory BIST on the final netlist | every run on the final netlist | 24 of 24, `test=bist` and `test=bist_fault` among them, on the second round's final netlist (and on the first round's and the fifth pass's) | sign-off's gatesim on the change stage's second round (`build/signoff/eco2_layout`) | met |
 | equivalence, structure, crossings | proved, clean, listed | pass | sign-off's layout group on the fifth pass | met |
 | final netlist against the RTL | matches | fails already on the floorplan's netlist: 9,673 of 9,733 registers' next states differ while outputs, clocks and resets are proved equal; cause not shown | `--only rtl` on the fifth pass's floorplan; whole run of the fourth round | open |
 | coverage | 90% of lines and branches | pass | whole run of the fourth round; `make ci` | met |
