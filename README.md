@@ -89,7 +89,7 @@ the frozen outline that the locked limits hold the die to (57.6%,
 | engine rate | at most 2.0 core cycles a group | 2.000 | bench `test=throughput`, `0eb56bf` | met |
 | bench on RTL | every run bit-exact against the model | 17 of 17 items | whole run of the fourth round; `make ci` at `bd7fb85` | met |
 | gate-level bench, memory BIST on the final netlist | every run on the final netlist | 24 of 24, `test=bist` and `test=bist_fault` among them, on the second round's final netlist (and on the first round's and the fifth pass's) | sign-off's gatesim on the change stage's second round (`build/signoff/eco2_layout`) | met |
-| equivalence, structure, crossings | proved, clean, listed | pass | sign-off's layout group on the fifth pass | met |
+| equivalence, structure, crossings | proved, clean, listed | pass | sign-off on the change stage's second round and first round, and on the fifth pass | met |
 | final netlist against the RTL | matches | fails already on the floorplan's netlist: 9,673 of 9,733 registers' next states differ while outputs, clocks and resets are proved equal; cause not shown | `--only rtl` on the fifth pass's floorplan; whole run of the fourth round | open |
 | coverage | 90% of lines and branches | pass | whole run of the fourth round; `make ci` | met |
 | mutants | 26 of 30, 14 of 20 control | pass; 29 of 30 and 19 of 20 at `aeed4de`; the scan output tie and `line_cycles_toggle` survive, the second with no difference at the ports (`runs/function.rst`) | whole run of the fourth round; `make function` at `aeed4de` | met |
@@ -97,8 +97,8 @@ the frozen outline that the locked limits hold the die to (57.6%,
 | virus power above every bench run | workload at or above all | workload 139.148 mW, burst run 138.549 mW, throughput 132.843 mW (synthesized netlist, typical corner, no wire load); sign-off's power of the workload on the fifth pass's final netlist with its parasitics 188.6 mW | `make power-compare FLOW_VARIANT=r4` with the bench of `aeed4de`; sign-off's power on the fifth pass | met on the synthesized netlist; not run on the routed one |
 | size | about 33,000 cells (estimate) | 123,950 cells in the synthesized netlist, buffers and ties aside (plan 100,000) | whole run of the fourth round (`size`) | size check passes; far over the estimate |
 | utilization at floorplan | 53% | 57.6% in the frozen 2,315 um core | `make floorplan`, `0eb56bf` | open |
-| global route, detailed routing | no overflow; no violation | none; none (8.18 m of wire), and none after the change routing | fifth pass | met |
-| routing check | no violation, signals on Metal2 to Metal5 | pass | sign-off's layout group on the fifth pass | met |
+| global route, detailed routing | no overflow; no violation | none; none (8.18 m of wire), and none after the change routing of the fifth pass and of both change rounds | fifth pass; `runs/eco_fifth.rst` | met |
+| routing check | no violation, signals on Metal2 to Metal5 | pass | sign-off on the change stage's second round and first round, and on the fifth pass | met |
 | antennas | none | second round: none (2, 1 and 0 nets over two rounds of diodes); first round: one net left (ratio 233.5 against 200 at an SRAM pin); fifth pass none | sign-off's antenna check on each round | met on the second round |
 | static IR drop | 19.2 mV (1.6%) per rail at virus power; 24 mV at 1.25 times it | fifth pass at 188.6 mW: VDD 12.3 mV (1.03%), VSS 10.0 mV (0.83%). At 1.25 times the core's power (186.7 mW, pads aside): VDD 15.39 mV after and 18.36 mV before the hot-spot straps, VSS 12.52 and 14.68 mV (`runs/ir_fifth_*.png`) | sign-off's ir and `make ir-compare` on the fifth pass | met |
 | LVS | clean | 24 of 24 on the change stage's first round and on the fifth pass | sign-off's decks on each | met on the first round; not run on the second |
