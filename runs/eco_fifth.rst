@@ -97,6 +97,12 @@ Each group with its own ``--out`` on the variant's results
                               injection among them; 188.6 mW; VDD 12.3 mV, VSS 10.0 mV
     layout                    placement, grid, routing, macros pass;
                               antenna fails (net2443, ratio 233.5 against 200)
+    equiv, structure,
+    crossings                 pass
+    decks                     LVS passes, 24 of 24; DRC stopped without a verdict
+                              when the session ended its runs (its main deck 1 h 50
+                              min in, against 77 min on the fifth pass with less
+                              beside it)
 
 Slack, against the fifth pass's routed database::
 

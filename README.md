@@ -102,7 +102,7 @@ the frozen outline that the locked limits hold the die to (57.6%,
 | antennas | none | second round: none (2, 1 and 0 nets over two rounds of diodes); first round: one net left (ratio 233.5 against 200 at an SRAM pin); fifth pass none | sign-off's antenna check on each round | met on the second round |
 | static IR drop | 19.2 mV (1.6%) per rail at virus power; 24 mV at 1.25 times it | fifth pass at 188.6 mW: VDD 12.3 mV (1.03%), VSS 10.0 mV (0.83%). At 1.25 times the core's power (186.7 mW, pads aside): VDD 15.39 mV after and 18.36 mV before the hot-spot straps, VSS 12.52 and 14.68 mV (`runs/ir_fifth_*.png`) | sign-off's ir and `make ir-compare` on the fifth pass | met |
 | LVS | clean | 24 of 24 on the change stage's first round and on the fifth pass | sign-off's decks on each | met on the first round; not run on the second |
-| DRC | clean, with the kit's density rules | clean: the kit's whole deck with its density rules finds nothing (GatPoly 15.29%, Activ 39.25%, Metal2 43.16%); fourth round: only GFil.g (14.96%) | sign-off's decks group on the fifth pass; `make density` on its GDS | met |
+| DRC | clean, with the kit's density rules | change stage: not finished on the first round (stopped without a verdict at the session's end), not run on the second. Fifth pass: clean: the kit's whole deck with its density rules finds nothing (GatPoly 15.29%, Activ 39.25%, Metal2 43.16%); fourth round: only GFil.g (14.96%) | sign-off's decks group on the fifth pass; `make density` on its GDS | met |
 
 The pending list holds each open item with its figures and the attempts
 made; `runs/index.rst` lists every run and record.
