@@ -24,7 +24,7 @@ ORFS12 = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=12
 
 .PHONY: synth floorplan place place-timing ci-flow check-placed check-floorplan clean-flow
-.PHONY: cts route finish layout cts-timing route-timing eco eco2 eco-edit eco-parasitics grt-probe layer-rc
+.PHONY: cts route finish layout cts-timing route-timing eco eco2 eco3 eco-edit eco-parasitics grt-probe layer-rc
 
 synth:
 	$(ORFS) synth
@@ -125,6 +125,18 @@ eco2:
 	test -f $(ECO2_RESULTS)/5_route.odb || $(MAKE) eco-edit FLOW_VARIANT=$(ECO_VARIANT) ECO_VARIANT=$(ECO2_VARIANT) \
 	  ECO_SIGNOFF_OUT=build/signoff/eco2_input ECO_HOLD_PINS_FILE=$(CURDIR)/flow/eco2_hold_pins.tcl ECO_STAGE_DELAY_3=0.25
 	$(MAKE) finish FLOW_VARIANT=$(ECO2_VARIANT)
+
+# a third round on the second round's database and sign-off's extraction
+# of it: one delay cell for the one hold endpoint that the second round
+# left (flow/eco3_hold_pins.tcl)
+ECO3_VARIANT = eco3
+ECO3_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/dsc_chip/$(ECO3_VARIANT)
+
+eco3:
+	test -f $(ECO2_RESULTS)/6_final.odb || $(MAKE) eco2
+	test -f $(ECO3_RESULTS)/5_route.odb || $(MAKE) eco-edit FLOW_VARIANT=$(ECO2_VARIANT) ECO_VARIANT=$(ECO3_VARIANT) \
+	  ECO_SIGNOFF_OUT=build/signoff/eco3_input ECO_HOLD_PINS_FILE=$(CURDIR)/flow/eco3_hold_pins.tcl ECO_STAGE_DELAY_3=0.25
+	$(MAKE) finish FLOW_VARIANT=$(ECO3_VARIANT)
 
 # setup slack at the slow corner in the modes that run the core at speed
 place-timing:
@@ -232,12 +244,12 @@ ci:
 cases:
 	python3 model/gen_cases.py
 
-# the whole run on the change stage's GDS (make eco), then the project's
+# the whole run on the change stage's GDS (its third round, make eco3), then the project's
 # own checks; each runs whatever the one before gave, and any failure
 # fails the target
 signoff:
-	test -f $(ECO2_RESULTS)/dsc_chip.gds || $(MAKE) eco2
-	$(MAKE) signoff-results FLOW_VARIANT=$(ECO2_VARIANT)
+	test -f $(ECO3_RESULTS)/dsc_chip.gds || $(MAKE) eco3
+	$(MAKE) signoff-results FLOW_VARIANT=$(ECO3_VARIANT)
 
 # the same on one variant's results (FLOW_VARIANT)
 signoff-results:

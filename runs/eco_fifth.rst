@@ -195,3 +195,37 @@ On the second round's final database and GDS (``build/signoff/eco2_layout``,
 The project's scan flush passes on its final netlist (16 chains, no
 memory enable raised in the shift). Not run on the second round in this
 session: power, IR, DRC, LVS and the whole run.
+
+Sign-off's rtl check: the cause, and the check passing
+------------------------------------------------------
+
+Read in the rtl check's own folder of the floorplan run (its Yosys
+scripts and the cell stubs it writes): both the RTL and the netlist are
+read with the input pads (``sg13g2_IOPadIn``) as black boxes, so a black
+box's core-side output is a free input of the comparison. The
+``[[inserted]]`` hold of ``scan_en = 0`` therefore held the pad's outer
+pin only, and the core side of the ``scan_en`` pad, which drives the SCE
+pin of every scan flop of the final netlist, stayed free: every scan
+flop's next state could take its scan input, and the 9,673 registers that
+"differed" were the scan flops (``div_toggle`` among them, an inverter of
+its own output whose flop is a scan flop). The register pairing was not
+the cause, as the fifth pass's record had guessed.
+
+A hold at the pad's own pin (``u_pad_scan_en/p2c``) is refused by the
+check ("matches no input port, INSTANCE/PIN or CELL/PIN of the final
+netlist"); the hold now names the scan flops' SCE pins by cell
+(``"sg13g2_sdf*/SCE" = 0``), which is what the functional mode means, and
+the reason in the configuration says why. ``signoff run ... --only rtl``
+on the change stage's second round (``-D results=.../eco2``,
+``build/signoff/rtl_eco2``, 650 s)::
+
+    rtl          7 of 8 items passed; the eighth: nothing fails under the
+                 pending row dsc_chip:rtl: remove the row
+    note         compared only with scan_en = 0, test_mode = 0, sg13g2_sdf*/SCE = 0
+    note         not a full proof: 107 of 32,589 compare points rest on
+                 20,000 random cycles (u_core.u_predictor.held_filtered[35],
+                 [62], [89] and 104 more)
+
+The ``dsc_chip:rtl`` pending row is removed. The 107 points that rest on
+random cycles are not a proof; the check passes them as its help
+describes for undecided points of the rtl check.

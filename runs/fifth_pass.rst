@@ -118,6 +118,8 @@ stage in both. Registers that the note lists as only in the netlist
 the RTL under those names. The cause has not been shown; the register
 pairing of the check is the likely place, not the netlist, which ``equiv``
 proved against the synthesized one in the fourth round's whole run.
+(Later: the cause was the scan enables behind the black-box input pad, not
+the pairing; ``eco_fifth.rst``, "Sign-off's rtl check".)
 
 Detailed route and the post-route sessions
 ------------------------------------------

@@ -108,6 +108,6 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "sg13g2_sdf*/SCE" = 0 }
 stage = "layout"
-reason = "scan flops replace plain ones after synthesis and the chains are stitched on the placed design; the chains' ends reach stream_data[15:0] only in test mode"
+reason = "scan flops replace plain ones after synthesis and the chains are stitched on the placed design; the chains' ends reach stream_data[15:0] only in test mode. The input pads are black boxes to the comparison, so a hold at the scan_en port does not reach the core side of its pad; the scan flops' scan enables, which that pad alone drives, are therefore held at the cells' own pins"
