@@ -221,7 +221,11 @@ clean-flow:
 	rm -rf $(FLOW_WORK)/*/ihp-sg13g2/dsc_chip/$(FLOW_VARIANT)
 
 # sign-off and the project's checks
-SIGNOFF = signoff run signoff/dsc_chip.toml -j 4 -D results=$(RESULTS)
+# cores of a sign-off run (pinned, so that runs repeat); SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv from a whole run
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
+SIGNOFF = signoff run signoff/dsc_chip.toml -j $(SIGNOFF_JOBS) -D results=$(RESULTS)
 
 .PHONY: ci function early cases signoff signoff-results
 
@@ -254,7 +258,7 @@ signoff:
 # the same on one variant's results (FLOW_VARIANT)
 signoff-results:
 	status=0; \
-	$(SIGNOFF) || status=1; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) scan-flush NETLIST=$(RESULTS)/6_final.v CHAINS=$(RESULTS)/scan_chains.tsv || status=1; \
 	$(MAKE) clock-report ODB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) xcheck || status=1; \

@@ -229,3 +229,18 @@ on the change stage's second round (``-D results=.../eco2``,
 The ``dsc_chip:rtl`` pending row is removed. The 107 points that rest on
 random cycles are not a proof; the check passes them as its help
 describes for undecided points of the rtl check.
+
+Third round (``make eco3``)
+---------------------------
+
+On the second round's routed database and sign-off's extraction of it
+(the parasitics of ``build/signoff/eco2_timing``, copied to
+``build/signoff/eco3_input``), with ``flow/eco3_hold_pins.tcl``: one
+``sg13g2_dlygate4sd1_1`` between ``pix_data_p2c[4]`` and the D pin of
+``u_core/u_pixel_in/u_write/data_q[4]``, the one hold endpoint of the
+second round (-0.000244 ns at the slow corner in func and bist; its setup
+slack there is 7.65 ns, and no other hold endpoint of any mode or corner
+lay within 50 ps). The setup rounds found setup met and changed nothing;
+no clock buffer, no electrical fix. Change routing: 3,015 nets without a
+wire, 4,073 violations after the first pass, none at the end; no antenna
+net. Finish (fill, seal ring, GDS) as before, 454 s.

@@ -63,6 +63,16 @@ driver = "sg13g2_buf_4"
 name = ["u_pad_stream_clk/pad", "u_pad_stream_valid/pad", "u_pad_stream_data_*/pad", "u_pad_ring_out/pad"]
 reason = "the specification's 10 pF board load is beyond the pad's Liberty limit; the pad's tables cover it"
 
+# the clock divider's register is clocked at the root of core_clk's tree on
+# purpose: the divided clock's own tree starts at its output, and the
+# register's early clock is what gives the stream registers and the
+# stream_clk pin the core clock's insertion in func and bist. It is on a
+# port path only in shift, as a reset target of rst_n (recovery slack over
+# 20 ns there)
+[[timing.offset]]
+name = ["u_core/div_toggle*"]
+reason = "the divider's register is clocked at the clock root so that the divided clock's tree, which starts at its output, reaches the stream registers and the stream_clk pin with the core clock's insertion"
+
 # clock-domain crossings, as the interface document's crossing table gives them
 [[crossing]]
 scheme = "synchroniser"
