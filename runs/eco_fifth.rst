@@ -244,3 +244,75 @@ lay within 50 ps). The setup rounds found setup met and changed nothing;
 no clock buffer, no electrical fix. Change routing: 3,015 nets without a
 wire, 4,073 violations after the first pass, none at the end; no antenna
 net. Finish (fill, seal ring, GDS) as before, 454 s.
+
+Whole sign-off run of the third round
+-------------------------------------
+
+``make signoff-results FLOW_VARIANT=eco3 SIGNOFF_JOBS=6
+SIGNOFF_FLAGS=--record`` at ``fd6d922``: the whole ``signoff run`` with
+``--record`` (05:29 to 07:14 UTC, nothing else beside it after its first
+15 minutes; 34 GB in use at its peak, while DRC, LVS and the main process
+ran together), then the project's checks. Verdict::
+
+    SIGNOFF FAIL dsc_chip (not signed off): 25 passed; failed: rtl, slack,
+    electrical, record; open: clocks; not applicable: frozen, rebuilt,
+    levels, faults
+
+    check        verdict and figures
+    lock, design, size, structure, placement, antenna, bench, equiv,
+    grid, coverage, crossings, parasitics, corners, power, ir, routing,
+    gatesim, macros, lvs, mutants, drc, sdc, constrained, exceptions,
+    goals        pass
+    slack        every item met: setup +0.005957 ns (func and bist, slow),
+                 hold +0.05376 ns (func and bist, fast); shift +1.488 ns
+                 setup and +0.143 ns hold. It fails only because the
+                 pending row dsc_chip:slack matches nothing any more
+    record       16 figures written to runs/signoff.csv; fails only on the
+                 pending row dsc_chip:record, which matches nothing any more
+    electrical   1 pin over at the slow corner in each mode:
+                 u_core/u_rate/u_ss_fifo_cg/u_sram/A_BIST_DIN[20] 0.6571 ns
+                 (at most 0.5952), within its limit on the second round
+    clocks       26 of 27 items: port_skew/shift/slow fails, the ring's
+                 shift register 1.4772 ns after the mean of 2.559 ns (186 of
+                 2,154 over); the divider register is listed as an offset
+    rtl          "4000 of 9754 registers' next states differ from the RTL"
+                 and "4 of 2646 macro inputs differ"; the same check alone
+                 on the same database passes (below)
+    drc          0 violations: 863 KLayout rules with density (5,969 s)
+    lvs          24 of 24
+    gatesim      24 of 24: 12 bench runs on the synthesized and 12 on the
+                 final netlist, test=bist and test=bist_fault among them
+    power        188.6 mW on test=workload, func, typical corner, 100% of
+                 468,206 pins annotated
+    ir           VDD 12.3 mV (1.0265%), VSS 9.99 mV (0.832%), limit 1.6%
+    mutants      29 of 30 (96.7%), control 19 of 20 (95%)
+    coverage     lines 99.72%, branches 98.77%
+
+Figures: 123,954 synthesized cells (116,093 logic cells), 9,706
+registers, die 9,090,225 um2, core 5,354,411 um2, cell area 1,993,345 um2,
+8.146 m of wire, 1,006,439 vias, 56,951 timed endpoints.
+
+The rtl check alone on the same database (``signoff run ... --only rtl -j
+4 -D results=.../eco3``, ``build/signoff/rtl_eco3``, 908 s, run while the
+project's checks ran): pass, "9907 of 10014 registers' next states proved
+equal to the RTL", "2646 of 2646 macro inputs proved equal", "0
+differences from the RTL in 64 random runs of 20000 cycles". The whole
+run's points.txt lists 3,584 registers as "unmatched" and 416 as
+"differs", and counts 9,754 registers where the check alone counts 10,014;
+the configuration, the database and the command are the same. This is
+recorded as a 'tool:' row (dsc_chip:rtl); the fourth round's whole run had
+read the same "4000 of 9754".
+
+The slack and record rows are removed, and a row is added for the one
+SRAM input over its slew limit (dsc_chip:electrical): each round's change
+routing routes every net that reaches an SRAM pin with an extended wire
+point again (3,015 in the third round), and this net's new route is
+longer.
+
+The project's checks after it: the scan flush passes (16 chains of 606
+or 607, no memory enable raised in the shift); the clock report on the
+whole run's extraction fails at the slow corner: insertion 3.524 ns
+against 3.5 ns at the div_clk reset synchronizer's two clock pins (behind
+the two clock buffers that the first and second rounds put half way to
+them for their slew), skew 1.050 ns over all sinks (core_clk alone 0.654
+ns: 2.474 to 3.127 ns); the four-state reset check passes.
