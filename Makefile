@@ -24,7 +24,7 @@ ORFS12 = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=12
 
 .PHONY: synth floorplan place place-timing ci-flow check-placed check-floorplan clean-flow
-.PHONY: cts route finish layout cts-timing route-timing eco eco2 eco3 eco-edit eco-parasitics grt-probe layer-rc
+.PHONY: cts route finish layout cts-timing route-timing eco eco2 eco3 eco4 eco-edit eco-parasitics grt-probe layer-rc
 
 synth:
 	$(ORFS) synth
@@ -109,7 +109,9 @@ eco-edit: eco-parasitics
 	$(ORFS8) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_IN=$(CURDIR)/$(RESULTS)/5_route.odb ECO_SPEF_DIR=$(CURDIR)/$(ECO_SPEF_DIR) \
 	  ECO_ROUTE=$(ECO_ROUTE) ECO_OUT=$(ECO_OUT) ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
-	  $(if $(ECO_HOLD_PINS_FILE),ECO_HOLD_PINS_FILE=$(ECO_HOLD_PINS_FILE)) $(if $(ECO_STAGE_DELAY_3),ECO_STAGE_DELAY_3=$(ECO_STAGE_DELAY_3))
+	  $(if $(ECO_HOLD_PINS_FILE),ECO_HOLD_PINS_FILE=$(ECO_HOLD_PINS_FILE)) $(if $(ECO_STAGE_DELAY_3),ECO_STAGE_DELAY_3=$(ECO_STAGE_DELAY_3)) \
+	  $(if $(ECO_CLOCK_EDITS_FILE),ECO_CLOCK_EDITS_FILE=$(ECO_CLOCK_EDITS_FILE)) \
+	  $(if $(ECO_MACRO_SLEW_NEAR),ECO_MACRO_SLEW_NEAR=$(ECO_MACRO_SLEW_NEAR))
 
 eco:
 	test -f $(ECO_RESULTS)/5_route.odb || $(MAKE) eco-edit
@@ -137,6 +139,20 @@ eco3:
 	test -f $(ECO3_RESULTS)/5_route.odb || $(MAKE) eco-edit FLOW_VARIANT=$(ECO2_VARIANT) ECO_VARIANT=$(ECO3_VARIANT) \
 	  ECO_SIGNOFF_OUT=build/signoff/eco3_input ECO_HOLD_PINS_FILE=$(CURDIR)/flow/eco3_hold_pins.tcl ECO_STAGE_DELAY_3=0.25
 	$(MAKE) finish FLOW_VARIANT=$(ECO3_VARIANT)
+
+# a fourth round on the third round's database and sign-off's extraction
+# of it: the ring clock multiplexer's core_clk input moves to the pad's
+# net (flow/eco4_clock.tcl), and SRAM inputs within about 10% of their
+# slew limit (0.5952 ns at the slow corner) are mended with the violators
+ECO4_VARIANT = eco4
+ECO4_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/dsc_chip/$(ECO4_VARIANT)
+
+eco4:
+	test -f $(ECO3_RESULTS)/6_final.odb || $(MAKE) eco3
+	test -f $(ECO4_RESULTS)/5_route.odb || $(MAKE) eco-edit FLOW_VARIANT=$(ECO3_VARIANT) ECO_VARIANT=$(ECO4_VARIANT) \
+	  ECO_SIGNOFF_OUT=build/signoff/eco4_input ECO_HOLD_PINS_FILE=$(CURDIR)/flow/eco4_hold_pins.tcl ECO_STAGE_DELAY_3=0.25 \
+	  ECO_CLOCK_EDITS_FILE=$(CURDIR)/flow/eco4_clock.tcl ECO_MACRO_SLEW_NEAR=0.54
+	$(MAKE) finish FLOW_VARIANT=$(ECO4_VARIANT)
 
 # setup slack at the slow corner in the modes that run the core at speed
 place-timing:
@@ -248,12 +264,12 @@ ci:
 cases:
 	python3 model/gen_cases.py
 
-# the whole run on the change stage's GDS (its third round, make eco3), then the project's
+# the whole run on the change stage's GDS (its fourth round, make eco4), then the project's
 # own checks; each runs whatever the one before gave, and any failure
 # fails the target
 signoff:
-	test -f $(ECO3_RESULTS)/dsc_chip.gds || $(MAKE) eco3
-	$(MAKE) signoff-results FLOW_VARIANT=$(ECO3_VARIANT)
+	test -f $(ECO4_RESULTS)/dsc_chip.gds || $(MAKE) eco4
+	$(MAKE) signoff-results FLOW_VARIANT=$(ECO4_VARIANT)
 
 # the same on one variant's results (FLOW_VARIANT)
 signoff-results:

@@ -14,6 +14,9 @@
 # - clock slew: a register clock pin over ECO_CLOCK_SLEW at the slow corner
 #   gets a clock buffer between its leaf driver and it, half way along
 # - hold: one delay cell ahead of each pin of flow/eco_hold_pins.tcl
+# - clock sources: a clock pin moved to another clock net
+#   (ECO_CLOCK_EDITS_FILE), the buffers that it leaves without a load
+#   removed
 # - slew and capacitance: the driver of each violating net at either
 #   corner grows or gets a buffer, a tie cell far from the SRAM pin that it
 #   ties among them (the resizer does not buffer a tie cell's net). A first
@@ -68,6 +71,91 @@ rename_cloned_paths
 clear_rows
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+
+# --- clock sources: a clock pin moved to another clock net -------------
+# (ECO_CLOCK_EDITS_FILE, a list of {instance pin net}), before any
+# parasitics are read: a move after them stopped the next buffer insertion
+# with EST-0104 (inconsistent parasitics state); each buffer that
+# the move leaves without a load goes with its net, back to the first
+# driver that keeps a load; the new net loses its wire and is routed with
+# the changes
+proc drop_unloaded_buffers {net} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {$net ne "NULL"} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || [llength [$net getBTerms]] || $driver eq ""} {
+      # a net that lost a buffer keeps a stub to its pin: routed again
+      if {$removed && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco clock move: [$net getName] routed again"
+      }
+      return
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      error "clock move leaves [[$inst getMaster] getName] [$inst getName] without a load"
+    }
+    set input "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    puts "eco clock move: removed [$inst getName] and its net [$net getName]"
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+    set removed 1
+  }
+}
+
+set moves 0
+if {[info exists ::env(ECO_CLOCK_EDITS_FILE)]} {
+  source $::env(ECO_CLOCK_EDITS_FILE)
+  foreach move $::eco_clock_moves {
+    lassign $move inst_name pin_name net_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "clock move: no instance $inst_name"
+    }
+    set iterm [$inst findITerm $pin_name]
+    set new_net [$block findNet $net_name]
+    if {$iterm eq "NULL" || $new_net eq "NULL"} {
+      error "clock move: no pin $inst_name/$pin_name or no net $net_name"
+    }
+    set old_net [$iterm getNet]
+    # the clock multiplexers are kept from the resizer (dont_touch); the
+    # move lifts that for the reconnection only
+    set kept [$inst isDoNotTouch]
+    set kept_nets [list [$old_net isDoNotTouch] [$new_net isDoNotTouch]]
+    $inst setDoNotTouch 0
+    $old_net setDoNotTouch 0
+    $new_net setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $new_net
+    $inst setDoNotTouch $kept
+    $new_net setDoNotTouch [lindex $kept_nets 1]
+    set wire [$new_net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco clock move: $inst_name/$pin_name from [$old_net getName] to $net_name"
+    drop_unloaded_buffers $old_net
+    incr moves
+  }
+}
+puts "eco clock moves: $moves"
 
 # sign-off's parasitics over the placement estimate, which the nets that
 # this stage makes keep
@@ -243,6 +331,7 @@ foreach name $::eco_hold_pins {
     -location [location_um [db_pin $pin]] -buffer_name eco_hold_$count -net_name eco_hold_net_$count
 }
 puts "eco hold delay cells: $count"
+
 eco_report "after the edits"
 
 # --- slew and capacitance at sign-off's parasitics ---------------------
@@ -286,6 +375,51 @@ proc violating_drivers {} {
       }
       dict set drivers "[[$driver getInst] getName]/[[$driver getMTerm] getName]" $driver
     }
+  }
+  # SRAM inputs near their slew limit: the change routing routes every
+  # net that reaches an SRAM pin with an extended wire point again (some
+  # 3,000 each round), and the third round's new route took one such pin,
+  # within its limit before, 10% over it; with ECO_MACRO_SLEW_NEAR set, a
+  # net whose slew at an SRAM input exceeds it is mended as if it failed
+  if {[info exists ::env(ECO_MACRO_SLEW_NEAR)] && $::env(ECO_MACRO_SLEW_NEAR) > 0} {
+    set near 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        # the kit's SRAM views give their BIST enables and delay selects a
+        # limit of 1 ns, every other input 0.5952 ns at the slow corner
+        if {[string match *_BIST_EN [[$iterm getMTerm] getName]] || [string match *_DLY [[$iterm getMTerm] getName]]} {
+          continue
+        }
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {[get_property $pin slew_max] <= $::env(ECO_MACRO_SLEW_NEAR)} {
+          continue
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver $other
+          }
+        }
+        if {$driver eq ""} {
+          continue
+        }
+        set key "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+        if {![dict exists $drivers $key]} {
+          incr near
+          puts [format "eco electrical: %s/%s near its slew limit (%.3f ns)" [$inst getName] \
+            [[$iterm getMTerm] getName] [get_property $pin slew_max]]
+          dict set drivers $key $driver
+        }
+      }
+    }
+    puts "eco electrical: $near drivers of SRAM inputs above $::env(ECO_MACRO_SLEW_NEAR) ns"
   }
   return $drivers
 }
