@@ -316,3 +316,50 @@ against 3.5 ns at the div_clk reset synchronizer's two clock pins (behind
 the two clock buffers that the first and second rounds put half way to
 them for their slew), skew 1.050 ns over all sinks (core_clk alone 0.654
 ns: 2.474 to 3.127 ns); the four-state reset check passes.
+
+Fourth round (``make eco4``)
+----------------------------
+
+On the third round's routed database and the whole run's extraction of
+it (copied to ``build/signoff/eco4_input``), two edits, each for a cause
+read in that run:
+
+- Clocks, port skew in shift (``flow/eco4_clock.tcl``): the ring clock
+  multiplexer ``u_core/u_ring_clk_mux/u_mux`` sits at (354, 386) um, 250 um
+  from the core_clk pad at (329, 140), but its core_clk input was taken two
+  levels down the core tree, whose root buffer stands at the die's centre
+  (1,438, 1,520), and ran back behind two buf_16 (a max-length and a wire
+  buffer), some 4.7 mm of clock wire. The input moves to the pad's own net
+  ``core_clk_p2c``; the two buffers and their nets go; the pad's net and
+  ``clknet_1_0_1_core_clk_p2c`` (which kept a stub to the removed buffer)
+  are routed again. The multiplexer is kept from the resizer (dont_touch);
+  the stage lifts that for the reconnection only. A first run with the
+  move after the parasitics were read stopped at the next buffer
+  insertion (EST-0104, "inconsistent parasitics state"); the move now
+  comes before them.
+- Electrical: besides the violators (the third round's
+  ``A_BIST_DIN[20]``), the driver of every SRAM input above 0.54 ns at the
+  slow corner (``ECO_MACRO_SLEW_NEAR``, about 90% of the kit's 0.5952 ns
+  limit; the BIST enables and delay selects, whose limit is 1 ns, left
+  out), since each round's change routing routes their nets again: five
+  pins (``A_BIST_DIN`` of the input FIFO, a line buffer and two substream
+  FIFOs, 0.542 to 0.589 ns); three buffers resized to buf_16, three gates
+  buffered. A first run also took the BIST enables (0.56 to 0.85 ns, limit
+  1 ns) and was stopped for the move's error above.
+
+Setup rounds: met, no changes; no hold cell. Change routing: 3,018 nets
+without a wire, 4,006 violations after the first pass, none at the end;
+no antenna net; finish 461 s.
+
+Sign-off's timing group on its routed database (``--only timing -j 6 -D
+layout=5_route.odb``, ``build/signoff/eco4_timing``, 643 s)::
+
+    slack        63 of 63 pass: setup +0.004345 ns, hold +0.053737 ns
+    electrical   every pin within its limits in every mode and corner
+    clocks       port_skew/shift/slow 0.76048 ns (at most 1.2; the ring's
+                 registers before it up to 1.478 ns), typical 0.461, fast
+                 0.288; every other item as before
+    parasitics, corners, sdc, constrained, exceptions   pass
+
+The electrical and clocks checks failed only on their pending rows, which
+matched nothing any more; both rows are removed.
