@@ -12,9 +12,9 @@ resets, memory BIST control and status. Scan test shares the pixel and
 stream pins.
 
 The chip is not signed off. Figures that depend on the layout come from
-the second pass, the whole sign-off run of the routed database that the
-hand-off views are written from, and will be replaced by those of the
-closing run.
+the whole sign-off run of the change stage's third round (the README
+names the run and its commit) unless a paragraph names an older run; the
+pad current split below is still the second pass's.
 
 Die and pad ring
 ----------------
@@ -142,17 +142,19 @@ Supplies
      - west 14, north 24, east 24
      - as ``IOVDD``
 
-The core current is the core's 131.7 mW at the typical corner over the
+The core current is the core's 149.3 mW at the typical corner over the
 virus workload's pixel window (24 back-to-back lines of full-scale random
-pixels at 148.5 Mpixel/s) divided by 1.2 V, in the second pass. The
-static drop there is 10.8 mV on ``VDD`` and 8.85 mV on ``VSS``, against
+pixels at 148.5 Mpixel/s) divided by 1.2 V, in the third round's whole
+run (188.6 mW with the pads' 39.3 mW). The static drop there is 12.3 mV
+on ``VDD`` and 9.99 mV on ``VSS``, against
 the specification's 19.2 mV at virus power, fed only from the ten core
 pads. The I/O figure takes the pad cells' 39.3 mW from the same analysis,
 which includes the 10 pF board loads, as drawn from ``IOVDD``. The I/O
 supply is not analysed for drop.
 
-Sign-off's drop solution shares the core current between the pads as
-follows.
+Sign-off's drop solution of the second pass shared the core current
+between the pads as follows; the third round's solution has not been
+split by pad.
 
 .. list-table::
    :header-rows: 1
@@ -196,29 +198,30 @@ Clocks
      - in
      - 9.434 ns (106 MHz), 40 ns in scan shift
      - asynchronous to ``pix_clk`` and ``ring_clk``
-     - 2.69 / 1.78 / 1.24 ns
+     - 2.50 / 1.62 / 1.12 ns (2.56 / 1.66 / 1.15 ns in scan shift)
    * - ``pix_clk``
      - in, forwarded with the pixel bus
      - 13.468 ns (74.25 MHz)
      - asynchronous
-     - 2.38 / 1.47 / 0.94 ns
+     - 1.50 / 0.97 / 0.65 ns
    * - ``ring_clk``
      - in
      - 40 ns (25 MHz)
      - asynchronous
-     - 2.31 / 1.51 / 1.05 ns
+     - 2.50 / 1.62 / 1.12 ns
    * - ``div_clk``
      - internal
      - 18.868 ns
      - ``core_clk`` divided by 2 at the clock root
-     - 2.54 / 1.61 / 1.08 ns
+     - 2.94 / 1.85 / 1.23 ns
    * - ``stream_clk``
      - out, forwarded ``div_clk``
      - 18.868 ns (53 MHz)
      - generated on its own pin
      -
 
-The arrivals are sign-off's figures of the second pass. A clock may run
+The arrivals are sign-off's figures of the whole run of the change stage's
+third round (the database that the README names as signed in that run). A clock may run
 slower than its timed period, never faster. ``stream_clk`` follows
 ``core_clk``, so a slower core clock slows the output link with it. The
 divider is held by the core domain's reset, so ``stream_clk`` stays low
@@ -233,7 +236,7 @@ The source launches ``pix_de``, ``pix_vs`` and ``pix_data`` on the rising
 edge of ``pix_clk``, and the chip captures them on the next rising edge.
 The specification's budget at the pins is that the bus changes no earlier
 than 1.0 ns and settles no later than 5.4 ns after a rising edge. The
-chip's own window at its pins in the second pass is:
+chip's own window at its pins in the change stage's third round is:
 
 .. list-table::
    :header-rows: 1
@@ -242,19 +245,22 @@ chip's own window at its pins in the second pass is:
      - Settled before the capturing edge
      - Held after the capturing edge
    * - slow
-     - 1.04 ns
-     - 1.69 ns
+     - 3.99 ns
+     - 0.92 ns
    * - typical
-     - 0.71 ns
-     - 1.09 ns
+     - 2.50 ns
+     - 0.64 ns
    * - fast
-     - 0.56 ns
-     - 0.72 ns
+     - 1.71 ns
+     - 0.48 ns
 
-The window is derived from sign-off's worst slacks on the bus and keeps
-the 0.28 ns setup and 0.05 ns hold uncertainty. At the slow and typical
-corners the chip needs the bus held longer than the specification's
-1.0 ns, which is open. Line timing, bursts and frame rules are given in
+The window is derived from sign-off's worst slacks on the bus in that
+whole run (setup 4.076, 5.565 and 6.363 ns, hold 0.085, 0.361 and
+0.518 ns at the slow, typical and fast corners) and keeps the 0.28 ns
+setup and 0.05 ns hold uncertainty: settled before = 13.468 - 5.4 - setup
+slack, held after = 1.0 - hold slack. It lies inside the specification's
+budget at every corner.
+Line timing, bursts and frame rules are given in
 the interface document, section Pixel input.
 
 Stream output
@@ -273,21 +279,23 @@ to the rising edge of ``stream_clk`` at the pins, within:
      - Earliest change
      - Latest change
    * - slow
-     - 0.13 ns
-     - 3.13 ns
+     - 0.73 ns
+     - 3.62 ns
    * - typical
-     - -0.14 ns
-     - 1.84 ns
+     - 0.29 ns
+     - 2.19 ns
    * - fast
-     - -0.21 ns
-     - 1.18 ns
+     - 0.10 ns
+     - 1.40 ns
 
-The window is derived from sign-off's output slacks of the second pass
-with the uncertainty taken out. It leaves about 15.7 ns of the 18.868 ns
-period for the receiver's setup. At the typical and fast corners the bus
-can change up to 0.21 ns before ``stream_clk`` rises at the pins, so a
-receiver that needs hold time at its clock edge sees a miss, which is
-open. Board traces must not delay ``stream_clk`` against its bus.
+The window is derived from sign-off's output slacks of ``stream_data`` in
+the third round's whole run (setup 6.470, 7.894 and 8.691 ns, hold 0.683,
+0.239 and 0.054 ns) with the uncertainty taken out: latest = 18.868 - 8.5
+- setup slack - 0.28, earliest = hold slack + 0.05. ``stream_valid`` lies
+inside it. It leaves at least 15.2 ns of the 18.868 ns period for the
+receiver's setup, and the bus holds at least 0.10 ns after ``stream_clk``
+rises at the pins. Board traces must not delay ``stream_clk`` against its
+bus.
 
 ``stream_valid`` is low while the rate buffer is empty and while the
 datapath is in reset. The word format is given in the specification,
@@ -463,11 +471,13 @@ bypassed, so ``rst_n`` drives each register's reset directly.
    * - other inputs
      - free (the flush simulation toggles them at random)
 
-Chains 0 to 9 hold 500 flip-flops and chains 10 to 15 hold 499. The tester
-drives inputs between 0 and 10 ns after the rising edge of ``core_clk``
-and needs outputs 10 ns before the next one. In the second pass the chain
-outputs change between 2.86 and 11.0 ns after the rising edge at the pins
-over the three corners, and the flush simulation on the final netlist
+Chains 0 to 9 hold 607 flip-flops and chains 10 to 15 hold 606 (9,706 in
+all). The tester drives inputs between 0 and 10 ns after the rising edge
+of ``core_clk`` and needs outputs 10 ns before the next one. In the third
+round's whole run the chain outputs change between 3.46 ns (fast corner,
+hold slack 3.411 ns plus the 0.05 ns uncertainty) and 12.83 ns (slow
+corner, 40 - 10 - setup slack 16.889 - 0.28) after the rising edge at the
+pins, and the flush simulation on the final netlist
 strobes them at 35 ns. The project has simulated a flush through every
 chain on the final netlist, but no capture cycle, and it delivers no test
 patterns, since it has no ATPG tool.
@@ -536,34 +546,33 @@ because the two modes differ only in what the ring starts.
 Open items
 ----------
 
-The chip is not signed off. The figures below are from sign-off's checks
-on the fifth pass, the last database (run in groups, not as one whole run;
-the project README names each run):
+The chip is not signed off. The figures below are from the whole sign-off
+run of the change stage's third round and from sign-off's timing group on
+its fourth round, the last database (the README names each run):
 
-- The core clock misses setup by 0.255 ns at the slow corner in the
-  functional and BIST modes, on 184 of 20,394 endpoints; it meets at the
-  typical and fast corners (+3.444 and +5.406 ns).
-- Hold: one pixel input in shift at the fast corner misses by 0.073 ns;
-  every other mode and corner is met, the pixel and stream buses included.
-- Slew and capacitance: 32 pins over their slew limit and 8 over their
-  capacitance limit at the slow corner, most of them input FIFO SRAM
-  inputs tied off by cells that stand far from the pins.
-- Clocks: four register clock pins see 287 ps of slew at the typical
-  corner against 150 ps; in shift the divider register is clocked
-  1.906 ns before the mean of the port registers at the slow corner,
-  against 1.2 ns; the project's clock report reads 0.814 ns of skew at
-  the slow corner against 0.6 ns.
-- Sign-off's comparison of the final netlist with the RTL reports most
-  registers as differing, although the equivalence proof against the
-  synthesized netlist passes and the RTL is unchanged; the cause has not
-  been shown.
+- Setup and hold are met in every mode at every corner (third round's
+  whole run: setup +0.006 ns at the slow corner, hold +0.054 ns at the
+  fast corner; fourth round +0.004 and +0.054 ns).
+- Slew, capacitance and fanout pass on the fourth round; the third round
+  had one SRAM input 10% over its slew limit.
+- Clocks: sign-off's clock check passes on the fourth round (port
+  registers within 0.76 ns of their mean in scan shift). The project's
+  clock report reads 3.526 ns of insertion at the divided clock's reset
+  synchronizer against 3.5 ns, and 1.050 ns of skew over all core_clk
+  and div_clk sinks against 0.6 ns at the slow corner (0.654 ns among the
+  core_clk sinks alone).
+- Sign-off's comparison of the final netlist with the RTL passes when run
+  alone on the database, and reads most registers as unmatched in the
+  whole run on the same database; this is held open against the sign-off
+  tool.
 - DRC with the density rules, LVS, antennas, routing layers, the
   gate-level bench with the memory BIST and its fault injection on the
   final netlist, power (188.6 mW on the virus workload), the static drop
-  (VDD 12.3 mV, VSS 10.0 mV) and the scan flush with the memory enables
-  held pass.
-- The core pad currents of the drop solution fall about 30% short of the
-  power figure (section Supplies).
+  (VDD 12.3 mV, VSS 9.99 mV) and the scan flush with the memory enables
+  held pass on the third round; the fourth round's whole run has not
+  been recorded here.
+- The core pad currents of the second pass's drop solution fall about
+  30% short of the power figure (section Supplies).
 - The bitstream follows the structure of VESA DSC 1.2 with the syntax of
   the specification. Conformance to the VESA bitstream has not been
   checked.

@@ -432,6 +432,15 @@ ideal clocks before the clock tree; area is standard-cell area.
      - 0
      - not run
      - 
+   * - change stage, third round (``eco3``, ``70bdbf6``)
+     - ``0eb56bf``
+     - one hold delay cell, change routing, GDS; whole sign-off run with ``--record`` (``0dfabc6``)
+     - +0.006
+     - 0
+     - +0.054
+     - 0
+     - 0 (whole DRC deck with density)
+     - 1.993
 
 Records: ``loop_trial.rst`` (where the loop's middle register goes, and why
 the loop misses), ``loop_trial_mmap.rst`` (the loop of the group prediction

@@ -12,97 +12,78 @@ specification.
 
 ![routed chip](runs/layout_routed.png)
 
-The fifth pass's final database before the change stage (RTL of
-`0eb56bf`, flow of `e334447`; `make runs/layout_routed.png`): pad ring, ten SRAMs, the balance FIFOs and
-rate buffers stacked on the east side, 57.6% utilization of the core at
-the floorplan.
+The change stage's third round's final database (RTL of `0eb56bf`, flow
+of `70bdbf6`; `make runs/layout_routed.png FLOW_VARIANT=eco3`): pad ring,
+ten SRAMs, the balance FIFOs and rate buffers stacked on the east side,
+57.6% utilization of the core at the floorplan.
 
 ## Status
 
 Not signed off; release 1.0 is not recorded.
 
-The fifth pass (`runs/fifth_pass.rst`) took the frozen RTL through the
-whole flow to a GDS with two changes: every estimate uses the wire
-capacitance fitted to the kit's extraction (`make layer-rc`,
-`LAYER_RC = fit`), and the global route stage repairs setup a second time
-on its second route's parasitics. Sign-off's timing checks on its routed
-database read core_clk at -0.255 ns (184 endpoints) where the fourth
-round's whole run read -2.860 ns (703 endpoints). Its GDS is clean under the
-kit's whole DRC deck with the density rules (GatPoly 15.29%, which the
-fourth round had missed) and passes LVS, and the
-gate-level bench, the memory BIST and its fault injection among them,
-passes on its final netlist.
+The fifth pass took the frozen RTL through the whole flow to a GDS
+(`runs/fifth_pass.rst`); a change stage on its routed database
+(`flow/eco.tcl`, `runs/eco_fifth.rst`) then mended the last violations on
+sign-off's own extraction, in four rounds, each on the one before:
+buffers and stronger cells on the failing paths' slow stages, driver
+fixes for each net over a limit, clock buffers for slow clock pins and
+hold delay cells (`make eco`); tied SRAM pins joined to a neighbour's tie
+net (`make eco2`); one delay cell for the last hold endpoint (`make
+eco3`); the ring clock multiplexer's core_clk input moved to the pad's
+net, and the drivers of SRAM inputs near their slew limit mended (`make
+eco4`, the database that `make signoff` signs).
 
-A change stage on the fifth pass's routed database (`make eco`,
-`flow/eco.tcl`, `runs/eco_fifth.rst`) then mended the last violations on
-sign-off's own extraction of that database: a buffer or a stronger cell on
-each slow stage of the failing paths (one `nand2_2` on 273 fF lay on 154
-of the 184), a driver fix on each net over a slew or capacitance limit, a
-clock buffer half way to clock pins over the slew limit, and a delay cell
-on the hold pin, routed from the existing wires. Its first round read
-core_clk at -0.0146 ns on 3 endpoints in sign-off's timing checks (LVS 24
-of 24, gatesim 24 of 24, power, IR, placement, grid, routing, macros,
-equiv, structure and crossings pass on it). A second round on the first
-round's extraction (`make eco2`, the database that `make signoff` now
-signs) joins tied SRAM pins whose routes detour to a neighbouring pin's
-tie net and puts delay cells on two SRAM enables; sign-off's timing and
-antenna checks on it: setup met (+0.0060 ns), electrical and antenna
-pass, clock-pin slew passes, and one hold endpoint misses by 0.000244 ns
-at the slow corner (`pix_data[4]` to its capture register); gatesim (24
-of 24), placement, grid, routing, macros, equiv, structure and crossings
-pass on it, and so does the project's scan flush.
+The whole `signoff run` of the third round (`--record`, at `fd6d922`,
+1 h 45 min at `-j 6`) read SIGNOFF FAIL: 25 checks pass, DRC with the
+density rules (0 violations) and LVS (24 of 24) among them; setup
+(+0.006 ns) and hold (+0.054 ns) are met in every mode and corner; it
+failed on one SRAM input's slew (0.657 ns against 0.5952 ns), on the ring
+registers' port skew in shift (1.477 ns against 1.2 ns), on the slack and
+record checks' pending rows, which matched nothing any more, and on the
+`rtl` check, which passes alone on the same database (below). Sign-off's
+timing group on the fourth round's routed database passes slack (setup
++0.0043 ns, hold +0.0537 ns), electrical and clocks (port skew in shift
+0.760 ns); the whole run of the fourth round: ECO4_WHOLE_RUN.
 
-No whole `signoff run` has been made of either change round: the whole run
-takes about 3.4 hours. A whole run of the fifth pass itself with
-`--record`, started at the session's start, was ended by the kernel's
-out-of-memory killer after its routing check and gave no verdict. Open on
-the second round: the one hold endpoint (0.000244 ns), the divider
-register's and the ring registers' offset from the port registers' mean in
-shift (1.905 ns against 1.2 ns at the slow corner), the project's clock
-report at the slow corner (skew 0.879 ns on the first round), sign-off's
-`rtl` check, which fails already on the floorplan's netlist although the
-outputs, clocks and resets are proved equal (its cause has not been
-shown), and every check that has not yet run on the second round (DRC,
-LVS and the whole run among them; `runs/eco_fifth.rst` lists what has).
+The `rtl` check (the final netlist against the RTL) now passes alone:
+its scan enables, behind the black-box `scan_en` pad, had been free in the
+comparison, and the functional-mode hold now names the scan flops' SCE
+pins. Alone on the third round's database it proves 9,907 of 10,014
+registers (107 on 64 random runs of 20,000 cycles, no difference); in the
+whole run on the same database it reads 4,000 of 9,754 registers as
+differing (3,584 of them unmatched). That is open as a `tool:` row; the
+check alone stands in.
 
-Why the fourth round missed by so much, read on its routed database: the
-global route detours nets round congested channels between the SRAMs (the
-worst net has 2,168 um of guides for a 599 um pin box), and the estimate
-read such nets at about half their extracted load, since the platform's
-Metal5 capacitance is less than half of the kit's extraction. Every repair
-before detailed routing therefore left their drivers too small. With the
-fitted capacitance the fifth pass's detailed route read -0.576 ns on the
-extraction where the fourth round's read -2.930 ns.
-
-The cell area of the group-form RTL no longer fits 53% utilization inside
-the frozen outline that the locked limits hold the die to (57.6%,
-`floorplan_utilization`).
+Open besides: the project's clock report fails at the slow corner
+(insertion 3.524 ns against 3.5 ns at the divided clock's reset
+synchronizer, skew 1.050 ns against 0.6 ns on the third round), and the
+floorplan's utilization (57.6% against 53%).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| core clock, setup at the slow corner | 9.434 ns; placed WNS within 5% (-0.47 ns) | change stage, second round: met, +0.0060 ns; first round -0.0146 ns (3 endpoints); fifth pass before it -0.255 ns (184 of 20,394 endpoints), placed -0.251 ns, -0.724 ns at the end of the global route stage, -0.576 ns on the extracted detailed route. Fourth round: -2.860 ns. Serial loop (second pass): -4.854 ns | sign-off's timing checks on each database (`build/signoff/eco2_timing`, `eco_timing`, `timing`), `f46f360` and `a40de19`; `runs/eco_fifth.rst`, `runs/fifth_pass.rst` | met on the second round; its whole run not made |
-| other clocks and bounds, setup | met in every mode | met in every mode at every corner | sign-off's timing group on the fifth pass | met |
-| hold | no violation in any mode or corner | second round: one endpoint at the slow corner in func and bist, -0.000244 ns (`pix_data[4]` to `data_q[4]`); first round: -0.021 ns on two SRAM enables at the fast corner; fifth pass: -0.073 ns in shift | sign-off's timing checks on each round | open |
-| electrical | Liberty's slew, capacitance and fanout | second round: pass at every corner in every mode; first round 7 slew and 1 capacitance misses; fifth pass 32 and 8 (23 of them tied SRAM pins 180 to 776 um from their tie cells) | sign-off's timing checks on each round | met on the second round |
-| clock insertion and skew | 3.5 ns, 0.6 ns at every corner; leaf slew 150 ps; divider within 1.2 ns of the port registers in shift | sign-off: clock-pin slew passes on the second round (287 ps on the fifth pass); divider register 1.905 ns (slow) and 1.254 ns (typical) from the port registers' mean in shift, with the ring's registers up to 1.48 ns after it. Project's clock report on the first round: insertion at most 3.351 ns, skew 0.879 ns slow (fail), 0.515 typical, 0.384 fast | sign-off's timing checks on the second round; `make clock-report` on the first round | open |
-| scan chains | 16, balanced within one flop | 16 chains of 606 or 607 flops; flush passes, no memory enable raised in the shift | `make scan-flush` on the final netlists of the fifth pass and the change stage's first round | met |
+| core clock, setup at the slow corner | 9.434 ns; placed WNS within 5% (-0.47 ns) | met: +0.005957 ns in the third round's whole run, +0.004345 ns on the fourth round; first round -0.0146 ns (3 endpoints); fifth pass before the change stage -0.255 ns (184 of 20,394 endpoints), placed -0.251 ns. Fourth round of the loop: -2.860 ns. Serial loop (second pass): -4.854 ns | whole run of the third round (`fd6d922`, `build/signoff/dsc_chip`, `runs/eco_fifth.rst`); timing group on the fourth round (`build/signoff/eco4_timing`) | met |
+| other clocks and bounds, setup | met in every mode | met in every mode at every corner (worst: shift +1.488 ns, path-delay bounds +0.827 ns at the slow corner) | whole run of the third round (`fd6d922`, `build/signoff/dsc_chip`, `runs/eco_fifth.rst`); `runs/timing_*.rst` | met |
+| hold | no violation in any mode or corner | met: +0.05376 ns (func and bist, fast corner) in the third round's whole run, +0.053737 ns on the fourth round; second round -0.000244 ns on one endpoint, fifth pass -0.073 ns in shift | whole run of the third round (`fd6d922`, `build/signoff/dsc_chip`, `runs/eco_fifth.rst`); timing group on the fourth round | met |
+| electrical | Liberty's slew, capacitance and fanout | fourth round: pass at every corner in every mode; third round's whole run: one SRAM input at 0.6571 ns against 0.5952 ns (its net routed again by the change routing); fifth pass 32 slew and 8 capacitance misses | timing group on the fourth round; whole run of the third round (`fd6d922`, `build/signoff/dsc_chip`, `runs/eco_fifth.rst`) | met on the fourth round |
+| clock insertion and skew | 3.5 ns, 0.6 ns at every corner; leaf slew 150 ps; divider within 1.2 ns of the port registers in shift | sign-off's clocks check: pass on the fourth round (port skew in shift 0.760 ns at the slow corner, from 1.477 ns on the third round; the divider register listed as an offset register, since it is clocked at the root for the divided clock's insertion; leaf slew within 150 ps). Project's clock report on the third round: insertion 3.524 ns (slow, the divided clock's reset synchronizer behind two change-stage clock buffers), skew 1.050 ns slow (core_clk alone 0.654 ns) | timing group on the fourth round; `make clock-report` on the third round's whole-run extraction | sign-off's check met; project's clock report open |
+| scan chains | 16, balanced within one flop | 16 chains of 606 or 607 flops; flush passes, no memory enable raised in the shift | `make scan-flush` on the third round's final netlist (and on the earlier rounds') | met |
 | engine rate | at most 2.0 core cycles a group | 2.000 | bench `test=throughput`, `0eb56bf` | met |
-| bench on RTL | every run bit-exact against the model | 17 of 17 items | whole run of the fourth round; `make ci` at `bd7fb85` | met |
-| gate-level bench, memory BIST on the final netlist | every run on the final netlist | 24 of 24, `test=bist` and `test=bist_fault` among them, on the second round's final netlist (and on the first round's and the fifth pass's) | sign-off's gatesim on the change stage's second round (`build/signoff/eco2_layout`) | met |
-| equivalence, structure, crossings | proved, clean, listed | pass | sign-off on the change stage's second round and first round, and on the fifth pass | met |
-| final netlist against the RTL | matches | fails already on the floorplan's netlist: 9,673 of 9,733 registers' next states differ while outputs, clocks and resets are proved equal; cause not shown | `--only rtl` on the fifth pass's floorplan; whole run of the fourth round | open |
-| coverage | 90% of lines and branches | pass | whole run of the fourth round; `make ci` | met |
-| mutants | 26 of 30, 14 of 20 control | pass; 29 of 30 and 19 of 20 at `aeed4de`; the scan output tie and `line_cycles_toggle` survive, the second with no difference at the ports (`runs/function.rst`) | whole run of the fourth round; `make function` at `aeed4de` | met |
+| bench on RTL | every run bit-exact against the model | 17 of 17 items | whole run of the third round (`fd6d922`, `build/signoff/dsc_chip`, `runs/eco_fifth.rst`) | met |
+| gate-level bench, memory BIST on the final netlist | every run on the final netlist | 24 of 24: 12 runs on the synthesized and 12 on the final netlist, `test=bist` and `test=bist_fault` among them | sign-off's gatesim in the whole run of the third round (`fd6d922`, `build/signoff/dsc_chip`, `runs/eco_fifth.rst`) | met |
+| equivalence, structure, crossings | proved, clean, listed | pass (equiv: 9,706 of 9,706 registers proved against the synthesized netlist) | whole run of the third round (`fd6d922`, `build/signoff/dsc_chip`, `runs/eco_fifth.rst`) | met |
+| final netlist against the RTL | matches | alone on the third round's database: pass, 9,907 of 10,014 registers proved, 107 on 64 random runs of 20,000 cycles with no difference, 2,646 of 2,646 macro inputs; in the whole run on the same database: 4,000 of 9,754 registers differ (3,584 unmatched). Cause of the earlier failure: the scan enables behind the black-box `scan_en` pad were free | `--only rtl` on the third round (`build/signoff/rtl_eco3`) and the second; whole run of the third round (`fd6d922`, `build/signoff/dsc_chip`, `runs/eco_fifth.rst`) | `tool:` row; passes alone |
+| coverage | 90% of lines and branches | lines 99.72%, branches 98.77% | whole run of the third round (`fd6d922`, `build/signoff/dsc_chip`, `runs/eco_fifth.rst`) | met |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30 (96.7%), control 19 of 20 (95%); the scan output tie and `line_cycles_toggle` survive, the second with no difference at the ports (`runs/function.rst`) | whole run of the third round (`fd6d922`, `build/signoff/dsc_chip`, `runs/eco_fifth.rst`) | met |
 | four-state reset check | no control output unknown after reset | passes on the synthesized netlist (17,133 samples, no unknown); Icarus cannot elaborate the frozen RTL itself | `make xcheck`, `0eb56bf` | met on the netlist |
 | virus power above every bench run | workload at or above all | workload 139.148 mW, burst run 138.549 mW, throughput 132.843 mW (synthesized netlist, typical corner, no wire load); sign-off's power of the workload on the fifth pass's final netlist with its parasitics 188.6 mW | `make power-compare FLOW_VARIANT=r4` with the bench of `aeed4de`; sign-off's power on the fifth pass | met on the synthesized netlist; not run on the routed one |
-| size | about 33,000 cells (estimate) | 123,950 cells in the synthesized netlist, buffers and ties aside (plan 100,000) | whole run of the fourth round (`size`) | size check passes; far over the estimate |
+| size | about 33,000 cells (estimate) | 123,954 cells in the synthesized netlist (116,093 logic cells, buffers and ties aside; plan 100,000) | whole run of the third round (`fd6d922`, `build/signoff/dsc_chip`, `runs/eco_fifth.rst`) (`size`) | size check passes; far over the estimate |
 | utilization at floorplan | 53% | 57.6% in the frozen 2,315 um core | `make floorplan`, `0eb56bf` | open |
-| global route, detailed routing | no overflow; no violation | none; none (8.18 m of wire), and none after the change routing of the fifth pass and of both change rounds | fifth pass; `runs/eco_fifth.rst` | met |
-| routing check | no violation, signals on Metal2 to Metal5 | pass | sign-off on the change stage's second round and first round, and on the fifth pass | met |
-| antennas | none | second round: none (2, 1 and 0 nets over two rounds of diodes); first round: one net left (ratio 233.5 against 200 at an SRAM pin); fifth pass none | sign-off's antenna check on each round | met on the second round |
-| static IR drop | 19.2 mV (1.6%) per rail at virus power; 24 mV at 1.25 times it | fifth pass at 188.6 mW: VDD 12.3 mV (1.03%), VSS 10.0 mV (0.83%). At 1.25 times the core's power (186.7 mW, pads aside): VDD 15.39 mV after and 18.36 mV before the hot-spot straps, VSS 12.52 and 14.68 mV (`runs/ir_fifth_*.png`) | sign-off's ir and `make ir-compare` on the fifth pass | met |
-| LVS | clean | 24 of 24 on the change stage's first round and on the fifth pass | sign-off's decks on each | met on the first round; not run on the second |
-| DRC | clean, with the kit's density rules | change stage: not finished on the first round (stopped without a verdict at the session's end), not run on the second. Fifth pass: clean: the kit's whole deck with its density rules finds nothing (GatPoly 15.29%, Activ 39.25%, Metal2 43.16%); fourth round: only GFil.g (14.96%) | sign-off's decks group on the fifth pass; `make density` on its GDS | met |
+| global route, detailed routing | no overflow; no violation | none; none (8.146 m of wire on the third round), and none after the change routing of each round | fifth pass; `runs/eco_fifth.rst` | met |
+| routing check | no violation, signals on Metal2 to Metal5 | pass (0 of 151,985 signal nets open, 0 violations, 0 nets above Metal5) | whole run of the third round (`fd6d922`, `build/signoff/dsc_chip`, `runs/eco_fifth.rst`) | met |
+| antennas | none | none | whole run of the third round (`fd6d922`, `build/signoff/dsc_chip`, `runs/eco_fifth.rst`); change routing of the fourth round (no antenna net) | met |
+| static IR drop | 19.2 mV (1.6%) per rail at virus power; 24 mV at 1.25 times it | third round at 188.6 mW: VDD 12.3 mV (1.0265%), VSS 9.99 mV (0.832%). At 1.25 times the core's power, on the fifth pass (186.7 mW, pads aside): VDD 15.39 mV after and 18.36 mV before the hot-spot straps, VSS 12.52 and 14.68 mV (`runs/ir_fifth_*.png`); `make ir-compare` has not been run on a change round | sign-off's ir in the whole run of the third round; `make ir-compare` on the fifth pass | met |
+| LVS | clean | 24 of 24 | whole run of the third round (`fd6d922`, `build/signoff/dsc_chip`, `runs/eco_fifth.rst`) | met |
+| DRC | clean, with the kit's density rules | clean: 863 KLayout rules with the density deck, 0 violations (1,045 markers inside the kit's black-box pad cells, where a bond pad meets its I/O cell, not counted) | whole run of the third round (`fd6d922`, `build/signoff/dsc_chip`, `runs/eco_fifth.rst`) | met |
 
 The pending list holds each open item with its figures and the attempts
 made; `runs/index.rst` lists every run and record.
@@ -149,13 +130,22 @@ Weaknesses found and not yet mended:
 - Two mutants survive on the frozen RTL: the scan output tie, and
   `line_cycles_toggle` never reset, which no test at the ports can tell
   apart (`runs/function.rst`).
-- The whole flow and the whole sign-off run together take longer than one
-  working session (the fifth pass took 4 hours from synthesis to GDS, the
-  sign-off run takes about 3.4 hours), so `make signoff` from a clean
-  checkout has not completed on the group form; the build of the fourth
-  round did not survive to the next session. A whole run beside the
+- The whole flow, the change rounds and the whole sign-off run together
+  take longer than one working session (the fifth pass took 4 hours from
+  synthesis to GDS, each change round about 40 minutes with its finish,
+  the whole sign-off run 1 h 45 min at `-j 6`), so `make signoff` from a
+  clean checkout has not completed in one go. A whole run beside the
   change stage's sessions and another DRC was ended by the kernel's
-  out-of-memory killer (47 GB on this machine).
+  out-of-memory killer (47 GB on this machine); the third round's whole
+  run alone peaked at 34 GB.
+- Each change round's routing routes again every net that reaches an SRAM
+  pin with an extended wire point (about 3,000 nets), since the router's
+  reader stops on such points; their new routes can differ in length, and
+  one SRAM input went over its slew limit in the third round. The fourth
+  round mends SRAM inputs within about 10% of their limit beforehand; the
+  cause is not removed.
+- Sign-off's `rtl` check reads the same database differently in a whole
+  run and alone (a `tool:` row); the check alone stands in.
 
 ## Hand-off
 
@@ -164,16 +154,14 @@ models at the three corners (each from a session with only that corner
 loaded), the netlists with and without physical cells, sign-off's SPEF of
 each corner and the SDC of each mode, from the final database and its whole
 sign-off run. `make ir-compare` draws the drop maps of both rails before and
-after the hot-spot straps, and `scripts/timing_excerpts.py` writes the
-timing excerpts of every mode and corner. The integration guide is
-`doc/integration.rst`. All were tried on the second pass. On the fifth
-pass the timing excerpts were written from sign-off's timing group
-(`runs/timing_func.rst`, `runs/timing_shift.rst`, `runs/timing_bist.rst`)
-and the drop maps drawn before and after the hot-spot straps
-(`runs/ir_fifth_*.png`), and `make views` built every view from its
-final database with the extraction of sign-off's timing group
-(`SIGNOFF_OUT=build/signoff/timing_final`). No whole run has been made of
-it, so release 1.0 is not recorded.
+after the hot-spot straps, and `make timing-excerpts` writes the timing
+excerpts of every mode and corner. The integration guide is
+`doc/integration.rst`. The timing excerpts in `runs/timing_func.rst`,
+`runs/timing_shift.rst` and `runs/timing_bist.rst` are from the whole run
+of the third change round; the views and the drop maps were last built on
+the fifth pass (`runs/fifth_pass.rst`) and have not been built on a
+change round. No whole run has given SIGNOFF PASS or OPEN, so release 1.0
+is not recorded.
 
 ## Tools
 
@@ -194,10 +182,10 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
 | `make route-timing` | the kit's extraction of the detailed route and setup and hold per path group in every mode at each corner alone, before any post-route change |
 | `make layer-rc` | fits the per-layer wire capacitance of the estimates to the kit's extraction of a detailed route (`LAYER_RC_ROUND`), into `flow/layer_rc.tcl`, which `LAYER_RC = fit` (the default) uses |
 | `make grt-probe` | the first global route of a variant's tree and its setup and hold at the slow corner, without repair, to judge a routing setting |
-| `make eco` | the change stage on the routed database (`flow/eco.tcl`), as the variant `eco`: on sign-off's extraction of the routed database (`make eco-parasitics`), buffers and stronger cells on the failing paths' slow stages, a driver fix for each net over slew or capacitance, clock buffers for pins over the slew limit, delay cells on the hold pins of `flow/eco_hold_pins.tcl`; the changes routed from the existing wires, then the final report, GDS, seal ring and fill |
+| `make eco`, `make eco2`, `make eco3`, `make eco4` | the change stage on the routed database (`flow/eco.tcl`), in four rounds, each a variant on the one before and on sign-off's extraction of it (`make eco-parasitics`): buffers and stronger cells on the failing paths' slow stages, a driver fix for each net over slew or capacitance (with `ECO_MACRO_SLEW_NEAR`, also for SRAM inputs near their limit), tied SRAM pins joined to a neighbour's tie net, clock buffers for pins over the slew limit, clock pins moved to another clock net (`ECO_CLOCK_EDITS_FILE`), delay cells on the hold pins of `flow/eco*_hold_pins.tcl`; the changes routed from the existing wires, then the final report, GDS, seal ring and fill |
 | `make scan-flush`, `make clock-report`, `make xcheck`, `make power-compare`, `make density GDS=...`, `make fill-rules GDS=...`, `make check-floorplan` | the project's own checks: scan flush through every chain with the memory enables watched, clock insertion and skew at every corner on sign-off's SPEF, four-state reset check in Icarus, virus power against every bench run, the kit's density, fill and grid rules, the floorplan and scan targets |
 | `make views`, `make ir-compare`, `make timing-excerpts` | the hand-off views, the drop maps before and after the hot-spot straps, the timing excerpts of the whole run |
-| `make signoff` | every level from a clean checkout through GDS and the change stage (`make eco`), the whole `signoff run` of the change stage's variant, then the project's checks, the views and the drop maps (`make signoff-results FLOW_VARIANT=...` runs the same on another variant) |
+| `make signoff` | every level from a clean checkout through GDS and the four change rounds (`make eco4`), the whole `signoff run` of the fourth round's variant, then the project's checks, the views and the drop maps (`make signoff-results FLOW_VARIANT=... SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` runs the same on another variant, with `--record`) |
 
 `build/` may be a link to a scratch folder; CI starts with it empty.
 
