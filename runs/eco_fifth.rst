@@ -363,3 +363,51 @@ layout=5_route.odb``, ``build/signoff/eco4_timing``, 643 s)::
 
 The electrical and clocks checks failed only on their pending rows, which
 matched nothing any more; both rows are removed.
+
+Whole sign-off run of the fourth round
+--------------------------------------
+
+``signoff run signoff/dsc_chip.toml -j 6 -D
+results=build/flow/results/ihp-sg13g2/dsc_chip/eco4 --record`` at
+``62daa56`` (08:16 to 09:35 UTC, with only light jobs beside it: the
+project's clock report and scan flush, and the third round's power
+comparison). Verdict::
+
+    SIGNOFF PASS dsc_chip: 29 passed; not applicable: frozen, rebuilt,
+    levels, faults, record
+
+    slack        setup +0.004345 ns, hold +0.053737 ns, every mode and corner
+    electrical   28 of 28
+    clocks       27 of 27; port skew in shift 0.760 ns slow, 0.461 typical,
+                 0.288 fast (at most 1.2)
+    rtl          7 of 7: 9,907 of 10,014 registers proved, 107 on 64 random
+                 runs of 20,000 cycles with no difference, 2,646 of 2,646
+                 macro inputs; note: "nothing fails under the pending row
+                 dsc_chip:rtl in signoff 1.6d: remove the row if its fault
+                 is mended"
+    drc          0 violations, 863 KLayout rules with density (4,721 s)
+    lvs          24 of 24
+    gatesim      24 of 24, test=bist and test=bist_fault on the final
+                 netlist among them
+    power        188.5 mW (test=workload, func, typical)
+    ir           VDD 12.3 mV (1.026%), VSS 9.99 mV (0.832%)
+    mutants      29 of 30, 19 of 20 control; coverage 99.72% / 98.77%
+    record       16 figures written to runs/signoff.csv
+
+The rtl check passed in this whole run, where it read 4,000 of 9,754
+registers as differing in the third round's; nothing in its configuration
+or in the RTL changed between the two. The 'tool:' row stays, since the
+check has given two results on databases that differ by a few cells; the
+check alone passed on the second and third rounds.
+
+The project's checks on the fourth round: the scan flush passes (16
+chains, no memory enable raised in the shift); the clock report on the
+extraction of sign-off's timing group fails at the slow corner as on the
+third round (insertion 3.526 ns against 3.5 ns at the divided clock's
+reset synchronizer, skew 1.050 ns against 0.6 ns, core_clk alone 0.654
+ns); the power comparison (synthesized netlist of the same RTL) passes:
+the workload's 139.148 mW above every other run (bursts 138.549 mW).
+
+This run was not made from a clean checkout: the flow's databases came
+from the fifth pass and the change rounds built on them across sessions,
+so release 1.0 is not recorded on it.

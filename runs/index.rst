@@ -441,6 +441,15 @@ ideal clocks before the clock tree; area is standard-cell area.
      - 0
      - 0 (whole DRC deck with density)
      - 1.993
+   * - change stage, fourth round (``eco4``, ``f3e9e57``)
+     - ``0eb56bf``
+     - ring multiplexer's clock input moved, SRAM input drivers, change routing, GDS; whole sign-off run with ``--record`` at ``62daa56``: SIGNOFF PASS
+     - +0.004
+     - 0
+     - +0.054
+     - 0
+     - 0 (whole DRC deck with density)
+     - 1.993
 
 Records: ``loop_trial.rst`` (where the loop's middle register goes, and why
 the loop misses), ``loop_trial_mmap.rst`` (the loop of the group prediction
