@@ -12,9 +12,12 @@ resets, memory BIST control and status. Scan test shares the pixel and
 stream pins.
 
 The chip is not signed off. Figures that depend on the layout come from
-the whole sign-off run of the change stage's third round (the README
-names the run and its commit) unless a paragraph names an older run; the
-pad current split below is still the second pass's.
+the whole sign-off runs of the change stage's third and fourth rounds
+(the README names each run and its commit; the fourth round changed only
+the ring clock multiplexer's shift-mode clock input and six drivers of
+SRAM BIST inputs, and its pin slacks lie within 15 ps of the third's) unless a
+paragraph names an older run; the pad current split below is still the
+second pass's.
 
 Die and pad ring
 ----------------
@@ -198,7 +201,7 @@ Clocks
      - in
      - 9.434 ns (106 MHz), 40 ns in scan shift
      - asynchronous to ``pix_clk`` and ``ring_clk``
-     - 2.50 / 1.62 / 1.12 ns (2.56 / 1.66 / 1.15 ns in scan shift)
+     - 2.50 / 1.62 / 1.12 ns (2.51 / 1.63 / 1.12 ns in scan shift, fourth round)
    * - ``pix_clk``
      - in, forwarded with the pixel bus
      - 13.468 ns (74.25 MHz)
@@ -221,7 +224,7 @@ Clocks
      -
 
 The arrivals are sign-off's figures of the whole run of the change stage's
-third round (the database that the README names as signed in that run). A clock may run
+third round; the fourth round's lie within 10 ps of them. A clock may run
 slower than its timed period, never faster. ``stream_clk`` follows
 ``core_clk``, so a slower core clock slows the output link with it. The
 divider is held by the core domain's reset, so ``stream_clk`` stays low
@@ -546,31 +549,22 @@ because the two modes differ only in what the ring starts.
 Open items
 ----------
 
-The chip is not signed off. The figures below are from the whole sign-off
-run of the change stage's third round and from sign-off's timing group on
-its fourth round, the last database (the README names each run):
+Sign-off's whole run of the change stage's fourth round, the final
+database, gives SIGNOFF PASS: setup and hold met in every mode at every
+corner (+0.004 ns and +0.054 ns), electrical, clocks, DRC with the
+density rules, LVS, antennas, routing layers, the final netlist against
+the RTL, the gate-level bench with the memory BIST and its fault
+injection on the final netlist, power (188.5 mW on the virus workload)
+and the static drop (VDD 12.3 mV, VSS 9.99 mV); the README names the run.
+Release 1.0 has not been recorded. An integrator must know:
 
-- Setup and hold are met in every mode at every corner (third round's
-  whole run: setup +0.006 ns at the slow corner, hold +0.054 ns at the
-  fast corner; fourth round +0.004 and +0.054 ns).
-- Slew, capacitance and fanout pass on the fourth round; the third round
-  had one SRAM input 10% over its slew limit.
-- Clocks: sign-off's clock check passes on the fourth round (port
-  registers within 0.76 ns of their mean in scan shift). The project's
-  clock report reads 3.526 ns of insertion at the divided clock's reset
-  synchronizer against 3.5 ns, and 1.050 ns of skew over all core_clk
-  and div_clk sinks against 0.6 ns at the slow corner (0.654 ns among the
-  core_clk sinks alone).
-- Sign-off's comparison of the final netlist with the RTL passes when run
-  alone on the database, and reads most registers as unmatched in the
-  whole run on the same database; this is held open against the sign-off
-  tool.
-- DRC with the density rules, LVS, antennas, routing layers, the
-  gate-level bench with the memory BIST and its fault injection on the
-  final netlist, power (188.6 mW on the virus workload), the static drop
-  (VDD 12.3 mV, VSS 9.99 mV) and the scan flush with the memory enables
-  held pass on the third round; the fourth round's whole run has not
-  been recorded here.
+- The project's clock report reads 3.526 ns of insertion at the divided
+  clock's reset synchronizer against 3.5 ns, and 1.050 ns of skew over all
+  core_clk and div_clk sinks against 0.6 ns at the slow corner (0.654 ns
+  among the core_clk sinks alone). Sign-off's own clock check, which
+  bounds the port registers' spread, passes; the pin windows above already
+  carry the arrivals as they are.
+- The floorplan's utilization is 57.6% against the planned 53%.
 - The core pad currents of the second pass's drop solution fall about
   30% short of the power figure (section Supplies).
 - The bitstream follows the structure of VESA DSC 1.2 with the syntax of

@@ -12,14 +12,39 @@ specification.
 
 ![routed chip](runs/layout_routed.png)
 
-The change stage's third round's final database (RTL of `0eb56bf`, flow
-of `70bdbf6`; `make runs/layout_routed.png FLOW_VARIANT=eco3`): pad ring,
+The change stage's fourth round's final database, the one signed (RTL of
+`0eb56bf`, flow of `f3e9e57`; `make runs/layout_routed.png FLOW_VARIANT=eco4`): pad ring,
 ten SRAMs, the balance FIFOs and rate buffers stacked on the east side,
 57.6% utilization of the core at the floorplan.
 
 ## Status
 
-Not signed off; release 1.0 is not recorded.
+Sign-off's whole run of the change stage's fourth round gives **SIGNOFF
+PASS** (`signoff run signoff/dsc_chip.toml -j 6 -D
+results=build/flow/results/ihp-sg13g2/dsc_chip/eco4 --record` at
+`62daa56`, `runs/eco_fifth.rst`): 29 checks pass, among them setup
+(+0.0043 ns) and hold (+0.0537 ns) in func, shift and bist at every
+corner, electrical, clocks, the final netlist against the RTL, DRC with
+the density rules (0 violations), LVS (24 of 24), the gate-level bench on
+the final netlist with the memory BIST and its fault injection (24 of
+24), power (188.5 mW) and IR drop (VDD 12.3 mV, VSS 9.99 mV).
+`runs/signoff.csv` holds its figures.
+
+Release 1.0 is not recorded: that run was not made from a clean checkout
+(its databases were built across sessions, the fifth pass and four change
+rounds on it), and these items stay open:
+
+- the project's clock report fails at the slow corner: insertion 3.526 ns
+  against 3.5 ns at the divided clock's reset synchronizer (behind the two
+  clock buffers that the change stage put half way to it for its slew),
+  and skew 1.050 ns over all core_clk and div_clk sinks against 0.6 ns
+  (0.654 ns among the core_clk sinks alone); typical and fast were within
+  0.6 ns on the first round;
+- utilization at the floorplan: 57.6% against 53% (`floorplan_utilization`
+  on the pending list);
+- sign-off's `rtl` check gave different results on the third and fourth
+  rounds' whole runs (4,000 of 9,754 registers differing, then a pass)
+  while it passes alone on each; it stays as a `tool:` row.
 
 The fifth pass took the frozen RTL through the whole flow to a GDS
 (`runs/fifth_pass.rst`); a change stage on its routed database
@@ -29,61 +54,44 @@ buffers and stronger cells on the failing paths' slow stages, driver
 fixes for each net over a limit, clock buffers for slow clock pins and
 hold delay cells (`make eco`); tied SRAM pins joined to a neighbour's tie
 net (`make eco2`); one delay cell for the last hold endpoint (`make
-eco3`); the ring clock multiplexer's core_clk input moved to the pad's
-net, and the drivers of SRAM inputs near their slew limit mended (`make
-eco4`, the database that `make signoff` signs).
+eco3`); the ring clock multiplexer's core_clk input moved from two levels
+down the core tree to the pad's net, and the drivers of SRAM inputs near
+their slew limit mended (`make eco4`, the database that `make signoff`
+signs). The whole run of the third round read SIGNOFF FAIL on one SRAM
+input's slew, the ring registers' port skew in shift (1.477 ns against
+1.2 ns), two pending rows that matched nothing, and the `rtl` check; the
+fourth round mended the first two.
 
-The whole `signoff run` of the third round (`--record`, at `fd6d922`,
-1 h 45 min at `-j 6`) read SIGNOFF FAIL: 25 checks pass, DRC with the
-density rules (0 violations) and LVS (24 of 24) among them; setup
-(+0.006 ns) and hold (+0.054 ns) are met in every mode and corner; it
-failed on one SRAM input's slew (0.657 ns against 0.5952 ns), on the ring
-registers' port skew in shift (1.477 ns against 1.2 ns), on the slack and
-record checks' pending rows, which matched nothing any more, and on the
-`rtl` check, which passes alone on the same database (below). Sign-off's
-timing group on the fourth round's routed database passes slack (setup
-+0.0043 ns, hold +0.0537 ns), electrical and clocks (port skew in shift
-0.760 ns); the whole run of the fourth round: ECO4_WHOLE_RUN.
-
-The `rtl` check (the final netlist against the RTL) now passes alone:
-its scan enables, behind the black-box `scan_en` pad, had been free in the
-comparison, and the functional-mode hold now names the scan flops' SCE
-pins. Alone on the third round's database it proves 9,907 of 10,014
-registers (107 on 64 random runs of 20,000 cycles, no difference); in the
-whole run on the same database it reads 4,000 of 9,754 registers as
-differing (3,584 of them unmatched). That is open as a `tool:` row; the
-check alone stands in.
-
-Open besides: the project's clock report fails at the slow corner
-(insertion 3.524 ns against 3.5 ns at the divided clock's reset
-synchronizer, skew 1.050 ns against 0.6 ns on the third round), and the
-floorplan's utilization (57.6% against 53%).
+The `rtl` check had failed since the fourth round of the loop because its
+comparison reads the input pads as black boxes: the hold of `scan_en = 0`
+at the port left the scan enables behind the pad free. The
+functional-mode hold now also names the scan flops' SCE pins.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| core clock, setup at the slow corner | 9.434 ns; placed WNS within 5% (-0.47 ns) | met: +0.005957 ns in the third round's whole run, +0.004345 ns on the fourth round; first round -0.0146 ns (3 endpoints); fifth pass before the change stage -0.255 ns (184 of 20,394 endpoints), placed -0.251 ns. Fourth round of the loop: -2.860 ns. Serial loop (second pass): -4.854 ns | whole run of the third round (`fd6d922`, `build/signoff/dsc_chip`, `runs/eco_fifth.rst`); timing group on the fourth round (`build/signoff/eco4_timing`) | met |
-| other clocks and bounds, setup | met in every mode | met in every mode at every corner (worst: shift +1.488 ns, path-delay bounds +0.827 ns at the slow corner) | whole run of the third round (`fd6d922`, `build/signoff/dsc_chip`, `runs/eco_fifth.rst`); `runs/timing_*.rst` | met |
-| hold | no violation in any mode or corner | met: +0.05376 ns (func and bist, fast corner) in the third round's whole run, +0.053737 ns on the fourth round; second round -0.000244 ns on one endpoint, fifth pass -0.073 ns in shift | whole run of the third round (`fd6d922`, `build/signoff/dsc_chip`, `runs/eco_fifth.rst`); timing group on the fourth round | met |
-| electrical | Liberty's slew, capacitance and fanout | fourth round: pass at every corner in every mode; third round's whole run: one SRAM input at 0.6571 ns against 0.5952 ns (its net routed again by the change routing); fifth pass 32 slew and 8 capacitance misses | timing group on the fourth round; whole run of the third round (`fd6d922`, `build/signoff/dsc_chip`, `runs/eco_fifth.rst`) | met on the fourth round |
-| clock insertion and skew | 3.5 ns, 0.6 ns at every corner; leaf slew 150 ps; divider within 1.2 ns of the port registers in shift | sign-off's clocks check: pass on the fourth round (port skew in shift 0.760 ns at the slow corner, from 1.477 ns on the third round; the divider register listed as an offset register, since it is clocked at the root for the divided clock's insertion; leaf slew within 150 ps). Project's clock report on the third round: insertion 3.524 ns (slow, the divided clock's reset synchronizer behind two change-stage clock buffers), skew 1.050 ns slow (core_clk alone 0.654 ns) | timing group on the fourth round; `make clock-report` on the third round's whole-run extraction | sign-off's check met; project's clock report open |
-| scan chains | 16, balanced within one flop | 16 chains of 606 or 607 flops; flush passes, no memory enable raised in the shift | `make scan-flush` on the third round's final netlist (and on the earlier rounds') | met |
+| core clock, setup at the slow corner | 9.434 ns; placed WNS within 5% (-0.47 ns) | met: +0.004345 ns (fourth round), +0.005957 ns (third round's whole run); first round -0.0146 ns (3 endpoints); fifth pass before the change stage -0.255 ns (184 of 20,394 endpoints), placed -0.251 ns. Fourth round of the loop: -2.860 ns. Serial loop (second pass): -4.854 ns | whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`); whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`) | met |
+| other clocks and bounds, setup | met in every mode | met in every mode at every corner | whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`); `runs/timing_*.rst` | met |
+| hold | no violation in any mode or corner | met: +0.053737 ns (fourth round), +0.05376 ns (third round); second round -0.000244 ns on one endpoint, fifth pass -0.073 ns in shift | whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`); whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`) | met |
+| electrical | Liberty's slew, capacitance and fanout | fourth round: 28 of 28 items pass; third round: one SRAM input at 0.6571 ns against 0.5952 ns (its net routed again by the change routing); fifth pass 32 slew and 8 capacitance misses | whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`); whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`) | met |
+| clock insertion and skew | 3.5 ns, 0.6 ns at every corner; leaf slew 150 ps; divider within 1.2 ns of the port registers in shift | sign-off's clocks check passes on the fourth round (port skew in shift 0.760 ns at the slow corner, 1.477 ns on the third round; the divider register listed as an offset register, since it is clocked at the root for the divided clock's insertion; leaf slew 103 ps). Project's clock report on the fourth round: insertion 3.526 ns (slow, the divided clock's reset synchronizer behind two change-stage clock buffers), skew 1.050 ns slow (core_clk alone 0.654 ns) | whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`); `make clock-report` on the fourth round with the extraction of its timing group (`build/clock_report_eco4`) | sign-off's check met; project's clock report open |
+| scan chains | 16, balanced within one flop | 16 chains of 606 or 607 flops; flush passes, no memory enable raised in the shift | `make scan-flush` on the fourth and third rounds' final netlists | met |
 | engine rate | at most 2.0 core cycles a group | 2.000 | bench `test=throughput`, `0eb56bf` | met |
-| bench on RTL | every run bit-exact against the model | 17 of 17 items | whole run of the third round (`fd6d922`, `build/signoff/dsc_chip`, `runs/eco_fifth.rst`) | met |
-| gate-level bench, memory BIST on the final netlist | every run on the final netlist | 24 of 24: 12 runs on the synthesized and 12 on the final netlist, `test=bist` and `test=bist_fault` among them | sign-off's gatesim in the whole run of the third round (`fd6d922`, `build/signoff/dsc_chip`, `runs/eco_fifth.rst`) | met |
-| equivalence, structure, crossings | proved, clean, listed | pass (equiv: 9,706 of 9,706 registers proved against the synthesized netlist) | whole run of the third round (`fd6d922`, `build/signoff/dsc_chip`, `runs/eco_fifth.rst`) | met |
-| final netlist against the RTL | matches | alone on the third round's database: pass, 9,907 of 10,014 registers proved, 107 on 64 random runs of 20,000 cycles with no difference, 2,646 of 2,646 macro inputs; in the whole run on the same database: 4,000 of 9,754 registers differ (3,584 unmatched). Cause of the earlier failure: the scan enables behind the black-box `scan_en` pad were free | `--only rtl` on the third round (`build/signoff/rtl_eco3`) and the second; whole run of the third round (`fd6d922`, `build/signoff/dsc_chip`, `runs/eco_fifth.rst`) | `tool:` row; passes alone |
-| coverage | 90% of lines and branches | lines 99.72%, branches 98.77% | whole run of the third round (`fd6d922`, `build/signoff/dsc_chip`, `runs/eco_fifth.rst`) | met |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30 (96.7%), control 19 of 20 (95%); the scan output tie and `line_cycles_toggle` survive, the second with no difference at the ports (`runs/function.rst`) | whole run of the third round (`fd6d922`, `build/signoff/dsc_chip`, `runs/eco_fifth.rst`) | met |
+| bench on RTL | every run bit-exact against the model | 17 of 17 items | whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`) | met |
+| gate-level bench, memory BIST on the final netlist | every run on the final netlist | 24 of 24: 12 runs on the synthesized and 12 on the final netlist, `test=bist` and `test=bist_fault` among them | sign-off's gatesim in the whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`) | met |
+| equivalence, structure, crossings | proved, clean, listed | pass (equiv: 9,706 of 9,706 registers proved against the synthesized netlist) | whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`) | met |
+| final netlist against the RTL | matches | pass: 9,907 of 10,014 registers proved, 107 on 64 random runs of 20,000 cycles with no difference, 2,646 of 2,646 macro inputs. In the third round's whole run the same check read 4,000 of 9,754 registers as differing while it passed alone on that database. Cause of the earlier failures: the scan enables behind the black-box `scan_en` pad were free | whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`); `--only rtl` on the third round (`build/signoff/rtl_eco3`) | met; `tool:` row for the run-to-run difference |
+| coverage | 90% of lines and branches | lines 99.72%, branches 98.77% | whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`) | met |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30 (96.7%), control 19 of 20 (95%); the scan output tie and `line_cycles_toggle` survive, the second with no difference at the ports (`runs/function.rst`) | whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`) | met |
 | four-state reset check | no control output unknown after reset | passes on the synthesized netlist (17,133 samples, no unknown); Icarus cannot elaborate the frozen RTL itself | `make xcheck`, `0eb56bf` | met on the netlist |
-| virus power above every bench run | workload at or above all | workload 139.148 mW, burst run 138.549 mW, throughput 132.843 mW (synthesized netlist, typical corner, no wire load); sign-off's power of the workload on the fifth pass's final netlist with its parasitics 188.6 mW | `make power-compare FLOW_VARIANT=r4` with the bench of `aeed4de`; sign-off's power on the fifth pass | met on the synthesized netlist; not run on the routed one |
-| size | about 33,000 cells (estimate) | 123,954 cells in the synthesized netlist (116,093 logic cells, buffers and ties aside; plan 100,000) | whole run of the third round (`fd6d922`, `build/signoff/dsc_chip`, `runs/eco_fifth.rst`) (`size`) | size check passes; far over the estimate |
+| virus power above every bench run | workload at or above all | workload 139.148 mW, burst run 138.549 mW, throughput 132.843 mW, every other run below (synthesized netlist of `0eb56bf`, typical corner, no wire load); sign-off's power of the workload on the fourth round's final netlist with its parasitics 188.5 mW | `make power-compare FLOW_VARIANT=eco3` (this session); sign-off's power in the whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`) | met on the synthesized netlist; the routed netlist's comparison not run |
+| size | about 33,000 cells (estimate) | 123,954 cells in the synthesized netlist (116,093 logic cells, buffers and ties aside; plan 100,000) | whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`) (`size`) | size check passes; far over the estimate |
 | utilization at floorplan | 53% | 57.6% in the frozen 2,315 um core | `make floorplan`, `0eb56bf` | open |
 | global route, detailed routing | no overflow; no violation | none; none (8.146 m of wire on the third round), and none after the change routing of each round | fifth pass; `runs/eco_fifth.rst` | met |
-| routing check | no violation, signals on Metal2 to Metal5 | pass (0 of 151,985 signal nets open, 0 violations, 0 nets above Metal5) | whole run of the third round (`fd6d922`, `build/signoff/dsc_chip`, `runs/eco_fifth.rst`) | met |
-| antennas | none | none | whole run of the third round (`fd6d922`, `build/signoff/dsc_chip`, `runs/eco_fifth.rst`); change routing of the fourth round (no antenna net) | met |
-| static IR drop | 19.2 mV (1.6%) per rail at virus power; 24 mV at 1.25 times it | third round at 188.6 mW: VDD 12.3 mV (1.0265%), VSS 9.99 mV (0.832%). At 1.25 times the core's power, on the fifth pass (186.7 mW, pads aside): VDD 15.39 mV after and 18.36 mV before the hot-spot straps, VSS 12.52 and 14.68 mV (`runs/ir_fifth_*.png`); `make ir-compare` has not been run on a change round | sign-off's ir in the whole run of the third round; `make ir-compare` on the fifth pass | met |
-| LVS | clean | 24 of 24 | whole run of the third round (`fd6d922`, `build/signoff/dsc_chip`, `runs/eco_fifth.rst`) | met |
-| DRC | clean, with the kit's density rules | clean: 863 KLayout rules with the density deck, 0 violations (1,045 markers inside the kit's black-box pad cells, where a bond pad meets its I/O cell, not counted) | whole run of the third round (`fd6d922`, `build/signoff/dsc_chip`, `runs/eco_fifth.rst`) | met |
+| routing check | no violation, signals on Metal2 to Metal5 | pass (0 of 151,985 signal nets open, 0 violations, 0 nets above Metal5) | whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`) | met |
+| antennas | none | none | whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`) | met |
+| static IR drop | 19.2 mV (1.6%) per rail at virus power; 24 mV at 1.25 times it | fourth round at 188.5 mW: VDD 12.3 mV (1.026%), VSS 9.99 mV (0.832%). At 1.25 times the core's power, on the fifth pass (186.7 mW, pads aside): VDD 15.39 mV after and 18.36 mV before the hot-spot straps, VSS 12.52 and 14.68 mV (`runs/ir_fifth_*.png`) | sign-off's ir in the whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`); `make ir-compare` on the fifth pass | met |
+| LVS | clean | 24 of 24 | whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`) | met |
+| DRC | clean, with the kit's density rules | clean: 863 KLayout rules with the density deck, 0 violations (1,045 markers inside the kit's black-box pad cells, where a bond pad meets its I/O cell, not counted) | whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`) | met |
 
 The pending list holds each open item with its figures and the attempts
 made; `runs/index.rst` lists every run and record.
