@@ -411,3 +411,32 @@ the workload's 139.148 mW above every other run (bursts 138.549 mW).
 This run was not made from a clean checkout: the flow's databases came
 from the fifth pass and the change rounds built on them across sessions,
 so release 1.0 is not recorded on it.
+
+Hand-off views and drop maps of the fourth round
+------------------------------------------------
+
+``make views FLOW_VARIANT=eco4`` built every view from the fourth round's
+final database and the whole run's extraction (``build/views``: GDS with
+seal ring and fill, LEF, netlists with and without physical cells, SPEF
+and Liberty at the three corners, SDC of the three modes; 0 nets of the
+SPEF not found; 733 drivers without parasitics in each Liberty session,
+as on the fifth pass).
+
+``make ir-compare FLOW_VARIANT=eco4 IR_DIR=build/ir_compare_eco4`` with
+the whole run's power (each instance times 1.25, pads left out: 186.57
+mW); "before" leaves out the hot-spot straps (18 on TopMetal1, 12 on
+TopMetal2). Limit 24 mV::
+
+    rail  run      worst mV  mean mV  worst cell
+    VDD   before     18.33    15.20   clkbuf_6_44_0_core_clk_p2c_regs (962, 2094), in the ICH array
+    VDD   after      15.40    12.80   clkbuf_8_174__f_core_clk_p2c_regs (692, 2169)
+    VSS   before     14.64    11.82   clkbuf_6_47_0_core_clk_p2c_regs (1159, 2294), in the ICH array
+    VSS   after      12.49    10.03   the same cell
+
+Worst VDD drop per hot spot, before and after: ICH array 18.33 and 15.36
+mV (36.5 mW in it), input FIFO 17.46 and 14.77, clock tree top 16.18 and
+13.48, SAD array 15.00 and 12.45, line buffers 13.56 and 11.21, clock
+root 7.96 and 7.92. Maps: ``runs/ir_eco4_before_VDD.png``,
+``ir_eco4_after_VDD.png``, ``ir_eco4_before_VSS.png``,
+``ir_eco4_after_VSS.png`` (copied from ``build/ir_compare_eco4``, drawn by
+``scripts/ir_map.py``).

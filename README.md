@@ -89,7 +89,7 @@ functional-mode hold now also names the scan flops' SCE pins.
 | global route, detailed routing | no overflow; no violation | none; none (8.146 m of wire on the third round), and none after the change routing of each round | fifth pass; `runs/eco_fifth.rst` | met |
 | routing check | no violation, signals on Metal2 to Metal5 | pass (0 of 151,985 signal nets open, 0 violations, 0 nets above Metal5) | whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`) | met |
 | antennas | none | none | whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`) | met |
-| static IR drop | 19.2 mV (1.6%) per rail at virus power; 24 mV at 1.25 times it | fourth round at 188.5 mW: VDD 12.3 mV (1.026%), VSS 9.99 mV (0.832%). At 1.25 times the core's power, on the fifth pass (186.7 mW, pads aside): VDD 15.39 mV after and 18.36 mV before the hot-spot straps, VSS 12.52 and 14.68 mV (`runs/ir_fifth_*.png`) | sign-off's ir in the whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`); `make ir-compare` on the fifth pass | met |
+| static IR drop | 19.2 mV (1.6%) per rail at virus power; 24 mV at 1.25 times it | fourth round at 188.5 mW: VDD 12.3 mV (1.026%), VSS 9.99 mV (0.832%). At 1.25 times the core's power (186.57 mW, pads aside): VDD 15.40 mV after and 18.33 mV before the hot-spot straps, VSS 12.49 and 14.64 mV (`runs/ir_eco4_*.png`) | sign-off's ir in the whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`); `make ir-compare FLOW_VARIANT=eco4` | met |
 | LVS | clean | 24 of 24 | whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`) | met |
 | DRC | clean, with the kit's density rules | clean: 863 KLayout rules with the density deck, 0 violations (1,045 markers inside the kit's black-box pad cells, where a bond pad meets its I/O cell, not counted) | whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`) | met |
 
@@ -164,12 +164,14 @@ each corner and the SDC of each mode, from the final database and its whole
 sign-off run. `make ir-compare` draws the drop maps of both rails before and
 after the hot-spot straps, and `make timing-excerpts` writes the timing
 excerpts of every mode and corner. The integration guide is
-`doc/integration.rst`. The timing excerpts in `runs/timing_func.rst`,
-`runs/timing_shift.rst` and `runs/timing_bist.rst` are from the whole run
-of the third change round; the views and the drop maps were last built on
-the fifth pass (`runs/fifth_pass.rst`) and have not been built on a
-change round. No whole run has given SIGNOFF PASS or OPEN, so release 1.0
-is not recorded.
+`doc/integration.rst`. From the fourth round's whole run: the timing
+excerpts (`runs/timing_func.rst`, `runs/timing_shift.rst`,
+`runs/timing_bist.rst`), and `make views FLOW_VARIANT=eco4`, which built
+every view from its final database and that run's extraction
+(`build/views`, this session); and `make ir-compare FLOW_VARIANT=eco4`, the drop maps before and after
+the hot-spot straps at 1.25 times the virus power (`runs/ir_eco4_*.png`).
+No whole run has been made from a clean checkout, so release 1.0 is not
+recorded.
 
 ## Tools
 
