@@ -83,7 +83,7 @@ functional-mode hold now also names the scan flops' SCE pins.
 | coverage | 90% of lines and branches | lines 99.72%, branches 98.77% | whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`) | met |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30 (96.7%), control 19 of 20 (95%); the scan output tie and `line_cycles_toggle` survive, the second with no difference at the ports (`runs/function.rst`) | whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`) | met |
 | four-state reset check | no control output unknown after reset | passes on the synthesized netlist (17,133 samples, no unknown); Icarus cannot elaborate the frozen RTL itself | `make xcheck`, `0eb56bf` | met on the netlist |
-| virus power above every bench run | workload at or above all | workload 139.148 mW, burst run 138.549 mW, throughput 132.843 mW, every other run below (synthesized netlist of `0eb56bf`, typical corner, no wire load); sign-off's power of the workload on the fourth round's final netlist with its parasitics 188.5 mW | `make power-compare FLOW_VARIANT=eco3` (this session); sign-off's power in the whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`) | met on the synthesized netlist; the routed netlist's comparison not run |
+| virus power above every bench run | workload at or above all | workload 139.148 mW, burst run 138.549 mW, throughput 132.843 mW, every other run below (synthesized netlist of `0eb56bf`, typical corner, no wire load); sign-off's power of the workload on the fourth round's final netlist with its parasitics 188.5 mW | `make power-compare FLOW_VARIANT=eco3` at `fd6d922`; sign-off's power in the whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`) | met on the synthesized netlist; the routed netlist's comparison not run |
 | size | about 33,000 cells (estimate) | 123,954 cells in the synthesized netlist (116,093 logic cells, buffers and ties aside; plan 100,000) | whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`) (`size`) | size check passes; far over the estimate |
 | utilization at floorplan | 53% | 57.6% in the frozen 2,315 um core | `make floorplan`, `0eb56bf` | open |
 | global route, detailed routing | no overflow; no violation | none; none (8.146 m of wire on the third round), and none after the change routing of each round | fifth pass; `runs/eco_fifth.rst` | met |
@@ -168,7 +168,7 @@ excerpts of every mode and corner. The integration guide is
 excerpts (`runs/timing_func.rst`, `runs/timing_shift.rst`,
 `runs/timing_bist.rst`), and `make views FLOW_VARIANT=eco4`, which built
 every view from its final database and that run's extraction
-(`build/views`, this session); and `make ir-compare FLOW_VARIANT=eco4`, the drop maps before and after
+(`build/views`, at `62daa56`); and `make ir-compare FLOW_VARIANT=eco4`, the drop maps before and after
 the hot-spot straps at 1.25 times the virus power (`runs/ir_eco4_*.png`).
 No whole run has been made from a clean checkout, so release 1.0 is not
 recorded.
