@@ -24,7 +24,7 @@ ORFS12 = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=12
 
 .PHONY: synth floorplan place place-timing ci-flow check-placed check-floorplan clean-flow
-.PHONY: cts route finish layout cts-timing route-timing eco eco2 eco3 eco4 eco-edit eco-parasitics grt-probe layer-rc
+.PHONY: cts route finish layout cts-timing route-timing eco eco2 eco3 eco4 eco5 eco-edit eco-parasitics grt-probe layer-rc
 
 synth:
 	$(ORFS) synth
@@ -154,6 +154,19 @@ eco4:
 	  ECO_CLOCK_EDITS_FILE=$(CURDIR)/flow/eco4_clock.tcl ECO_MACRO_SLEW_NEAR=0.54
 	$(MAKE) finish FLOW_VARIANT=$(ECO4_VARIANT)
 
+# a fifth round on the fourth round's database and sign-off's extraction
+# of it: clock tree edits for the project's clock report (insertion and
+# skew over core_clk and div_clk, flow/eco5_clock.tcl)
+ECO5_VARIANT = eco5
+ECO5_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/dsc_chip/$(ECO5_VARIANT)
+
+eco5:
+	test -f $(ECO4_RESULTS)/6_final.odb || $(MAKE) eco4
+	test -f $(ECO5_RESULTS)/5_route.odb || $(MAKE) eco-edit FLOW_VARIANT=$(ECO4_VARIANT) ECO_VARIANT=$(ECO5_VARIANT) \
+	  ECO_SIGNOFF_OUT=build/signoff/eco5_input ECO_HOLD_PINS_FILE=$(CURDIR)/flow/eco5_hold_pins.tcl ECO_STAGE_DELAY_3=0.25 \
+	  ECO_CLOCK_EDITS_FILE=$(CURDIR)/flow/eco5_clock.tcl ECO_MACRO_SLEW_NEAR=0.54
+	$(MAKE) finish FLOW_VARIANT=$(ECO5_VARIANT)
+
 # setup slack at the slow corner in the modes that run the core at speed
 place-timing:
 	for mode in func bist; do \
@@ -264,12 +277,12 @@ ci:
 cases:
 	python3 model/gen_cases.py
 
-# the whole run on the change stage's GDS (its fourth round, make eco4), then the project's
+# the whole run on the change stage's GDS (its fifth round, make eco5), then the project's
 # own checks; each runs whatever the one before gave, and any failure
 # fails the target
 signoff:
-	test -f $(ECO4_RESULTS)/dsc_chip.gds || $(MAKE) eco4
-	$(MAKE) signoff-results FLOW_VARIANT=$(ECO4_VARIANT)
+	test -f $(ECO5_RESULTS)/dsc_chip.gds || $(MAKE) eco5
+	$(MAKE) signoff-results FLOW_VARIANT=$(ECO5_VARIANT)
 
 # the same on one variant's results (FLOW_VARIANT)
 signoff-results:

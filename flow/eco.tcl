@@ -157,6 +157,10 @@ if {[info exists ::env(ECO_CLOCK_EDITS_FILE)]} {
 }
 puts "eco clock moves: $moves"
 
+# --- clock tree edits for insertion and skew (flow/clock_edits.tcl) ---
+source $::env(FLOW_HOOKS)/clock_edits.tcl
+apply_clock_tree_edits
+
 # sign-off's parasitics over the placement estimate, which the nets that
 # this stage makes keep
 estimate_parasitics -placement
@@ -165,7 +169,14 @@ foreach corner $::env(CORNERS) {
   if {[llength $spef] != 1} {
     error "expected one $corner*.spef in $::env(ECO_SPEF_DIR), found [llength $spef]"
   }
-  read_spef -corner $corner [lindex $spef 0]
+  set spef [lindex $spef 0]
+  if {[dict size $::eco_changed_nets]} {
+    # a copy without the changed nets, which keep the placement estimate
+    set copy $::env(RESULTS_DIR)/eco_session_$corner.spef
+    exec python3 $::env(FLOW_HOOKS)/../scripts/spef_drop_nets.py $spef $copy {*}[dict keys $::eco_changed_nets] >@ stdout
+    set spef $copy
+  }
+  read_spef -corner $corner $spef
 }
 
 proc count_violators {check} {

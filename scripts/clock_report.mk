@@ -8,3 +8,13 @@ CLOCK_REPORT_DIR ?= build/clock_report
 
 clock-report:
 	SPEF_DIR=$(SPEF_DIR) scripts/clock_report.sh $(ODB) $(CLOCK_REPORT_DIR)
+
+# a trial of the change stage's clock edits on a routed database and its
+# SPEF, before the stage runs (CLOCK_TRIAL_EDITS=flow/eco5_clock.tcl)
+CLOCK_TRIAL_DIR ?= build/clock_trial
+CLOCK_TRIAL_EDITS ?= flow/eco5_clock.tcl
+
+.PHONY: clock-trial
+
+clock-trial:
+	CLOCK_TRIAL_EDITS=$(CURDIR)/$(CLOCK_TRIAL_EDITS) SPEF_DIR=$(SPEF_DIR) scripts/clock_report.sh $(ODB) $(CLOCK_TRIAL_DIR)

@@ -3,6 +3,9 @@
 # SPEF_DIR holds one SPEF a corner (slow*.spef, typ*.spef, fast*.spef); a
 # routed database is timed only with these
 # CLOCK_CORNERS narrows the corners (default: slow typ fast)
+# CLOCK_TRIAL_EDITS names a clock edits file of the change stage
+# (flow/eco5_clock.tcl): the report then reads a trial of those edits
+# on the database, the changed nets on the placement estimate
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -96,9 +99,14 @@ done >"$out/summary.tsv"
 
 echo
 column -t -s $'\t' "$out/summary.tsv" 2>/dev/null || cat "$out/summary.tsv"
+name="CLOCK REPORT"
+if [ -n "${CLOCK_TRIAL_EDITS:-}" ]; then
+  # a trial of the change stage's clock edits, not a measurement
+  name="CLOCK TRIAL of $CLOCK_TRIAL_EDITS (changed nets on the placement estimate):"
+fi
 if [ $status -ne 0 ]; then
-  echo "CLOCK REPORT FAIL"
+  echo "$name FAIL"
 else
-  echo "CLOCK REPORT PASS"
+  echo "$name PASS"
 fi
 exit $status

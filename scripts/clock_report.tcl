@@ -74,6 +74,25 @@ foreach object [concat [$block getInsts] [$block getNets]] {
 }
 puts "clock report: [dict size $renamed] names outside the module hierarchy lost their dividers"
 
+# trial mode (CLOCK_TRIAL_EDITS, a clock edits file of the change stage):
+# the stage's clock tree edits are applied to this session's copy of the
+# database, and the nets that they change take the placement estimate
+# while the rest keeps the SPEF. Its figures are a trial of the edits, not
+# a measurement of the database.
+set trial ""
+if {[info exists ::env(CLOCK_TRIAL_EDITS)] && $::env(CLOCK_TRIAL_EDITS) ne ""} {
+  set trial [need_file $::env(CLOCK_TRIAL_EDITS)]
+  set ::dbu [$block getDbUnitsPerMicron]
+  source [need_file [file dirname [file normalize [info script]]]/../flow/clock_edits.tcl]
+  source $trial
+  if {[info exists ::eco_clock_moves] && [llength $::eco_clock_moves]} {
+    error "clock report: the trial does not apply clock pin moves (::eco_clock_moves) of $trial"
+  }
+  if {![apply_clock_tree_edits]} {
+    error "clock report: $trial makes no clock tree edit"
+  }
+}
+
 proc spef_for_session {spef copy} {
   if {![dict size $::renamed]} {
     return $spef
@@ -172,6 +191,17 @@ if {[info exists ::env(CLOCK_SPEF)]} {
 if {$spef ne ""} {
   set parasitics "spef"
   set session_spef [spef_for_session [need_file $spef] $out/$corner.spef]
+  if {$trial ne ""} {
+    set parasitics "trial: spef, changed nets estimated"
+    estimate_parasitics -placement
+    set copy $out/$corner.trial.spef
+    exec python3 [file dirname [file normalize [info script]]]/spef_drop_nets.py $session_spef $copy \
+      {*}[dict keys $::eco_changed_nets] >@ stdout
+    if {$session_spef ne $spef} {
+      file delete $session_spef
+    }
+    set session_spef $copy
+  }
   read_spef $session_spef
   if {$session_spef ne $spef} {
     file delete $session_spef
