@@ -8,8 +8,8 @@
 # late or early on the routed database (runs/eco_fifth.rst):
 # - ::eco_clock_root_buffers {instance pin cell}: a buffer right behind a
 #   clock cell's output, which then drives only that buffer
-# - ::eco_clock_bypass {buffer}: a tree level goes; the buffer's loads join
-#   its input net
+# - ::eco_clock_lifts {instance pin}: a clock pin moves one level up, to
+#   the input net of the buffer that drove it
 # - ::eco_clock_branches {instance pin cell sinks}: a buffer at the sinks'
 #   centre, fed from the net on instance/pin, takes the sinks' clock pins;
 #   buffers that this leaves without a load go with their nets
@@ -21,6 +21,53 @@ proc eco_changed_net {net} {
     dict set ::eco_changed_nets [$net getName] 1
   }
 }
+# each buffer that a clock edit leaves without a load goes with its net,
+# back to the first net that keeps a load; with record set, every net
+# on the way counts as changed (::eco_changed_nets)
+proc drop_unloaded_buffers {net {record 0}} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {$net ne "NULL"} {
+    if {$record} {
+      dict set ::eco_changed_nets [$net getName] 1
+    }
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || [llength [$net getBTerms]] || $driver eq ""} {
+      # a net that lost a buffer keeps a stub to its pin: routed again
+      if {$removed && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco clock edit: [$net getName] routed again"
+      }
+      return
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      error "clock edit leaves [[$inst getMaster] getName] [$inst getName] without a load"
+    }
+    set input "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    puts "eco clock edit: removed [$inst getName] and its net [$net getName]"
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+    set removed 1
+  }
+}
+
 proc eco_location_um {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -115,28 +162,25 @@ proc apply_clock_tree_edits {} {
       puts "eco clock root buffer $name ($cell): behind $inst_name/$pin, driving [$net getName]"
     }
   }
-  if {[info exists ::eco_clock_bypass]} {
-    foreach name $::eco_clock_bypass {
-      set inst [eco_find_inst $name]
-      if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
-        error "clock edit: $name is no buffer"
+  if {[info exists ::eco_clock_lifts]} {
+    foreach edit $::eco_clock_lifts {
+      lassign $edit inst_name pin
+      set iterm [eco_find_iterm $inst_name $pin]
+      set net [$iterm getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        error "clock edit: [$net getName] has no driver"
       }
-      set input [[eco_buffer_input $inst] getNet]
-      set output [[eco_buffer_output $inst] getNet]
-      set loads 0
-      foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} {
-          eco_reconnect $iterm $input
-          incr loads
-        }
+      set parent [$driver getInst]
+      if {![regexp {^sg13g2_buf_} [[$parent getMaster] getName]]} {
+        error "clock edit: [$parent getName] is no buffer"
       }
-      eco_changed_net $input
-      eco_changed_net $output
-      $inst setDoNotTouch 0
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output
+      set up [[eco_buffer_input $parent] getNet]
+      eco_reconnect $iterm $up
+      eco_changed_net $up
       incr clock_edits
-      puts "eco clock bypass: $name goes, its $loads loads join [$input getName]"
+      puts "eco clock lift: $inst_name/$pin from [$net getName] to [$up getName]"
+      drop_unloaded_buffers $net 1
     }
   }
   if {[info exists ::eco_clock_branches]} {
@@ -170,33 +214,7 @@ proc apply_clock_tree_edits {} {
       dict for {old_name old} $old_nets {
         # the chain that drove only these sinks goes, back to a net that
         # keeps a load
-        set net $old
-        while {$net ne "NULL"} {
-          set driver ""
-          set loads 0
-          foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-              set driver $iterm
-            } else {
-              incr loads
-            }
-          }
-          dict set ::eco_changed_nets [$net getName] 1
-          if {$loads || $driver eq ""} {
-            break
-          }
-          set inst [$driver getInst]
-          if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
-            error "clock branch leaves [[$inst getMaster] getName] [$inst getName] without a load"
-          }
-          set next [[eco_buffer_input $inst] getNet]
-          puts "eco clock branch: removed [$inst getName] and its net [$net getName]"
-          $inst setDoNotTouch 0
-          $net setDoNotTouch 0
-          odb::dbInst_destroy $inst
-          odb::dbNet_destroy $net
-          set net $next
-        }
+        drop_unloaded_buffers $old 1
       }
     }
   }

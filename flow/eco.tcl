@@ -79,47 +79,7 @@ global_route -start_incremental
 # the move leaves without a load goes with its net, back to the first
 # driver that keeps a load; the new net loses its wire and is routed with
 # the changes
-proc drop_unloaded_buffers {net} {
-  set block [ord::get_db_block]
-  set removed 0
-  while {$net ne "NULL"} {
-    set driver ""
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } else {
-        incr loads
-      }
-    }
-    if {$loads || [llength [$net getBTerms]] || $driver eq ""} {
-      # a net that lost a buffer keeps a stub to its pin: routed again
-      if {$removed && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        puts "eco clock move: [$net getName] routed again"
-      }
-      return
-    }
-    set inst [$driver getInst]
-    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
-      error "clock move leaves [[$inst getMaster] getName] [$inst getName] without a load"
-    }
-    set input "NULL"
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        set input [$iterm getNet]
-      }
-    }
-    puts "eco clock move: removed [$inst getName] and its net [$net getName]"
-    $inst setDoNotTouch 0
-    $net setDoNotTouch 0
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    set net $input
-    set removed 1
-  }
-}
-
+source $::env(FLOW_HOOKS)/clock_edits.tcl
 set moves 0
 if {[info exists ::env(ECO_CLOCK_EDITS_FILE)]} {
   source $::env(ECO_CLOCK_EDITS_FILE)
@@ -158,7 +118,6 @@ if {[info exists ::env(ECO_CLOCK_EDITS_FILE)]} {
 puts "eco clock moves: $moves"
 
 # --- clock tree edits for insertion and skew (flow/clock_edits.tcl) ---
-source $::env(FLOW_HOOKS)/clock_edits.tcl
 apply_clock_tree_edits
 
 # sign-off's parasitics over the placement estimate, which the nets that

@@ -20,9 +20,12 @@
 #   the tree root's net, takes all three; the two old buffers go.
 # - core_clk: the input FIFOs' read and BIST registers hang one level
 #   deeper than the rest (13 buffers): clkbuf_8_186__f drives five leaf
-#   buffers 300 um apart, 0.40 ns from its input to theirs, and its
-#   registers were read at 3.11 to 3.126 ns. That level goes; its five
-#   leaf buffers join its input net.
+#   buffers 240 um north of it, 0.40 ns from its input to theirs, and
+#   their registers were read at 3.11 to 3.126 ns. The three eastern
+#   leaves move up to its input net (clkbuf_6_46_0's, which then drives
+#   8, the fanout limit: a first run of this round moved all five, and
+#   sign-off's electrical check read fanout 9 there); the two western
+#   ones stay on it, which now drives two loads.
 #
 # A trial of the three edits on the fourth round's database (the changed
 # nets on the placement estimate, the rest on the whole run's SPEF) read
@@ -35,8 +38,10 @@ set ::eco_clock_moves {}
 set ::eco_clock_root_buffers {
   {u_core/u_div_clk_mux/u_mux X sg13g2_buf_16}
 }
-set ::eco_clock_bypass {
-  clkbuf_8_186__f_core_clk_p2c_regs
+set ::eco_clock_lifts {
+  {clkbuf_leaf_443_core_clk_p2c_regs A}
+  {clkbuf_leaf_444_core_clk_p2c_regs A}
+  {clkbuf_leaf_445_core_clk_p2c_regs A}
 }
 set ::eco_clock_branches {
   {{clkbuf_0_u_core\/div_clk_regs} X sg13g2_buf_16 {
