@@ -12,11 +12,9 @@ resets, memory BIST control and status. Scan test shares the pixel and
 stream pins.
 
 The chip is not signed off. Figures that depend on the layout come from
-the whole sign-off runs of the change stage's third and fourth rounds
-(the README names each run and its commit; the fourth round changed only
-the ring clock multiplexer's shift-mode clock input and six drivers of
-SRAM BIST inputs, and its pin slacks lie within 15 ps of the third's) unless a
-paragraph names an older run; the pad current split below is still the
+the whole sign-off run of the change stage's fifth round, the final
+database (the README names the run and its commit), unless a paragraph
+names an older run; the pad current split below is still the
 second pass's.
 
 Die and pad ring
@@ -201,7 +199,7 @@ Clocks
      - in
      - 9.434 ns (106 MHz), 40 ns in scan shift
      - asynchronous to ``pix_clk`` and ``ring_clk``
-     - 2.50 / 1.62 / 1.12 ns (2.51 / 1.63 / 1.12 ns in scan shift, fourth round)
+     - 2.51 / 1.63 / 1.12 ns (in scan shift, where the core's port registers are timed)
    * - ``pix_clk``
      - in, forwarded with the pixel bus
      - 13.468 ns (74.25 MHz)
@@ -216,7 +214,7 @@ Clocks
      - internal
      - 18.868 ns
      - ``core_clk`` divided by 2 at the clock root
-     - 2.94 / 1.85 / 1.23 ns
+     - 2.59 / 1.67 / 1.14 ns
    * - ``stream_clk``
      - out, forwarded ``div_clk``
      - 18.868 ns (53 MHz)
@@ -224,7 +222,10 @@ Clocks
      -
 
 The arrivals are sign-off's figures of the whole run of the change stage's
-third round; the fourth round's lie within 10 ps of them. A clock may run
+fifth round; ``pix_clk`` and ``ring_clk`` lie within 10 ps of the third
+round's. The fifth round moved the ``div_clk`` registers 0.35 ns earlier at
+the slow corner (a buffer behind the test multiplexer), and the forwarded
+``stream_clk`` with them. A clock may run
 slower than its timed period, never faster. ``stream_clk`` follows
 ``core_clk``, so a slower core clock slows the output link with it. The
 divider is held by the core domain's reset, so ``stream_clk`` stays low
@@ -282,21 +283,21 @@ to the rising edge of ``stream_clk`` at the pins, within:
      - Earliest change
      - Latest change
    * - slow
-     - 0.73 ns
-     - 3.62 ns
+     - 0.80 ns
+     - 3.68 ns
    * - typical
-     - 0.29 ns
-     - 2.19 ns
+     - 0.33 ns
+     - 2.24 ns
    * - fast
-     - 0.10 ns
-     - 1.40 ns
+     - 0.13 ns
+     - 1.42 ns
 
 The window is derived from sign-off's output slacks of ``stream_data`` in
-the third round's whole run (setup 6.470, 7.894 and 8.691 ns, hold 0.683,
-0.239 and 0.054 ns) with the uncertainty taken out: latest = 18.868 - 8.5
+the fifth round's whole run (setup 6.407, 7.853 and 8.669 ns, hold 0.748,
+0.278 and 0.076 ns) with the uncertainty taken out: latest = 18.868 - 8.5
 - setup slack - 0.28, earliest = hold slack + 0.05. ``stream_valid`` lies
-inside it. It leaves at least 15.2 ns of the 18.868 ns period for the
-receiver's setup, and the bus holds at least 0.10 ns after ``stream_clk``
+inside it. It leaves at least 15.1 ns of the 18.868 ns period for the
+receiver's setup, and the bus holds at least 0.13 ns after ``stream_clk``
 rises at the pins. Board traces must not delay ``stream_clk`` against its
 bus.
 
@@ -549,21 +550,21 @@ because the two modes differ only in what the ring starts.
 Open items
 ----------
 
-Sign-off's whole run of the change stage's fourth round, the final
+Sign-off's whole run of the change stage's fifth round, the final
 database, gives SIGNOFF PASS: setup and hold met in every mode at every
-corner (+0.004 ns and +0.054 ns), electrical, clocks, DRC with the
+corner (+0.004 ns and +0.061 ns), electrical, clocks, DRC with the
 density rules, LVS, antennas, routing layers, the final netlist against
 the RTL, the gate-level bench with the memory BIST and its fault
 injection on the final netlist, power (188.5 mW on the virus workload)
 and the static drop (VDD 12.3 mV, VSS 9.99 mV); the README names the run.
 Release 1.0 has not been recorded. An integrator must know:
 
-- The project's clock report reads 3.526 ns of insertion at the divided
-  clock's reset synchronizer against 3.5 ns, and 1.050 ns of skew over all
-  core_clk and div_clk sinks against 0.6 ns at the slow corner (0.654 ns
-  among the core_clk sinks alone). Sign-off's own clock check, which
-  bounds the port registers' spread, passes; the pin windows above already
-  carry the arrivals as they are.
+- Release 1.0 stands on a run of ``make signoff`` from a clean checkout,
+  which has not completed: the signed databases were built across
+  sessions on a post-route stage whose setup margin the committed flow
+  has since changed, so ``make`` from the committed files builds a
+  different routed database (the README and the run records say where
+  the two part). Its figures may differ from those above.
 - The floorplan's utilization is 57.6% against the planned 53%.
 - The core pad currents of the second pass's drop solution fall about
   30% short of the power figure (section Supplies).

@@ -17,7 +17,8 @@
 #   about 600 um north of the level-2 buffers that clock them, the
 #   synchronizer behind the two clock buffers that an earlier round put
 #   half way for their slew (3.526 ns). A buffer at their centre, fed from
-#   the tree root's net, takes all three; the two old buffers go.
+#   the first level of the gearbox registers' tree (the output of
+#   clkbuf_0_u_core/div_clk_regs), takes all three; the two old buffers go.
 # - core_clk: the input FIFOs' read and BIST registers hang one level
 #   deeper than the rest (13 buffers): clkbuf_8_186__f drives five leaf
 #   buffers 240 um north of it, 0.40 ns from its input to theirs, and
@@ -27,13 +28,11 @@
 #   sign-off's electrical check read fanout 9 there); the two western
 #   ones stay on it, which now drives two loads.
 #
-# A trial of the three edits on the fourth round's database (the changed
-# nets on the placement estimate, the rest on the whole run's SPEF) read
-# skew 0.543 ns at the slow corner (insertion 2.476 to 3.018 ns), 0.405 ns
-# at the typical and 0.319 ns at the fast corner; the forwarded stream
-# clock's pad input moved earlier than the gearbox registers at every
-# corner (slow 3.337 to 3.004 ns against 3.09..3.15 to 2.83..2.92 ns), so
-# the stream outputs' hold margin does not shrink.
+# make clock-trial (the project's clock report with these edits applied to
+# the fourth round's database, the changed nets on the placement estimate
+# and the rest on sign-off's extraction of that database) read skew 0.543
+# ns at the slow corner (insertion 2.476 to 3.018 ns), 0.405 ns at the
+# typical and 0.319 ns at the fast corner.
 set ::eco_clock_moves {}
 set ::eco_clock_root_buffers {
   {u_core/u_div_clk_mux/u_mux X sg13g2_buf_16}

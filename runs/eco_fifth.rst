@@ -440,3 +440,131 @@ root 7.96 and 7.92. Maps: ``runs/ir_eco4_before_VDD.png``,
 ``ir_eco4_after_VDD.png``, ``ir_eco4_before_VSS.png``,
 ``ir_eco4_after_VSS.png`` (copied from ``build/ir_compare_eco4``, drawn by
 ``scripts/ir_map.py``).
+
+Fifth change round: the clock tree for the project's clock report
+-----------------------------------------------------------------
+
+The project's clock report on the fourth round (sign-off's extraction of
+its whole run) failed at the slow corner: insertion 3.526 ns against 3.5
+ns and skew 1.050 ns against 0.6 ns over the core_clk and div_clk sinks
+together. The sinks' arrivals at the slow corner, read on that database
+with the whole run's SPEF by tracing each late sink's clock path back to
+the pad (a probe session outside the repository; the figures below are
+its own):
+
+- core_clk: 2.476 to 3.126 ns; 8,300 of the 9,090 sinks between 2.5 and
+  2.8 ns. The latest, the input FIFOs' read registers, 13 buffers deep:
+  ``clkbuf_8_186__f`` drives five leaf buffers about 240 um north of it
+  and takes 0.40 ns from its input to theirs.
+- div_clk: 3.092 to 3.154 ns for the gearbox, 3.526 ns for the reset
+  synchronizer. The divider sits by the core_clk pad in the south-west
+  corner; four wire buffers carry its clock 2.2 mm to the test
+  multiplexer (0.82 ns), which stands by the stream pads at (2584, 1262)
+  um; the multiplexer, a mux2_2, drives about 1.1 mm of clock wire
+  itself, south to the gearbox tree's root buffer and north to the
+  forwarded stream_clk's buffer (0.66 ns from its input to the root
+  buffer's input); the tree's level-2 buffers stand at y = 610 um, and
+  stream_valid and the reset synchronizer at y = 1,210 um, the
+  synchronizer behind two buffers that the first round put half way for
+  its clock pins' slew.
+
+``make eco5`` (``flow/eco5_clock.tcl``, the edits in
+``flow/clock_edits.tcl``) on the fourth round's database and sign-off's
+extraction of it (``build/signoff/eco5_input``, 311 s):
+
+- a buf_16 right behind the div_clk multiplexer drives its wire;
+- three of the five leaf buffers under ``clkbuf_8_186__f`` move up to its
+  input net, whose driver then has the fanout limit's 8 loads;
+- one buf_16 at the centre of stream_valid and the two synchronizer
+  registers, fed from the first level of the gearbox tree, takes their
+  clock pins; the two old buffers and their nets go.
+
+Each changed net (8) loses its wire and, in the stage's timer, its
+sign-off parasitics (``scripts/spef_drop_nets.py`` writes the session's
+copy of the SPEF without them and without other nets' coupling to them),
+so that it is judged on the placement estimate. ``make clock-trial``
+applies the same edits to the fourth round's database in the clock
+report's own session: skew 0.543, 0.405 and 0.319 ns at the slow, typical
+and fast corners, insertion at most 3.018 ns (``build/clock_trial_eco5b``).
+
+The first run of the round moved all five leaf buffers up (the whole
+level went). Sign-off's timing group on it (``--only timing -j 4``,
+``build/signoff/eco5_timing``): slack 63 of 63 (setup +0.004411 ns, hold
++0.075596 ns), clocks, corners, constrained, exceptions and sdc passed;
+electrical failed on fanout 9 against 8 at ``clkbuf_6_46_0`` in every mode
+and corner. The second run moves three. Its stage: setup met, no setup,
+hold or electrical change; two cells placed, four nets routed again plus
+the router's extended-point nets, no violation and no antenna net after
+the change routing; finish 393 s.
+
+The project's clock report on the fifth round's final database with the
+extraction of its whole run (``make clock-report``,
+``build/clock_report_eco5``): **PASS** at every corner::
+
+    corner  core_clk           div_clk            all
+    slow    2.475..3.019 ns    2.754..2.824 ns    skew 0.543 ns, insertion 3.019 ns
+    typ     1.603..2.011 ns    1.771..1.833 ns    skew 0.408 ns
+    fast    1.106..1.424 ns    1.208..1.262 ns    skew 0.319 ns
+
+Whole sign-off run of the fifth round
+-------------------------------------
+
+``make signoff-results FLOW_VARIANT=eco5 SIGNOFF_JOBS=6
+SIGNOFF_FLAGS=--record`` at ``7eef5d8``, whose first step is ``signoff run
+signoff/dsc_chip.toml -j 6 -D results=build/flow/results/ihp-sg13g2/dsc_chip/eco5
+--record`` (14:56 to 16:27 UTC, with nothing else beside it until 15:57).
+Verdict::
+
+    SIGNOFF PASS dsc_chip: 29 passed; not applicable: frozen, rebuilt,
+    levels, faults, record
+
+    slack        63 of 63: setup +0.004396 ns, hold +0.061152 ns (both in
+                 func and bist at the slow and fast corners; hold in shift
+                 the same path); stream outputs' hold 0.748 / 0.278 /
+                 0.076 ns (fourth round 0.683 / 0.239 / 0.054 ns)
+    electrical   28 of 28
+    clocks       27 of 27; port skew in shift 0.447 ns slow, 0.322 typical,
+                 0.239 fast (fourth round 0.760 ns slow); div_clk port
+                 registers within 0.046 ns of their mean
+    rtl          7 of 7 (107 of 32,589 compare points on 20,000 random
+                 cycles; note: "nothing fails under the pending row
+                 dsc_chip:rtl in signoff 1.6d")
+    drc          0 violations, 863 KLayout rules with density (5,441 s)
+    lvs          24 of 24 (330,646 instances, 152,641 nets, 85 ports)
+    gatesim      24 of 24, test=bist and test=bist_fault on the final
+                 netlist among them
+    power        188.5 mW (test=workload, func, typical)
+    ir           VDD 12.3 mV (1.025%), VSS 9.98 mV (0.832%)
+    mutants      29 of 30, 19 of 20 control; coverage 99.72% / 98.77%
+    record       16 figures written to runs/signoff.csv
+
+The make target's shell was stopped once the run had written its report,
+and the project's checks after it were started by hand, side by side, on
+the same database and run:
+
+- ``make clock-report`` (``build/clock_report_eco5``, on the run's SPEF):
+  PASS at every corner, the figures above.
+- ``make scan-flush`` on ``eco5/6_final.v``: PASS, 16 chains, 10 of 10
+  macros watched, no memory enable raised in the shift.
+- ``make xcheck``: PASS (17,133 samples, no unknown).
+- ``make density GDS=.../eco5/dsc_chip.gds``: 0 markers.
+- ``make ir-compare FLOW_VARIANT=eco5 IR_DIR=build/ir_compare_eco5``, at
+  1.25 times the run's power (186.51 mW, pads left out), limit 24 mV::
+
+      rail  run      worst mV  mean mV  worst cell
+      VDD   before     18.32    15.20   clkbuf_6_44_0_core_clk_p2c_regs (961.7, 2093.6), in the ICH array
+      VDD   after      15.38    12.80   clkbuf_8_174__f_core_clk_p2c_regs (691.9, 2169.2)
+      VSS   before     14.63    11.82   clkbuf_6_47_0_core_clk_p2c_regs (1159.4, 2294.1), in the ICH array
+      VSS   after      12.48    10.02   the same cell
+
+  Worst VDD drop per hot spot, before and after: ICH array 18.32 and
+  15.36 mV, input FIFO 17.45 and 14.76, clock tree top 16.17 and 13.48,
+  SAD array 15.00 and 12.44, line buffers 13.56 and 11.21, clock root
+  7.95 and 7.92. Maps ``runs/ir_eco5_*.png`` (copied from
+  ``build/ir_compare_eco5``, drawn by ``scripts/ir_map.py``).
+- ``make timing-excerpts``: ``runs/timing_func.rst``,
+  ``runs/timing_shift.rst``, ``runs/timing_bist.rst`` from this run;
+  ``make runs/layout_routed.png FLOW_VARIANT=eco5``.
+
+This run was not made from a clean checkout (``runs/release.rst``), so
+release 1.0 is not recorded on it.

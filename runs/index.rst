@@ -450,6 +450,33 @@ ideal clocks before the clock tree; area is standard-cell area.
      - 0
      - 0 (whole DRC deck with density)
      - 1.993
+   * - change stage, fifth round, first run (``eco5``, ``23f0a67``)
+     - ``0eb56bf``
+     - clock tree edits for the project's clock report, a whole tree level bypassed; change routing, GDS; sign-off's timing group: electrical failed (fanout 9 against 8 on one clock buffer)
+     - +0.004
+     - 0
+     - +0.076
+     - 0
+     - not run
+     - 1.993
+   * - change stage, fifth round (``eco5``, ``7eef5d8``)
+     - ``0eb56bf``
+     - three leaf buffers up a level instead; change routing, GDS; whole sign-off run with ``--record`` at ``7eef5d8``: SIGNOFF PASS; project's clock report PASS (skew 0.543 ns slow)
+     - +0.004
+     - 0
+     - +0.061
+     - 0
+     - 0 (whole DRC deck with density)
+     - 1.993
+   * - release run, clean checkout of ``0431cfc`` (``runs/release.rst``)
+     - ``0eb56bf``
+     - ``make finish`` (routed GDS of the flow) in 3 h 01 min; identical to the signed chain through detailed routing, different from the post-route setup session on; change rounds and whole run not made
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
 
 Records: ``loop_trial.rst`` (where the loop's middle register goes, and why
 the loop misses), ``loop_trial_mmap.rst`` (the loop of the group prediction
@@ -470,4 +497,6 @@ them, the post-route sizing and the guides of the post-route sessions' nets,
 the fourth round's whole sign-off run), ``fifth_pass.rst`` (the frozen RTL
 with the fitted layer capacitance, the fill trial, the rtl check on the
 floorplan's netlist), ``eco_fifth.rst`` (the change stage on the fifth
-pass's routed database, its trials and two rounds).
+pass's routed database, its trials and five rounds, and the whole
+sign-off runs of the third, fourth and fifth rounds), ``release.rst``
+(the clean-checkout run of release 1.0).

@@ -1,0 +1,71 @@
+Release 1.0: the clean-checkout run
+===================================
+
+Release 1.0 is recorded only on a ``make signoff`` run that starts from a
+clean checkout with an empty build folder, and only when that run's whole
+sign-off verdict and the README agree. This file records that run as it
+goes. Release 1.0 is not recorded yet.
+
+First part: the flow to the routed GDS
+--------------------------------------
+
+A clean clone of ``0431cfc`` in its own folder, its ``build/`` a link to
+an empty folder under ``/var/cache``, with the same tools and thread
+counts as the signed databases. The targets ran one at a time: ``make
+finish`` (synthesis to the flow's GDS with seal ring and fill) from 11:53
+to 14:54 UTC on 2026-12-23, 3 h 01 min. The change rounds (``make eco``
+to ``make eco5``) and the whole run were not started in this session: a
+change round needs about 11 GB and the whole sign-off run about 35 GB, and
+the fifth change round's whole run (``runs/eco_fifth.rst``) used the
+machine from 14:53.
+
+Against the databases that the signed chain was built on (the fifth
+pass's ``base`` variant, made in an earlier session from the same flow
+scripts; ``git log f3e9e57..0431cfc`` changes no flow script before the
+change stage), file by file (MD5 of the result files):
+
+==========================  =========================================
+Result                      clean checkout against the signed chain
+==========================  =========================================
+``3_place.odb``             identical
+``4_cts.odb``               identical
+``5_2_1_drt.odb``           identical (detailed routing)
+``scan_chains.tsv``         identical
+``1_2_yosys.v``             differs only in the source paths of its
+                            ``src`` attributes (the checkout's folder)
+``5_1_grt.odb``             differs (the detailed routing read from it
+                            is identical)
+``post_route_*.spef``       differs only in the ``*DATE`` line
+``5_2_2_setup_slow.odb``    differs, and every result after it
+==========================  =========================================
+
+The post-route setup repair (``flow/post_route_setup.tcl``:
+``repair_timing`` over the func and bist scenes at the slow corner) read
+the same slack before it in both runs (-0.576 ns, then -1.252 ns after the
+design repair, with the same 31 slew, 19 fanout and 33 capacitance
+violations), then found 277 endpoints to repair in the signed chain and
+578 in the clean checkout, and ended at -0.132 and -0.131 ns. The cause
+is in the history, not in the tools: the signed chain's ``base`` ran its
+post-route setup session at 19:15 UTC on 2026-12-22 with a setup margin of
+0 ns, and ``9bf96c8`` (21:09 UTC the same day) set the margin to 0.15 ns
+(``POST_ROUTE_SETUP_MARGIN``) for the next pass, which was never run; the
+clean checkout counts every endpoint within 0.15 ns. So the signed
+databases (the change rounds up to ``eco4``, and ``eco5`` on them) cannot
+be rebuilt by ``make`` from the committed scripts, and only the clean
+checkout's own run can carry release 1.0.
+
+The change rounds were made for the signed chain: their named hold pins
+(``flow/eco2_hold_pins.tcl``, ``flow/eco3_hold_pins.tcl``) and clock edits
+(``flow/eco4_clock.tcl``, ``flow/eco5_clock.tcl``) name cells and pins
+that the flow makes before the post-route stages, so they can apply, but
+whether they mend what the clean chain leaves is for its own whole run
+to show; a round that finds one of its names missing stops with an error.
+
+Next
+----
+
+``git pull`` the clone to the commit of the fifth round's records, then
+``make signoff SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record``, which runs the five
+change rounds on the existing ``base`` variant and then the whole run and
+the project's checks; compare its figures with the README and correct
+every one that differs.

@@ -12,55 +12,65 @@ specification.
 
 ![routed chip](runs/layout_routed.png)
 
-The change stage's fourth round's final database, the one signed (RTL of
-`0eb56bf`, flow of `f3e9e57`; `make runs/layout_routed.png FLOW_VARIANT=eco4`): pad ring,
+The change stage's fifth round's final database, the one signed (RTL of
+`0eb56bf`, flow of `7eef5d8`; `make runs/layout_routed.png FLOW_VARIANT=eco5`): pad ring,
 ten SRAMs, the balance FIFOs and rate buffers stacked on the east side,
 57.6% utilization of the core at the floorplan.
 
 ## Status
 
-Sign-off's whole run of the change stage's fourth round gives **SIGNOFF
+Sign-off's whole run of the change stage's fifth round gives **SIGNOFF
 PASS** (`signoff run signoff/dsc_chip.toml -j 6 -D
-results=build/flow/results/ihp-sg13g2/dsc_chip/eco4 --record` at
-`62daa56`, `runs/eco_fifth.rst`): 29 checks pass, among them setup
-(+0.0043 ns) and hold (+0.0537 ns) in func, shift and bist at every
+results=build/flow/results/ihp-sg13g2/dsc_chip/eco5 --record` at
+`7eef5d8`, `runs/eco_fifth.rst`): 29 checks pass, among them setup
+(+0.0044 ns) and hold (+0.0612 ns) in func, shift and bist at every
 corner, electrical, clocks, the final netlist against the RTL, DRC with
 the density rules (0 violations), LVS (24 of 24), the gate-level bench on
 the final netlist with the memory BIST and its fault injection (24 of
-24), power (188.5 mW) and IR drop (VDD 12.3 mV, VSS 9.99 mV).
-`runs/signoff.csv` holds its figures.
+24), power (188.5 mW) and IR drop (VDD 12.3 mV, VSS 9.98 mV).
+`runs/signoff.csv` holds its figures. The project's own checks pass on
+the same database: the clock report (insertion at most 3.019 ns, skew
+0.543, 0.408 and 0.319 ns at the slow, typical and fast corners), the
+scan flush, the four-state reset check and the density rules.
 
-Release 1.0 is not recorded: that run was not made from a clean checkout
-(its databases were built across sessions, the fifth pass and four change
-rounds on it), and these items stay open:
+**Release 1.0 is not signed off and not recorded.** The signed databases
+were built across sessions, and the post-route setup session of the
+routed database under them ran with a setup margin of 0 ns before
+`9bf96c8` set it to 0.15 ns; `make` from the committed files therefore
+builds a different routed database, as the clean-checkout run shows
+(`runs/release.rst`: identical through detailed routing, different from
+the post-route setup repair on). That run has finished the flow to the
+routed GDS; its change rounds and whole run have not been made. Open
+items:
 
-- the project's clock report fails at the slow corner: insertion 3.526 ns
-  against 3.5 ns at the divided clock's reset synchronizer (behind the two
-  clock buffers that the change stage put half way to it for its slew),
-  and skew 1.050 ns over all core_clk and div_clk sinks against 0.6 ns
-  (0.654 ns among the core_clk sinks alone); typical and fast were within
-  0.6 ns on the first round;
+- release 1.0: `make signoff` from a clean checkout, not complete
+  (`runs/release.rst`);
 - utilization at the floorplan: 57.6% against 53% (`floorplan_utilization`
   on the pending list);
 - sign-off's `rtl` check gave different results on the third and fourth
   rounds' whole runs (4,000 of 9,754 registers differing, then a pass)
-  while it passes alone on each; it stays as a `tool:` row.
+  while it passes alone on each, and passed in the fifth round's whole
+  run; it stays as a `tool:` row;
+- the virus power's comparison with every other bench run stands on the
+  synthesized netlist; it has not been run on the final netlist with its
+  delays.
 
 The fifth pass took the frozen RTL through the whole flow to a GDS
 (`runs/fifth_pass.rst`); a change stage on its routed database
 (`flow/eco.tcl`, `runs/eco_fifth.rst`) then mended the last violations on
-sign-off's own extraction, in four rounds, each on the one before:
+sign-off's own extraction, in five rounds, each on the one before:
 buffers and stronger cells on the failing paths' slow stages, driver
 fixes for each net over a limit, clock buffers for slow clock pins and
 hold delay cells (`make eco`); tied SRAM pins joined to a neighbour's tie
 net (`make eco2`); one delay cell for the last hold endpoint (`make
 eco3`); the ring clock multiplexer's core_clk input moved from two levels
 down the core tree to the pad's net, and the drivers of SRAM inputs near
-their slew limit mended (`make eco4`, the database that `make signoff`
-signs). The whole run of the third round read SIGNOFF FAIL on one SRAM
-input's slew, the ring registers' port skew in shift (1.477 ns against
-1.2 ns), two pending rows that matched nothing, and the `rtl` check; the
-fourth round mended the first two.
+their slew limit mended (`make eco4`); and three clock tree edits for the
+project's clock report, which had read 3.526 ns of insertion and 1.050 ns
+of skew on the fourth round (`make eco5`, `flow/eco5_clock.tcl`, the
+database that `make signoff` signs): a buffer behind the div_clk test
+multiplexer, three input-FIFO leaf buffers one level up, and one clock
+buffer beside the div_clk reset synchronizer and `stream_valid`.
 
 The `rtl` check had failed since the fourth round of the loop because its
 comparison reads the input pads as black boxes: the hold of `scan_en = 0`
@@ -69,29 +79,29 @@ functional-mode hold now also names the scan flops' SCE pins.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| core clock, setup at the slow corner | 9.434 ns; placed WNS within 5% (-0.47 ns) | met: +0.004345 ns (fourth round), +0.005957 ns (third round's whole run); first round -0.0146 ns (3 endpoints); fifth pass before the change stage -0.255 ns (184 of 20,394 endpoints), placed -0.251 ns. Fourth round of the loop: -2.860 ns. Serial loop (second pass): -4.854 ns | whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`); whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`) | met |
-| other clocks and bounds, setup | met in every mode | met in every mode at every corner | whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`); `runs/timing_*.rst` | met |
-| hold | no violation in any mode or corner | met: +0.053737 ns (fourth round), +0.05376 ns (third round); second round -0.000244 ns on one endpoint, fifth pass -0.073 ns in shift | whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`); whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`) | met |
-| electrical | Liberty's slew, capacitance and fanout | fourth round: 28 of 28 items pass; third round: one SRAM input at 0.6571 ns against 0.5952 ns (its net routed again by the change routing); fifth pass 32 slew and 8 capacitance misses | whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`); whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`) | met |
-| clock insertion and skew | 3.5 ns, 0.6 ns at every corner; leaf slew 150 ps; divider within 1.2 ns of the port registers in shift | sign-off's clocks check passes on the fourth round (port skew in shift 0.760 ns at the slow corner, 1.477 ns on the third round; the divider register listed as an offset register, since it is clocked at the root for the divided clock's insertion; leaf slew 103 ps). Project's clock report on the fourth round: insertion 3.526 ns (slow, the divided clock's reset synchronizer behind two change-stage clock buffers), skew 1.050 ns slow (core_clk alone 0.654 ns) | whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`); `make clock-report` on the fourth round with the extraction of its timing group (`build/clock_report_eco4`) | sign-off's check met; project's clock report open |
-| scan chains | 16, balanced within one flop | 16 chains of 606 or 607 flops; flush passes, no memory enable raised in the shift | `make scan-flush` on the fourth and third rounds' final netlists | met |
+| core clock, setup at the slow corner | 9.434 ns; placed WNS within 5% (-0.47 ns) | met: +0.004396 ns (fifth round), +0.004345 ns (fourth round); first round -0.0146 ns (3 endpoints); fifth pass before the change stage -0.255 ns (184 of 20,394 endpoints), placed -0.251 ns. Fourth round of the loop: -2.860 ns. Serial loop (second pass): -4.854 ns | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); whole run of the fourth round (`62daa56`) | met |
+| other clocks and bounds, setup | met in every mode | met in every mode at every corner | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); `runs/timing_*.rst` | met |
+| hold | no violation in any mode or corner | met: +0.061152 ns (fifth round), +0.053737 ns (fourth round); second round -0.000244 ns on one endpoint, fifth pass -0.073 ns in shift | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); whole run of the fourth round (`62daa56`) | met |
+| electrical | Liberty's slew, capacitance and fanout | fifth round: 28 of 28 items pass (its first run, which moved a whole tree level, read fanout 9 against 8 on one clock buffer); third round: one SRAM input at 0.6571 ns against 0.5952 ns; fifth pass 32 slew and 8 capacitance misses | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); `runs/eco_fifth.rst` | met |
+| clock insertion and skew | 3.5 ns, 0.6 ns at every corner; leaf slew 150 ps; divider within 1.2 ns of the port registers in shift | project's clock report on the fifth round, over the core_clk and div_clk sinks together: insertion at most 3.019 ns (slow), skew 0.543 ns slow, 0.408 typical, 0.319 fast (fourth round: 3.526 ns and 1.050 ns at the slow corner). Sign-off's clocks check passes (port skew in shift 0.447 ns at the slow corner; the divider register listed as an offset register, since it is clocked at the root for the divided clock's insertion) | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); whole run of the fourth round (`62daa56`); `make clock-report` on the fifth round with that run's extraction (`build/clock_report_eco5`) | met |
+| scan chains | 16, balanced within one flop | 16 chains of 606 or 607 flops; flush passes, no memory enable raised in the shift | `make scan-flush` on the fifth round's final netlist | met |
 | engine rate | at most 2.0 core cycles a group | 2.000 | bench `test=throughput`, `0eb56bf` | met |
-| bench on RTL | every run bit-exact against the model | 17 of 17 items | whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`) | met |
-| gate-level bench, memory BIST on the final netlist | every run on the final netlist | 24 of 24: 12 runs on the synthesized and 12 on the final netlist, `test=bist` and `test=bist_fault` among them | sign-off's gatesim in the whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`) | met |
-| equivalence, structure, crossings | proved, clean, listed | pass (equiv: 9,706 of 9,706 registers proved against the synthesized netlist) | whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`) | met |
-| final netlist against the RTL | matches | pass: 9,907 of 10,014 registers proved, 107 on 64 random runs of 20,000 cycles with no difference, 2,646 of 2,646 macro inputs. In the third round's whole run the same check read 4,000 of 9,754 registers as differing while it passed alone on that database. Cause of the earlier failures: the scan enables behind the black-box `scan_en` pad were free | whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`); `--only rtl` on the third round (`build/signoff/rtl_eco3`) | met; `tool:` row for the run-to-run difference |
-| coverage | 90% of lines and branches | lines 99.72%, branches 98.77% | whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`) | met |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30 (96.7%), control 19 of 20 (95%); the scan output tie and `line_cycles_toggle` survive, the second with no difference at the ports (`runs/function.rst`) | whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`) | met |
+| bench on RTL | every run bit-exact against the model | 17 of 17 items | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) | met |
+| gate-level bench, memory BIST on the final netlist | every run on the final netlist | 24 of 24: 12 runs on the synthesized and 12 on the final netlist, `test=bist` and `test=bist_fault` among them | sign-off's gatesim in the whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) | met |
+| equivalence, structure, crossings | proved, clean, listed | pass (equiv: 9,706 of 9,706 registers proved against the synthesized netlist) | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) | met |
+| final netlist against the RTL | matches | pass: 9,907 of 10,014 registers proved, 107 on 64 random runs of 20,000 cycles with no difference, 2,646 of 2,646 macro inputs. In the third round's whole run the same check read 4,000 of 9,754 registers as differing while it passed alone on that database. Cause of the earlier failures: the scan enables behind the black-box `scan_en` pad were free | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); `--only rtl` on the third round (`build/signoff/rtl_eco3`) | met; `tool:` row for the run-to-run difference |
+| coverage | 90% of lines and branches | lines 99.72%, branches 98.77% | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) | met |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30 (96.7%), control 19 of 20 (95%); the scan output tie and `line_cycles_toggle` survive, the second with no difference at the ports (`runs/function.rst`) | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) | met |
 | four-state reset check | no control output unknown after reset | passes on the synthesized netlist (17,133 samples, no unknown); Icarus cannot elaborate the frozen RTL itself | `make xcheck`, `0eb56bf` | met on the netlist |
-| virus power above every bench run | workload at or above all | workload 139.148 mW, burst run 138.549 mW, throughput 132.843 mW, every other run below (synthesized netlist of `0eb56bf`, typical corner, no wire load); sign-off's power of the workload on the fourth round's final netlist with its parasitics 188.5 mW | `make power-compare FLOW_VARIANT=eco3` at `fd6d922`; sign-off's power in the whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`) | met on the synthesized netlist; the routed netlist's comparison not run |
-| size | about 33,000 cells (estimate) | 123,954 cells in the synthesized netlist (116,093 logic cells, buffers and ties aside; plan 100,000) | whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`) (`size`) | size check passes; far over the estimate |
+| virus power above every bench run | workload at or above all | workload 139.148 mW, burst run 138.549 mW, throughput 132.843 mW, every other run below (synthesized netlist of `0eb56bf`, typical corner, no wire load); sign-off's power of the workload on the fifth round's final netlist with its parasitics 188.5 mW | `make power-compare FLOW_VARIANT=eco3` at `fd6d922`; sign-off's power in the whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) | met on the synthesized netlist; the routed netlist's comparison not run |
+| size | about 33,000 cells (estimate) | 123,954 cells in the synthesized netlist (116,093 logic cells, buffers and ties aside; plan 100,000) | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) (`size`) | size check passes; far over the estimate |
 | utilization at floorplan | 53% | 57.6% in the frozen 2,315 um core | `make floorplan`, `0eb56bf` | open |
 | global route, detailed routing | no overflow; no violation | none; none (8.146 m of wire on the third round), and none after the change routing of each round | fifth pass; `runs/eco_fifth.rst` | met |
-| routing check | no violation, signals on Metal2 to Metal5 | pass (0 of 151,985 signal nets open, 0 violations, 0 nets above Metal5) | whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`) | met |
-| antennas | none | none | whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`) | met |
-| static IR drop | 19.2 mV (1.6%) per rail at virus power; 24 mV at 1.25 times it | fourth round at 188.5 mW: VDD 12.3 mV (1.026%), VSS 9.99 mV (0.832%). At 1.25 times the core's power (186.57 mW, pads aside): VDD 15.40 mV after and 18.33 mV before the hot-spot straps, VSS 12.49 and 14.64 mV (`runs/ir_eco4_*.png`) | sign-off's ir in the whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`); `make ir-compare FLOW_VARIANT=eco4` | met |
-| LVS | clean | 24 of 24 | whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`) | met |
-| DRC | clean, with the kit's density rules | clean: 863 KLayout rules with the density deck, 0 violations (1,045 markers inside the kit's black-box pad cells, where a bond pad meets its I/O cell, not counted) | whole run of the fourth round (`62daa56`, `runs/eco_fifth.rst`) | met |
+| routing check | no violation, signals on Metal2 to Metal5 | pass (0 of 151,986 signal nets open, 0 violations, 0 nets above Metal5) | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) | met |
+| antennas | none | none | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) | met |
+| static IR drop | 19.2 mV (1.6%) per rail at virus power; 24 mV at 1.25 times it | fifth round at 188.5 mW: VDD 12.3 mV (1.025%), VSS 9.98 mV (0.832%). At 1.25 times the core's power (186.51 mW, pads aside): VDD 15.38 mV after and 18.32 mV before the hot-spot straps, VSS 12.48 and 14.63 mV (`runs/ir_eco5_*.png`) | sign-off's ir in the whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); `make ir-compare FLOW_VARIANT=eco5` | met |
+| LVS | clean | 24 of 24 | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) | met |
+| DRC | clean, with the kit's density rules | clean: 863 KLayout rules with the density deck, 0 violations (1,045 markers inside the kit's black-box pad cells, where a bond pad meets its I/O cell, not counted) | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) | met |
 
 The pending list holds each open item with its figures and the attempts
 made; `runs/index.rst` lists every run and record.
@@ -118,7 +128,10 @@ Weaknesses found and not yet mended:
   net, which the flow before it does not do.
 - The project's post-route sessions read setup and hold about 0.1 ns
   better than sign-off's extraction; both sessions now keep a margin for
-  it, which no routed pass has used yet.
+  it. The signed databases were routed before the setup session's margin
+  (0.15 ns, `9bf96c8`) was set, so `make` from the committed files builds
+  another routed database than the signed one; only the clean-checkout
+  run, not yet complete, stands on the committed flow (`runs/release.rst`).
 - The fitted layer capacitance comes from one routed database and leaves
   11% of the total capacitance as absolute error per net.
 - Icarus cannot elaborate the frozen RTL (`dsc_ich`, `dsc_history_select`),
@@ -139,8 +152,8 @@ Weaknesses found and not yet mended:
   `line_cycles_toggle` never reset, which no test at the ports can tell
   apart (`runs/function.rst`).
 - The whole flow, the change rounds and the whole sign-off run together
-  take longer than one working session (the fifth pass took 4 hours from
-  synthesis to GDS, each change round about 40 minutes with its finish,
+  take longer than one working session (the clean checkout took 3 hours
+  from synthesis to GDS, each change round about 40 minutes with its finish,
   the whole sign-off run 1 h 45 min at `-j 6`), so `make signoff` from a
   clean checkout has not completed in one go. A whole run beside the
   change stage's sessions and another DRC was ended by the kernel's
@@ -154,6 +167,15 @@ Weaknesses found and not yet mended:
   cause is not removed.
 - Sign-off's `rtl` check reads the same database differently in a whole
   run and alone (a `tool:` row); the check alone stands in.
+- The fifth round's clock edits name cells of the clock tree that the
+  flow built for the signed chain (`flow/eco5_clock.tcl`); on another
+  routed database a name may be missing (the stage then stops) or the
+  branch may no longer be the late one, and its skew margin at the slow
+  corner is 57 ps.
+- The clock tree builder left the input FIFOs' registers a level deeper
+  and the gearbox's tree 600 um from its registers; the fifth round
+  balances them by edits on the routed database, and the tree builder's
+  settings that caused them have not been changed.
 
 ## Hand-off
 
@@ -164,14 +186,14 @@ each corner and the SDC of each mode, from the final database and its whole
 sign-off run. `make ir-compare` draws the drop maps of both rails before and
 after the hot-spot straps, and `make timing-excerpts` writes the timing
 excerpts of every mode and corner. The integration guide is
-`doc/integration.rst`. From the fourth round's whole run: the timing
+`doc/integration.rst`. From the fifth round's whole run: the timing
 excerpts (`runs/timing_func.rst`, `runs/timing_shift.rst`,
-`runs/timing_bist.rst`), and `make views FLOW_VARIANT=eco4`, which built
+`runs/timing_bist.rst`), and `make views FLOW_VARIANT=eco5`, which builds
 every view from its final database and that run's extraction
-(`build/views`, at `62daa56`); and `make ir-compare FLOW_VARIANT=eco4`, the drop maps before and after
-the hot-spot straps at 1.25 times the virus power (`runs/ir_eco4_*.png`).
-No whole run has been made from a clean checkout, so release 1.0 is not
-recorded.
+(`build/views`); and `make ir-compare FLOW_VARIANT=eco5`, the drop maps
+before and after the hot-spot straps at 1.25 times the virus power
+(`runs/ir_eco5_*.png`). No whole run has been made from a clean
+checkout, so release 1.0 is not recorded.
 
 ## Tools
 
@@ -192,10 +214,11 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
 | `make route-timing` | the kit's extraction of the detailed route and setup and hold per path group in every mode at each corner alone, before any post-route change |
 | `make layer-rc` | fits the per-layer wire capacitance of the estimates to the kit's extraction of a detailed route (`LAYER_RC_ROUND`), into `flow/layer_rc.tcl`, which `LAYER_RC = fit` (the default) uses |
 | `make grt-probe` | the first global route of a variant's tree and its setup and hold at the slow corner, without repair, to judge a routing setting |
-| `make eco`, `make eco2`, `make eco3`, `make eco4` | the change stage on the routed database (`flow/eco.tcl`), in four rounds, each a variant on the one before and on sign-off's extraction of it (`make eco-parasitics`): buffers and stronger cells on the failing paths' slow stages, a driver fix for each net over slew or capacitance (with `ECO_MACRO_SLEW_NEAR`, also for SRAM inputs near their limit), tied SRAM pins joined to a neighbour's tie net, clock buffers for pins over the slew limit, clock pins moved to another clock net (`ECO_CLOCK_EDITS_FILE`), delay cells on the hold pins of `flow/eco*_hold_pins.tcl`; the changes routed from the existing wires, then the final report, GDS, seal ring and fill |
+| `make eco`, `make eco2`, `make eco3`, `make eco4`, `make eco5` | the change stage on the routed database (`flow/eco.tcl`), in five rounds, each a variant on the one before and on sign-off's extraction of it (`make eco-parasitics`): buffers and stronger cells on the failing paths' slow stages, a driver fix for each net over slew or capacitance (with `ECO_MACRO_SLEW_NEAR`, also for SRAM inputs near their limit), tied SRAM pins joined to a neighbour's tie net, clock buffers for pins over the slew limit, clock pins moved to another clock net and clock tree edits (a buffer behind a clock cell, pins one level up, a new branch; `ECO_CLOCK_EDITS_FILE`, `flow/clock_edits.tcl`), delay cells on the hold pins of `flow/eco*_hold_pins.tcl`; the changes routed from the existing wires, then the final report, GDS, seal ring and fill |
+| `make clock-trial` | the clock report with a change round's clock edits applied to a routed database (`CLOCK_TRIAL_EDITS`, default `flow/eco5_clock.tcl`), the changed nets on the placement estimate: a trial before the round |
 | `make scan-flush`, `make clock-report`, `make xcheck`, `make power-compare`, `make density GDS=...`, `make fill-rules GDS=...`, `make check-floorplan` | the project's own checks: scan flush through every chain with the memory enables watched, clock insertion and skew at every corner on sign-off's SPEF, four-state reset check in Icarus, virus power against every bench run, the kit's density, fill and grid rules, the floorplan and scan targets |
 | `make views`, `make ir-compare`, `make timing-excerpts` | the hand-off views, the drop maps before and after the hot-spot straps, the timing excerpts of the whole run |
-| `make signoff` | every level from a clean checkout through GDS and the four change rounds (`make eco4`), the whole `signoff run` of the fourth round's variant, then the project's checks, the views and the drop maps (`make signoff-results FLOW_VARIANT=... SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` runs the same on another variant, with `--record`) |
+| `make signoff` | every level from a clean checkout through GDS and the five change rounds (`make eco5`), the whole `signoff run` of the fifth round's variant, then the project's checks, the views and the drop maps (`make signoff-results FLOW_VARIANT=... SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` runs the same on another variant, with `--record`) |
 
 `build/` may be a link to a scratch folder; CI starts with it empty.
 
