@@ -562,6 +562,12 @@ the same database and run:
   SAD array 15.00 and 12.44, line buffers 13.56 and 11.21, clock root
   7.95 and 7.92. Maps ``runs/ir_eco5_*.png`` (copied from
   ``build/ir_compare_eco5``, drawn by ``scripts/ir_map.py``).
+- ``make views FLOW_VARIANT=eco5``: every view from the fifth round's
+  final database and the run's extraction (``build/views``: GDS with seal
+  ring and fill, LEF, netlists with and without physical cells, SPEF and
+  Liberty at the three corners, SDC of the three modes; 0 nets of the
+  SPEF not found; 733 drivers without parasitics in each Liberty session,
+  as before).
 - ``make timing-excerpts``: ``runs/timing_func.rst``,
   ``runs/timing_shift.rst``, ``runs/timing_bist.rst`` from this run;
   ``make runs/layout_routed.png FLOW_VARIANT=eco5``.
