@@ -548,6 +548,9 @@ the same database and run:
   macros watched, no memory enable raised in the shift.
 - ``make xcheck``: PASS (17,133 samples, no unknown).
 - ``make density GDS=.../eco5/dsc_chip.gds``: 0 markers.
+- ``make power-compare`` was started and stopped unfinished at the
+  session's end; it reads the synthesized netlist of the same RTL, whose
+  comparison passed at ``fd6d922`` (README).
 - ``make ir-compare FLOW_VARIANT=eco5 IR_DIR=build/ir_compare_eco5``, at
   1.25 times the run's power (186.51 mW, pads left out), limit 24 mV::
 

@@ -13,11 +13,9 @@ A clean clone of ``0431cfc`` in its own folder, its ``build/`` a link to
 an empty folder under ``/var/cache``, with the same tools and thread
 counts as the signed databases. The targets ran one at a time: ``make
 finish`` (synthesis to the flow's GDS with seal ring and fill) from 11:53
-to 14:54 UTC on 2026-12-23, 3 h 01 min. The change rounds (``make eco``
-to ``make eco5``) and the whole run were not started in this session: a
-change round needs about 11 GB and the whole sign-off run about 35 GB, and
-the fifth change round's whole run (``runs/eco_fifth.rst``) used the
-machine from 14:53.
+to 14:54 UTC on 2026-12-23, 3 h 01 min. The change rounds were held back
+while the fifth change round's whole run (``runs/eco_fifth.rst``) had the
+machine (a change round needs about 11 GB, the whole run about 35 GB).
 
 Against the databases that the signed chain was built on (the fifth
 pass's ``base`` variant, made in an earlier session from the same flow
@@ -61,11 +59,28 @@ that the flow makes before the post-route stages, so they can apply, but
 whether they mend what the clean chain leaves is for its own whole run
 to show; a round that finds one of its names missing stops with an error.
 
+Second part: the first change round, stopped
+--------------------------------------------
+
+``make eco`` in the same clone (still at ``0431cfc``; the first round's
+scripts have not changed since) from 16:41 UTC: sign-off's extraction of
+the clean ``5_route.odb`` passed (``build/signoff/eco_input``, complete).
+The stage's own timer read the clean chain before its edits at setup
+-0.247 ns on 53 endpoints (the signed chain's first round: -0.255 ns on
+184), hold and electrical counts close to the signed chain's; its three
+setup rounds took it to -0.072 ns on 9 endpoints (11 buffers, one cell
+resized), then 3 clock buffers, 1 hold cell and the tie-pin joins. The
+session's end stopped it during its change routing at 17:25 UTC, before
+it wrote the variant's ``5_route.odb``; the variant's folder holds only
+the copied netlist, SDC and scan chains, so ``make eco`` starts the edit
+again from the existing extraction.
+
 Next
 ----
 
-``git pull`` the clone to the commit of the fifth round's records, then
-``make signoff SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record``, which runs the five
-change rounds on the existing ``base`` variant and then the whole run and
-the project's checks; compare its figures with the README and correct
+``git pull`` the clone to the last commit, then ``make signoff
+SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record``, which runs the five change rounds
+on the existing ``base`` variant and then the whole run and the project's
+checks (the rounds about 4 hours, the whole run 1 h 35 min, alone for its
+35 GB); compare its figures with the README and correct
 every one that differs.
