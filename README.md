@@ -40,7 +40,8 @@ routed database under them ran with a setup margin of 0 ns before
 builds a different routed database, as the clean-checkout run shows
 (`runs/release.rst`: identical through detailed routing, different from
 the post-route setup repair on). That run has finished the flow to the
-routed GDS; its change rounds and whole run have not been made. Open
+routed GDS; its first change round was stopped unfinished at the end of
+a session, and its other rounds and whole run have not been made. Open
 items:
 
 - release 1.0: `make signoff` from a clean checkout, not complete
