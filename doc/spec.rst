@@ -577,10 +577,13 @@ macros' datasheets require one cycle without an operation on either side of
 a change of ``*_BIST_EN``, which the project's SRAM models check, so two of
 the three cycles are margin.
 
-A chip reset ends a run at once. From the first clock edge after ``rst_n``
-falls, every ``*_BIST_EN`` and every memory enable is low. The idle cycles
-are not kept then, so the memories' contents are undefined after a chip
-reset.
+A chip reset ends a run at once. Every memory enable is low from the
+first core clock edge after ``rst_n`` falls, and every ``*_BIST_EN`` from
+the second: the register that drives ``*_BIST_EN`` has no reset of its own
+and follows the controller's command, which the reset clears. So the edges
+on either side of the fall of ``*_BIST_EN`` carry no operation, as the
+datasheets require, provided that ``core_clk`` runs while ``rst_n`` is low.
+The memories' contents are undefined after a chip reset.
 
 Each wrapper keeps a fail flag, the first failing address, its background
 and element, and a fail count that saturates at 255, all readable on the

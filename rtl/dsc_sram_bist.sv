@@ -47,16 +47,21 @@ module dsc_sram_bist #(
   // command register beside the macro
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      enable_q <= 1'b0;
       write_q <= 1'b0;
       read_q <= 1'b0;
       clear_q <= 1'b0;
     end else begin
-      enable_q <= bist_cmd.enable;
       write_q <= bist_cmd.write & in_range;
       read_q <= bist_cmd.read & in_range;
       clear_q <= bist_cmd.clear;
     end
+  end
+
+  // *_BIST_EN has no reset of its own: it follows the controller's command,
+  // which the chip reset clears, one edge after the operation enables fall,
+  // so the edges on either side of its fall carry no operation
+  always_ff @(posedge clk) begin
+    enable_q <= bist_cmd.enable;
   end
 
   // held low in test mode, where scan shifts these registers at random
