@@ -225,13 +225,28 @@ The arrivals are sign-off's figures of the whole run of the change stage's
 fifth round; ``pix_clk`` and ``ring_clk`` lie within 10 ps of the third
 round's. The fifth round moved the ``div_clk`` registers 0.35 ns earlier at
 the slow corner (a buffer behind the test multiplexer), and the forwarded
-``stream_clk`` with them. A clock may run
-slower than its timed period, never faster. ``stream_clk`` follows
-``core_clk``, so a slower core clock slows the output link with it. The
-divider is held by the core domain's reset, so ``stream_clk`` stays low
-while ``rst_n`` is low and starts toggling once the core domain leaves
-reset. In test mode every internal clock, ``stream_clk`` included, is
-``core_clk``.
+``stream_clk`` with them. A clock may run slower than its timed period,
+never faster. ``stream_clk`` follows ``core_clk``, so a slower core clock
+slows the output link with it. The divider is held by the core domain's
+reset, so ``stream_clk`` stays low while ``rst_n`` is low and starts
+toggling once the core domain leaves reset. In test mode every internal
+clock, ``stream_clk`` included, is ``core_clk``.
+
+``pix_clk`` may stop between frames, and ``ring_clk`` between and within
+host transfers. A BIST run needs ``core_clk`` and ``ring_clk``. Three
+limits apply to slow or stopped clocks:
+
+- The pixel domain takes a commit's configuration only when ``pix_clk``
+  runs for five cycles before the next commit. After commits made while
+  ``pix_clk`` was stopped or slower than that, commit the configuration
+  once more with ``pix_clk`` running.
+- A soft reset or a BIST run reaches each domain at that domain's clock
+  edges, so ``core_clk`` and ``pix_clk`` must run for at least three cycles
+  while it holds the datapath, unless the datapath has been held since
+  ``rst_n``.
+- ``line_cycles`` follows the lines while ``ring_clk`` has a rising edge
+  between any two line completions. After a longer pause it can show an
+  earlier line until the next line completes.
 
 Pixel input
 -----------
@@ -318,7 +333,8 @@ requested when bit 29 is set, and the shift register is loaded with the
 configuration and status as the commit leaves them, to be read by the
 next shift. A pulse of two to seven cycles does nothing. Eight or more
 high cycles reset the ring's shift register and protocol state and nothing
-else. Two commits must be at least two ``ring_clk`` cycles apart.
+else. Two commits must be at least two ``ring_clk`` cycles apart, and
+further apart while ``pix_clk`` is slow or stopped (section Clocks).
 
 .. list-table::
    :header-rows: 1
@@ -436,15 +452,18 @@ datapath stays in reset and no frame is taken. Start-up is then:
    ``enable`` 1, both soft-reset bits 0 and ``bist_start`` 0, and commit.
 #. The datapath leaves reset in each domain a few of that domain's cycles
    later. The pixel domain takes the new configuration at the fourth
-   ``pix_clk`` edge after it sees the commit, at most about 67 ns. The
-   testbench waits 32 ``pix_clk`` cycles before it starts video.
+   ``pix_clk`` edge after it sees the commit, at most about 67 ns at the
+   timed ``pix_clk``. The testbench waits 32 ``pix_clk`` cycles before it
+   starts video.
 #. The encoder takes the first frame whose ``pix_vs`` rises after the
    release. A ``pix_vs`` already high at the release does not count.
 #. The first valid stream word starts that frame.
 
 Setting either soft-reset bit stops the datapath on all three of its
-clocks and drops ``stream_valid``. It keeps the configuration, the ring
-and the BIST records. What each reset clears and keeps, and the outcome
+clocks. It drops ``stream_valid`` at the second ``div_clk`` rising edge
+after the ``ring_clk`` edge of the commit, or the third when the two edges
+fall close together. It keeps the configuration, the ring and the BIST
+records. What each reset clears and keeps, and the outcome
 where requests meet, are given in the interface document, sections Resets
 and Ordering where requests meet.
 
@@ -496,7 +515,8 @@ six data backgrounds, and is controlled and read on the ring alone.
 
 #. Commit with ``bist_start`` 1 and both soft-reset bits 1. A start is
    accepted only when both bits are 1 in that same commit and no run is
-   busy. Otherwise ``bist_refused`` is set and nothing else happens.
+   busy. Otherwise ``bist_refused`` is set, and the commit's other fields
+   are written as in any commit.
 #. The run takes 61,440 operation cycles plus idle cycles, about 0.58 ms
    at 106 MHz. The datapath stays in reset for the whole run whatever the
    soft-reset bits say.

@@ -133,10 +133,10 @@ Input timing at 8 bits per pixel:
   this.
 - Bursts: a running deficit counts the pixel periods that lines fall short
   of 2,152. Each line start adds 2,152 less the length of the line before
-  it, every pixel period without ``pix_de`` after the last line of a frame
-  takes one off, and the deficit never falls below zero. The deficit must
-  never exceed 5,568 pixel periods, which is 24 back-to-back lines of 960
-  cycles. The rate buffer then holds the backlog of about 40 kbit.
+  it, the first line of a frame adds 232, every pixel period without
+  ``pix_de`` after the last line of a frame takes one off, and the deficit
+  never falls below zero. The deficit must never exceed 5,568 pixel
+  periods, which is 24 back-to-back lines of 960 cycles. The rate buffer then holds the backlog of about 40 kbit.
 
 At 6 and 7 bits per pixel the same rules hold with room to spare.
 
@@ -169,12 +169,15 @@ shift register is loaded with the current configuration and status. A high
 pulse of two to seven cycles does nothing. Eight or more high cycles reset
 the ring (below). Only the edge that ends a one-cycle pulse loads the shift
 register. The edge that ends a longer pulse, or a ring reset, shifts as
-usual, so a host's next shift stays aligned.
+usual, so a host's next shift stays aligned. After ``rst_n`` the shift
+register holds 0 until the first commit.
 
 The status read at a commit is the state that the commit leaves:
 ``bist_busy``, ``bist_done`` and ``bist_refused`` already show that commit's
 start request, and the configuration fields read back the values just
-committed.
+committed. ``input_error`` and ``line_cycles`` read as they were before the
+commit acts, so the commit that sets a soft reset can still read
+``input_error`` 1.
 
 .. list-table::
    :header-rows: 1
@@ -259,8 +262,9 @@ committed.
      - read
      - 0
      - core cycles from the first to the last group start of the most
-       recently completed line (639 group intervals); kept over soft
-       resets
+       recently completed line (639 group intervals), saturating at
+       65,535; kept over soft resets and BIST runs (for a ``ring_clk``
+       pause, see the integration notes, section Clocks)
    * - 54 + 25m + 0
      - ``fail[m]``
      - read
@@ -309,15 +313,15 @@ Memory BIST
 -----------
 
 A commit with ``bist_start`` set is accepted when both soft-reset bits of
-that same commit are 1 and no run is busy. Otherwise ``bist_refused`` is set
-and nothing else happens. An accepted start clears ``bist_refused``,
-``bist_done`` and every memory record, and the run begins within a few core
-cycles. From acceptance until three core cycles after the macros'
-``*_BIST_EN`` falls, the datapath stays in reset whatever the soft-reset
-bits say, so a commit that clears them in mid-run takes effect only after
-the run. The release then follows the run's end through the ring domain,
-a few ``ring_clk`` cycles later. A run takes 61,440 operation cycles plus the idle cycles, about
-0.58 ms.
+that same commit are 1 and no run is busy. Otherwise ``bist_refused`` is set,
+and the commit's other fields are written as in any commit. An accepted
+start clears ``bist_refused``, ``bist_done`` and every memory record, and
+the run begins within a few core cycles. From acceptance until three core
+cycles after the macros' ``*_BIST_EN`` falls, the datapath stays in reset
+whatever the soft-reset bits say, so a commit that clears them in mid-run
+takes effect only after the run. The release then follows the run's end
+through the ring domain, a few ``ring_clk`` cycles later. A run takes
+61,440 operation cycles plus the idle cycles, about 0.58 ms.
 
 Resets
 ------
@@ -336,14 +340,16 @@ Resets
        balance FIFOs, rate buffer, gearbox, output registers,
        ``input_error``
      - configuration, the pixel domain's configuration shadow, ring,
-       BIST status and records
+       BIST status and records, ``line_cycles``
    * - ring reset (``ring_load`` high for 8 or more cycles)
-     - the ring's shift register, staging register and protocol state
+     - the ring's shift register (to 0), staging register and protocol
+       state
      - configuration, soft-reset bits, toggles, BIST, datapath
 
 Either soft-reset bit resets the datapath on all three of its clocks,
-because resetting one side alone would leave a partial frame in the other
-that the receiver could not delimit. While the datapath is in reset, every
+each at its own edges (the clock limits are in the integration notes,
+section Clocks), because resetting one side alone would leave a partial
+frame in the other that the receiver could not delimit. While the datapath is in reset, every
 functional memory enable is low, ``pix_de`` and ``pix_vs`` are ignored and
 ``stream_valid`` is low. When the reset ends, the encoder waits for the next
 rising edge of ``pix_vs`` and takes that frame with the configuration then
@@ -377,8 +383,8 @@ Ordering where requests meet
      - the frame takes either the old or the new configuration as a whole,
        never a mixture: the pixel domain's shadow is copied at the fourth
        ``pix_clk`` edge after the toggle is first sampled (at most about
-       67 ns), and two commits are at least two ``ring_clk`` cycles (80 ns)
-       apart
+       67 ns at the timed ``pix_clk``), and two commits are at least two
+       ``ring_clk`` cycles (80 ns) apart
    * - BIST start requested while video runs or a run is busy
      - refused, ``bist_refused`` set, stream undisturbed
    * - soft reset released by a commit in mid-BIST

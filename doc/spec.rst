@@ -13,9 +13,10 @@ bit-level syntax is the one defined in this document. Conformance to the
 VESA bitstream has not been checked, because the standard's text is not part
 of this project.
 
-The core runs at 106 MHz (9.434 ns), holds about 33,000 cells and ten SRAMs,
-and is implemented flat as the level ``dsc_chip`` with its pad ring. The
-ports, ring registers and resets are given in the interface document.
+The core runs at 106 MHz (9.434 ns) and holds ten SRAMs and about 124,000
+cells in its synthesized netlist. It is implemented flat as the level
+``dsc_chip`` with its pad ring. The ports, ring registers and resets are
+given in the interface document.
 
 Picture format
 --------------
@@ -382,9 +383,11 @@ registers only: the next group's quantization levels come from the rate
 control's next QP, and the block-prediction source from pixels older than
 the previous group is selected by a one-hot offset before the slot starts.
 
-A group is started when its supergroup's pixels have arrived, the balance
-FIFOs can take the worst element of every substream, and the rate buffer
-has room. Otherwise the engine waits, and the input FIFO absorbs the input.
+A group is started when its supergroup's pixels have arrived (for the last
+group of a supergroup that does not end its slice, the next supergroup's
+pixels too, since the history search runs a group ahead), the balance FIFOs
+can take the worst element of every substream, and the rate buffer has
+room. Otherwise the engine waits, and the input FIFO absorbs the input.
 
 Memories
 --------
@@ -711,7 +714,7 @@ The chains are stitched on the placed design, before the clock tree. The
 scan flip-flops of each clock domain are kept together (pixel, ring, then
 core and ``div_clk``), ordered along horizontal strips 30 um high that run
 alternately east and west, and the sequence is cut into 16 chains of equal
-length. With 7,948 scan flip-flops the chains hold 496 or 497. Where a
+length. With 9,706 scan flip-flops the chains hold 606 or 607. Where a
 chain would end on a synchronizer's first stage, its last two flip-flops
 are swapped. Each chain's flip-flops and order are written to
 ``scan_chains.tsv`` beside the database, which the scan flush simulation
