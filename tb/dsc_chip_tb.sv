@@ -10,6 +10,7 @@ module dsc_chip_tb;
   localparam int PIX_DEPTH = 1 << 18;
   localparam int STREAM_DEPTH = 1 << 18;
   localparam int SLOTS = 4;
+  localparam int BIST_RUN_CYCLES = 61440;
 
   // input timing rules, in pixel periods
   localparam int LINE_PERIODS = 2152;
@@ -736,28 +737,141 @@ module dsc_chip_tb;
     quiet_reason = "the datapath is held in reset";
   endtask
 
-  // a chip reset in mid-BIST, off the clock edges; the memory models check
-  // that every *_BIST_EN and memory enable is low from the first edge after
-  // rst_n falls
-  task automatic reset_in_bist();
+  // chip resets at drawn points of BIST runs, off the clock edges, with the
+  // memory models' datasheet check in force across each reset. the points
+  // come from a generator of the bench's own, seeded by +seed=, because
+  // gate-level runs reseed $urandom; a failing draw then repeats on any
+  // netlist
+  typedef enum {
+    RESET_ENTRY,
+    RESET_MARCH,
+    RESET_EXIT
+  } reset_place_t;
+
+  int unsigned draw_state = 1;
+  int start_latency = -1;
+
+  function automatic int draw(int low, int high);
+    draw_state = draw_state * 32'd1664525 + 32'd1013904223;
+    return low + int'((draw_state >> 8) % (high - low + 1));
+  endfunction
+
+  function automatic bit near(realtime time_ns, realtime mark_ns);
+    return time_ns > mark_ns - 0.01 && time_ns < mark_ns + 0.01;
+  endfunction
+
+  // edges from the rise of *_BIST_EN to the one that samples an operation.
+  // a background takes 10,240 cycles, elements 0 and 5 one for each address
+  // and the others two, and elements 3 and 4 count down
+  function automatic int march_cycles(int background, int element, int address, int second);
+    int position;
+    position = (element == 3 || element == 4) ? 1023 - address : address;
+    if (element == 0)
+      return 2 + background * 10240 + position;
+    if (element == 5)
+      return 2 + background * 10240 + 9216 + position;
+    return 2 + background * 10240 + 1024 + (element - 1) * 2048 + 2 * position + second;
+  endfunction
+
+  // cycles count from the rise of *_BIST_EN for entry and march points, and
+  // from its fall, BIST_RUN_CYCLES + 2 edges after the rise, for exit points.
+  // an entry point's rise is predicted from the start latency of an earlier
+  // run
+  task automatic reset_in_bist(int number, reset_place_t place, int cycles, string where);
     ring_image_t status;
     realtime rise_ns;
+    realtime start_ns;
+    realtime mark_ns;
+    real fraction;
+    bit rose;
+    bit fell;
     rise_ns = dsc_fault_pkg::bist_enable_rise_ns;
+    fraction = real'(draw(10, 90)) / 100.0;
     config_word = case_config(0);
     config_word.core_soft_reset = 1'b1;
     config_word.pix_soft_reset = 1'b1;
     start_bist();
-    wait (dsc_fault_pkg::bist_enable_rise_ns > rise_ns);
-    repeat (500)
-      @(posedge core_clk);
-    #(0.37 * core_period);
-    if (dsc_fault_pkg::bist_enable_fall_ns > dsc_fault_pkg::bist_enable_rise_ns)
+    @(posedge core_clk);
+    start_ns = $realtime;
+
+    case (place)
+      RESET_ENTRY: begin
+        if (start_latency < 0 || start_latency + cycles < 0)
+          fail("entry reset point drawn before a start was timed");
+        mark_ns = start_ns + real'(start_latency) * core_period;
+        repeat (start_latency + cycles)
+          @(posedge core_clk);
+      end
+      RESET_MARCH: begin
+        wait (dsc_fault_pkg::bist_enable_rise_ns > rise_ns);
+        mark_ns = dsc_fault_pkg::bist_enable_rise_ns;
+        start_latency = $rtoi((mark_ns - start_ns) / core_period + 0.5);
+        repeat (cycles)
+          @(posedge core_clk);
+      end
+      default: begin
+        wait (dsc_fault_pkg::bist_enable_rise_ns > rise_ns);
+        mark_ns = dsc_fault_pkg::bist_enable_rise_ns + real'(BIST_RUN_CYCLES + 2) * core_period;
+        repeat (BIST_RUN_CYCLES + 2 + cycles)
+          @(posedge core_clk);
+      end
+    endcase
+    #(fraction * core_period);
+
+    // where the reset fell
+    rose = dsc_fault_pkg::bist_enable_rise_ns > rise_ns;
+    fell = rose && dsc_fault_pkg::bist_enable_fall_ns > dsc_fault_pkg::bist_enable_rise_ns;
+    if (place == RESET_ENTRY && (rose !== (cycles >= 0) || (rose && !near(dsc_fault_pkg::bist_enable_rise_ns, mark_ns))))
+      fail($sformatf("reset %0d missed the entry idle cycles: *_BIST_EN rise expected at %0.3f ns", number, mark_ns));
+    if (place == RESET_MARCH && fell)
       fail("BIST ended before the chip reset");
+    if (place == RESET_EXIT && (!rose || fell !== (cycles >= 0) || (fell && !near(dsc_fault_pkg::bist_enable_fall_ns, mark_ns))))
+      fail($sformatf("reset %0d missed the exit idle cycles: *_BIST_EN fall expected at %0.3f ns", number, mark_ns));
+    $display("%s: reset %0d at %0.3f ns, %0.2f core cycles from the %s of *_BIST_EN, %s", test_name, number, $realtime,
+             real'(cycles) + fraction, (place == RESET_EXIT) ? "fall" : "rise", where);
+
     chip_reset();
     read_status(status);
     check_bist_idle(status, 1'b0);
     if (status.bist_refused || status.bist_fail)
       fail("BIST status not cleared by rst_n");
+  endtask
+
+  task automatic march_reset(int number, int last_address);
+    int background;
+    int element;
+    int address;
+    int second;
+    background = draw(0, 5);
+    element = draw(0, 5);
+    address = draw(0, last_address);
+    second = draw(0, 1);
+    reset_in_bist(number, RESET_MARCH, march_cycles(background, element, address, second),
+                  $sformatf("in the march elements (background %0d, element %0d, address %0d)", background, element, address));
+  endtask
+
+  task automatic resets_in_bist();
+    ring_image_t status;
+    int unsigned seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    draw_state = seed;
+    $display("%s: BIST reset points drawn from +seed=%0d", test_name, seed);
+
+    // the second march point lies below address 256, where the 256-word
+    // macros operate too
+    march_reset(1, 1023);
+    reset_in_bist(2, RESET_ENTRY, draw(-4, -1), "in the idle cycles before the rise");
+    reset_in_bist(3, RESET_ENTRY, draw(0, 1), "after the rise, before the first operation");
+    march_reset(4, 255);
+    reset_in_bist(5, RESET_EXIT, -1, "in the idle cycle before the fall");
+    reset_in_bist(6, RESET_EXIT, draw(0, 2), "in the idle cycles after the fall");
+
+    // a whole run after the resets
+    start_bist();
+    wait_bist_done(500000.0, status);
+    if (status.bist_fail || status.record != '0 || status.bist_refused)
+      fail("BIST after the chip resets did not pass cleanly");
   endtask
 
   task automatic test_reset_chip();
@@ -768,7 +882,7 @@ module dsc_chip_tb;
     ring_image_t image;
     bit zero_image;
     bit reset_values;
-    reset_in_bist();
+    resets_in_bist();
     configure(0);
     fork
       send_frame(0, 0, 0);
@@ -1008,8 +1122,6 @@ module dsc_chip_tb;
   // ring clock is held before the run ends, so that the busy synchronizer
   // samples 2.5 core cycles after the fall, and the commit two edges later
   // captures that sample; the shift's last bit goes in at the sampling edge
-  localparam int BIST_RUN_CYCLES = 61440;
-
   task automatic check_bist_exit();
     logic [RING_BITS-1:0] captured;
     ring_image_t status;
@@ -1293,6 +1405,7 @@ module dsc_chip_tb;
       "reset_chip": begin
         load_case("frames_bpp8");
         load_case("frames_bpp7");
+        bist_runs = 5;
       end
       "reset_core": begin
         load_case("frames_bpp8");

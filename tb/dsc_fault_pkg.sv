@@ -25,7 +25,7 @@ package dsc_fault_pkg;
   realtime bist_enable_fall_ns = 0.0;
 
   // chip resets after the one at time zero, during which the memory models
-  // check every enable at each clock edge
+  // check the memory enables at each clock edge
   bit rst_n_low = 1'b0;
   realtime rst_n_fall_ns = 0.0;
 

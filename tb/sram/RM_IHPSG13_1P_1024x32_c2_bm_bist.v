@@ -62,29 +62,31 @@ module RM_IHPSG13_1P_1024x32_c2_bm_bist (
     end
   end
 
-  // a chip reset ends BIST at once, so the idle cycles around *_BIST_EN
-  // are not kept then, and every enable must instead be low at each clock
-  // edge after rst_n falls
+  // rst_n low after time zero
   function automatic bit chip_reset_held();
     return dsc_fault_pkg::rst_n_low && $realtime > dsc_fault_pkg::rst_n_fall_ns;
   endfunction
 
   // the RM_IHPSG13_1P_1024x32_c2_bm_bist datasheet (operation tables) allows no
   // read, write or write-through one cycle before and after *_BIST_EN
-  // changes: *_MEN and *_BIST_MEN must be low. a clock is checked only once
-  // its port has been idle with *_BIST_EN low, so that nothing is judged
-  // before the chip reset has acted
+  // changes: *_MEN and *_BIST_MEN must be low, in a chip reset as at any
+  // other time. a clock is checked only once its port has been idle with
+  // *_BIST_EN low, so that nothing is judged before the first reset has
+  // acted. while rst_n is low, every *_MEN and *_BIST_MEN must also be low
+  // at each edge of its clock, and *_BIST_EN from the second edge of
+  // *_BIST_CLK on
   bit a_function_armed = 1'b0;
   logic a_function_mode = 1'b0;
   bit a_function_access = 1'b0;
   bit a_bist_armed = 1'b0;
   logic a_bist_mode = 1'b0;
   bit a_bist_access = 1'b0;
+  int a_bist_reset_edges = 0;
 
   always @(posedge A_CLK) begin
-    if (chip_reset_held() && (A_MEN !== 1'b0 || A_BIST_EN !== 1'b0))
-      $error("A_MEN or A_BIST_EN high at an edge of A_CLK while rst_n is low");
-    if (!chip_reset_held() && a_function_armed && A_BIST_EN !== a_function_mode && (A_MEN !== 1'b0 || a_function_access))
+    if (chip_reset_held() && A_MEN !== 1'b0)
+      $error("A_MEN high at an edge of A_CLK while rst_n is low");
+    if (a_function_armed && A_BIST_EN !== a_function_mode && (A_MEN !== 1'b0 || a_function_access))
       $error("A_MEN high in the cycle before or after A_BIST_EN changes (datasheet, operation tables)");
     if (a_function_armed && A_BIST_EN === 1'b0 && A_MEN !== 1'b0 && A_WEN !== 1'b0 && A_REN !== 1'b0)
       $error("A_REN high in a write cycle, a write-through that the design never uses");
@@ -98,9 +100,12 @@ module RM_IHPSG13_1P_1024x32_c2_bm_bist (
   end
 
   always @(posedge A_BIST_CLK) begin
-    if (chip_reset_held() && (A_BIST_EN !== 1'b0 || A_BIST_MEN !== 1'b0))
-      $error("A_BIST_EN or A_BIST_MEN high at an edge of A_BIST_CLK while rst_n is low");
-    if (!chip_reset_held() && a_bist_armed && A_BIST_EN !== a_bist_mode && (A_BIST_MEN !== 1'b0 || a_bist_access))
+    a_bist_reset_edges = chip_reset_held() ? a_bist_reset_edges + 1 : 0;
+    if (chip_reset_held() && A_BIST_MEN !== 1'b0)
+      $error("A_BIST_MEN high at an edge of A_BIST_CLK while rst_n is low");
+    if (a_bist_reset_edges >= 2 && A_BIST_EN !== 1'b0)
+      $error("A_BIST_EN high at the second or a later edge of A_BIST_CLK while rst_n is low");
+    if (a_bist_armed && A_BIST_EN !== a_bist_mode && (A_BIST_MEN !== 1'b0 || a_bist_access))
       $error("A_BIST_MEN high in the cycle before or after A_BIST_EN changes (datasheet, operation tables)");
     if (a_bist_armed && A_BIST_EN === 1'b1 && A_BIST_MEN !== 1'b0 && A_BIST_WEN !== 1'b0 && A_BIST_REN !== 1'b0)
       $error("A_BIST_REN high in a write cycle, a write-through that the design never uses");
