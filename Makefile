@@ -24,7 +24,7 @@ ORFS12 = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=12
 
 .PHONY: synth floorplan place place-timing ci-flow check-placed check-floorplan clean-flow
-.PHONY: cts route finish layout cts-timing route-timing eco eco2 eco3 eco4 eco5 eco-edit eco-parasitics grt-probe layer-rc
+.PHONY: cts route finish layout cts-timing route-timing eco eco-edit eco-parasitics grt-probe layer-rc
 
 synth:
 	$(ORFS) synth
@@ -113,59 +113,13 @@ eco-edit: eco-parasitics
 	  $(if $(ECO_CLOCK_EDITS_FILE),ECO_CLOCK_EDITS_FILE=$(ECO_CLOCK_EDITS_FILE)) \
 	  $(if $(ECO_MACRO_SLEW_NEAR),ECO_MACRO_SLEW_NEAR=$(ECO_MACRO_SLEW_NEAR))
 
+# the change stage's lists for this layout: hold pins (flow/eco_hold_pins.tcl),
+# a clock move (flow/eco_clock.tcl), and the drivers of SRAM inputs within
+# about 10% of their slew limit (0.5952 ns at the slow corner)
 eco:
-	test -f $(ECO_RESULTS)/5_route.odb || $(MAKE) eco-edit
+	test -f $(ECO_RESULTS)/5_route.odb || $(MAKE) eco-edit \
+	  ECO_CLOCK_EDITS_FILE=$(CURDIR)/flow/eco_clock.tcl ECO_MACRO_SLEW_NEAR=0.54
 	$(MAKE) finish FLOW_VARIANT=$(ECO_VARIANT)
-
-# a second round on the first round's database and sign-off's extraction
-# of it, for what the first round's own changes left (flow/eco2_hold_pins.tcl)
-ECO2_VARIANT = eco2
-ECO2_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/dsc_chip/$(ECO2_VARIANT)
-
-eco2:
-	test -f $(ECO_RESULTS)/6_final.odb || $(MAKE) eco
-	test -f $(ECO2_RESULTS)/5_route.odb || $(MAKE) eco-edit FLOW_VARIANT=$(ECO_VARIANT) ECO_VARIANT=$(ECO2_VARIANT) \
-	  ECO_SIGNOFF_OUT=build/signoff/eco2_input ECO_HOLD_PINS_FILE=$(CURDIR)/flow/eco2_hold_pins.tcl ECO_STAGE_DELAY_3=0.25
-	$(MAKE) finish FLOW_VARIANT=$(ECO2_VARIANT)
-
-# a third round on the second round's database and sign-off's extraction
-# of it: one delay cell for the one hold endpoint that the second round
-# left (flow/eco3_hold_pins.tcl)
-ECO3_VARIANT = eco3
-ECO3_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/dsc_chip/$(ECO3_VARIANT)
-
-eco3:
-	test -f $(ECO2_RESULTS)/6_final.odb || $(MAKE) eco2
-	test -f $(ECO3_RESULTS)/5_route.odb || $(MAKE) eco-edit FLOW_VARIANT=$(ECO2_VARIANT) ECO_VARIANT=$(ECO3_VARIANT) \
-	  ECO_SIGNOFF_OUT=build/signoff/eco3_input ECO_HOLD_PINS_FILE=$(CURDIR)/flow/eco3_hold_pins.tcl ECO_STAGE_DELAY_3=0.25
-	$(MAKE) finish FLOW_VARIANT=$(ECO3_VARIANT)
-
-# a fourth round on the third round's database and sign-off's extraction
-# of it: the ring clock multiplexer's core_clk input moves to the pad's
-# net (flow/eco4_clock.tcl), and SRAM inputs within about 10% of their
-# slew limit (0.5952 ns at the slow corner) are mended with the violators
-ECO4_VARIANT = eco4
-ECO4_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/dsc_chip/$(ECO4_VARIANT)
-
-eco4:
-	test -f $(ECO3_RESULTS)/6_final.odb || $(MAKE) eco3
-	test -f $(ECO4_RESULTS)/5_route.odb || $(MAKE) eco-edit FLOW_VARIANT=$(ECO3_VARIANT) ECO_VARIANT=$(ECO4_VARIANT) \
-	  ECO_SIGNOFF_OUT=build/signoff/eco4_input ECO_HOLD_PINS_FILE=$(CURDIR)/flow/eco4_hold_pins.tcl ECO_STAGE_DELAY_3=0.25 \
-	  ECO_CLOCK_EDITS_FILE=$(CURDIR)/flow/eco4_clock.tcl ECO_MACRO_SLEW_NEAR=0.54
-	$(MAKE) finish FLOW_VARIANT=$(ECO4_VARIANT)
-
-# a fifth round on the fourth round's database and sign-off's extraction
-# of it: clock tree edits for the project's clock report (insertion and
-# skew over core_clk and div_clk, flow/eco5_clock.tcl)
-ECO5_VARIANT = eco5
-ECO5_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/dsc_chip/$(ECO5_VARIANT)
-
-eco5:
-	test -f $(ECO4_RESULTS)/6_final.odb || $(MAKE) eco4
-	test -f $(ECO5_RESULTS)/5_route.odb || $(MAKE) eco-edit FLOW_VARIANT=$(ECO4_VARIANT) ECO_VARIANT=$(ECO5_VARIANT) \
-	  ECO_SIGNOFF_OUT=build/signoff/eco5_input ECO_HOLD_PINS_FILE=$(CURDIR)/flow/eco5_hold_pins.tcl ECO_STAGE_DELAY_3=0.25 \
-	  ECO_CLOCK_EDITS_FILE=$(CURDIR)/flow/eco5_clock.tcl ECO_MACRO_SLEW_NEAR=0.54
-	$(MAKE) finish FLOW_VARIANT=$(ECO5_VARIANT)
 
 # setup slack at the slow corner in the modes that run the core at speed
 place-timing:
@@ -277,12 +231,12 @@ ci:
 cases:
 	python3 model/gen_cases.py
 
-# the whole run on the change stage's GDS (its fifth round, make eco5), then the project's
+# the whole run on the change stage's GDS (make eco), then the project's
 # own checks; each runs whatever the one before gave, and any failure
 # fails the target
 signoff:
-	test -f $(ECO5_RESULTS)/dsc_chip.gds || $(MAKE) eco5
-	$(MAKE) signoff-results FLOW_VARIANT=$(ECO5_VARIANT)
+	test -f $(ECO_RESULTS)/dsc_chip.gds || $(MAKE) eco
+	$(MAKE) signoff-results FLOW_VARIANT=$(ECO_VARIANT)
 
 # the same on one variant's results (FLOW_VARIANT)
 signoff-results:

@@ -12,10 +12,12 @@ resets, memory BIST control and status. Scan test shares the pixel and
 stream pins.
 
 The chip is not signed off. Figures that depend on the layout come from
-the whole sign-off run of the change stage's fifth round, the final
-database (the README names the run and its commit), unless a paragraph
-names an older run; the pad current split below is still the
-second pass's.
+the whole sign-off run of the fifth pass's fifth change round (the README
+names the run and its commit), unless a paragraph names an older run; the
+pad current split below is still the second pass's. That layout holds the
+BIST command register before the mend of the chip reset in a BIST run
+(specification, section Memory BIST); the layout of the mended RTL has no
+whole sign-off run yet, and its figures may differ.
 
 Die and pad ring
 ----------------
@@ -570,8 +572,8 @@ because the two modes differ only in what the ring starts.
 Open items
 ----------
 
-Sign-off's whole run of the change stage's fifth round, the final
-database, gives SIGNOFF PASS: setup and hold met in every mode at every
+Sign-off's whole run of the fifth pass's fifth change round gave SIGNOFF
+PASS: setup and hold met in every mode at every
 corner (+0.004 ns and +0.061 ns), electrical, clocks, DRC with the
 density rules, LVS, antennas, routing layers, the final netlist against
 the RTL, the gate-level bench with the memory BIST and its fault
@@ -579,12 +581,11 @@ injection on the final netlist, power (188.5 mW on the virus workload)
 and the static drop (VDD 12.3 mV, VSS 9.99 mV); the README names the run.
 Release 1.0 has not been recorded. An integrator must know:
 
-- Release 1.0 stands on a run of ``make signoff`` from a clean checkout,
-  which has not completed: the signed databases were built across
-  sessions on a post-route stage whose setup margin the committed flow
-  has since changed, so ``make`` from the committed files builds a
-  different routed database (the README and the run records say where
-  the two part). Its figures may differ from those above.
+- That layout holds the RTL before the mend of the chip reset in a BIST
+  run. The mended RTL has been laid out again and is not signed off: its
+  routed database misses setup, hold, clock and electrical limits before
+  the change stage, which is still being closed (the README gives the
+  figures).
 - The floorplan's utilization is 57.6% against the planned 53%.
 - The core pad currents of the second pass's drop solution fall about
   30% short of the power figure (section Supplies).

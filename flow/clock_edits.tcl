@@ -1,7 +1,7 @@
 # clock tree edits of the change stage (flow/eco.tcl), also read by the
 # project's clock report in its trial mode (scripts/clock_report.tcl with
 # CLOCK_TRIAL_EDITS), so that a trial applies the same edits as the stage.
-# The lists come from a clock edits file (flow/eco5_clock.tcl); ::dbu must
+# The lists come from a clock edits file (ECO_CLOCK_EDITS_FILE); ::dbu must
 # be set.
 # --- clock tree edits for insertion and skew -------------------------
 # Three kinds, each for a branch that the project's clock report reads

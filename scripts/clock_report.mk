@@ -10,9 +10,9 @@ clock-report:
 	SPEF_DIR=$(SPEF_DIR) scripts/clock_report.sh $(ODB) $(CLOCK_REPORT_DIR)
 
 # a trial of the change stage's clock edits on a routed database and its
-# SPEF, before the stage runs (CLOCK_TRIAL_EDITS=flow/eco5_clock.tcl)
+# SPEF, before the stage runs (CLOCK_TRIAL_EDITS=flow/eco_clock.tcl)
 CLOCK_TRIAL_DIR ?= build/clock_trial
-CLOCK_TRIAL_EDITS ?= flow/eco5_clock.tcl
+CLOCK_TRIAL_EDITS ?= flow/eco_clock.tcl
 
 .PHONY: clock-trial
 

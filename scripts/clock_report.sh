@@ -4,7 +4,7 @@
 # routed database is timed only with these
 # CLOCK_CORNERS narrows the corners (default: slow typ fast)
 # CLOCK_TRIAL_EDITS names a clock edits file of the change stage
-# (flow/eco5_clock.tcl): the report then reads a trial of those edits
+# (flow/eco_clock.tcl): the report then reads a trial of those edits
 # on the database, the changed nets on the placement estimate
 set -u -o pipefail
 

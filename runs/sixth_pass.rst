@@ -1,0 +1,132 @@
+Sixth pass: the mended BIST command register to GDS
+===================================================
+
+The RTL of ``7f20c71`` differs from the frozen RTL of the fifth pass
+(``0eb56bf``) in one place: in each memory wrapper's BIST command register
+the flip-flop that drives ``*_BIST_EN`` has no asynchronous reset and
+follows the controller's command, which the chip reset clears. A chip reset
+in the middle of a BIST run used to drop ``*_BIST_EN`` and the BIST
+operation enables at the same moment, so the edge before the change of
+``*_BIST_EN`` carried an operation, against the macros' datasheets
+(Operation Tables). Now the operation enables are low from the first edge
+after ``rst_n`` falls and ``*_BIST_EN`` from the second.
+
+The layout signed at ``7eef5d8`` holds the old register, and its databases
+were lost with the build folder, so the mended RTL was taken through the
+whole flow again from an empty build folder (``make finish``, variant
+``base``, 00:20 to 03:59 UTC on 2026-12-24, with the same thread counts as
+the fifth pass).
+
+Function
+--------
+
+The SRAM models' datasheet check around ``*_BIST_EN`` is again in force
+across ``rst_n``; before, a chip reset switched it off and put a weaker
+check in its place, which accepted the old register. ``test=reset_chip``
+now asserts ``rst_n`` at six drawn points of BIST runs (seed 1: background
+3 element 3 address 513; 2.38 cycles before and 1.24 after the rise of
+``*_BIST_EN``; background 2 element 0 address 243; 0.61 cycles before and
+0.26 after its fall) and ends with a whole clean run.
+
+=====================================  ==================================
+Run                                    Result
+=====================================  ==================================
+new bench, RTL before ``7f20c71``      FAIL at 360,517 ns, just after
+                                       reset 1: "B_BIST_MEN high in the
+                                       cycle before or after B_BIST_EN
+                                       changes", ``u_rate_buf_lo``
+old bench, restored models, old RTL    FAIL at 17,478 ns (the old single
+                                       reset point), same message
+new bench, ``7f20c71``                 pass (seeds 1, 2 and 3)
+``make function`` at ``2156037``       lock, design, bench 17 of 17,
+                                       coverage 99.72% lines and 98.77%
+                                       branches, mutants 29 of 30 and 19
+                                       of 20 (the same two survivors)
+``--only gatesim`` at ``2156037``      12 of 12 runs on the synthesized
+                                       netlist (354 s); the final
+                                       netlist's runs failed, since the
+                                       database did not exist yet
+=====================================  ==================================
+
+Three mutants of the wrapper were tried by hand on the new bench:
+``enable_q`` given back its reset in the 256-word wrappers alone fails at
+reset 4 (the old single reset point, at address 498, passes it); the
+operation enables without a reset fail the reset check; ``enable_q`` held
+through the reset fails it too. ``reset_chip`` grew from about 0.32 ms to
+2.9 ms of simulated time; the RTL bench takes 13.5 s for all runs.
+
+Flow
+----
+
+Synthesis gave 123,899 cells (the fifth pass 123,954), 1,654,862 um2 at
+the floorplan, 57.6%. Scan stitching made 16 chains of 606 or 607 flops
+(9,706). The stages, at the slow corner::
+
+    placement repair               setup -0.47 ns, hold +0.03 ns
+    tree, repair after (func)      setup -0.300 ns, hold +0.038 ns
+    tree, repair after (fast)      hold +0.100 ns in every mode
+    global route, before repair    setup -3.366 ns
+    global route, after repair     setup -1.040 ns (second repair)
+    detailed route                 0 violations, 8.37 m of wire
+    post-route setup session       -0.731 before, -1.026 after the design
+                                   repair, -0.569 ns after (296 cells
+                                   sized up, 594 endpoints)
+    post-route hold sessions       +0.150 ns fast, every mode
+    antennas after three rounds    0
+
+The global route had no overflow (25.8% of the resources in use). The
+post-route setup session ended 0.44 ns worse than the fifth pass's
+(-0.131 ns): its worst paths run from the quantizer's held choices and
+the history search's errors into the quantizer, on the same kind of long
+nets from weak gates that the change stage's first round mends.
+
+Sign-off on the routed database
+-------------------------------
+
+``signoff run --only parasitics,slack,clocks,electrical -D
+layout=5_route.odb -j 6`` (``build/signoff/eco_input``, whose SPEF the
+change stage reads)::
+
+    FAIL  slack   setup/func/slow  -0.49469 ns, held_over_choice[10] to
+                  left[59]; 206 of 20,392 endpoints miss, 17.62 ns in all
+                  hold/func/slow   -0.10391 ns, pix_data[24] to data_q[24]
+                  hold/shift/fast  -0.041087 ns, pix_data[6] to
+                  neighbours_held[40]/SCD
+    FAIL  clocks  port_skew/shift/slow/core_clk 1.7339 ns (at most 1.2),
+                  the ring's registers at 4.302 ns against a mean of 2.568
+                  slew/typ 545.16 ps (at most 150) on two pixel registers
+    FAIL  electrical  60 slew pins over at the slow corner (worst an
+                  input FIFO's tied A_BM[15], 3.623 ns against 0.5952),
+                  13 capacitance pins over (worst 435 fF against 300)
+
+The project's clock report on the same database and SPEF
+(``build/clock_report_base``): core_clk sinks from 2.453 to 3.345 ns at
+the slow corner, div_clk sinks at 3.070 to 3.076 ns, skew 0.893 ns against
+0.6 ns. The latest sinks are again the input FIFOs' read and BIST
+registers, 13 buffers deep; the causes are those that the fifth pass's
+fourth and fifth rounds mended (``runs/eco_fifth.rst``).
+
+The change stage's first round
+------------------------------
+
+Its lists for this layout: the two hold endpoints above
+(``flow/eco_hold_pins.tcl``), the ring multiplexer's core_clk input moved
+to the pad's net (``flow/eco_clock.tcl``, the cause of the port skew, as in
+the fifth pass's fourth round), and the drivers of SRAM inputs within
+about 10% of their slew limit (``ECO_MACRO_SLEW_NEAR``). The lists of the
+fifth pass's rounds name cells of that layout and stay in
+``flow/fifth_pass/``.
+
+The stage's own timer, on sign-off's SPEF (``make eco``)::
+
+    before                 setup -0.495 ns (206 endpoints)
+    after setup round 1    setup -0.235 ns (158), 22 buffers, 18 sized
+    after setup round 2    setup -0.229 ns (149), 5 buffers, 4 sized
+    after setup round 3    setup -0.222 ns (140), 2 buffers
+    electrical fixes       slew 109 to 23, capacitance 36 to 23: 66 tied
+                           pins joined to a neighbour, 12 drivers resized,
+                           8 buffered
+
+Its hold figure (-4.694 ns before and after the edits, one scene of its
+session) has not been traced; sign-off's hold misses on the same database
+are the two above.
