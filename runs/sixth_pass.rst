@@ -46,6 +46,14 @@ new bench, ``7f20c71``                 pass (seeds 1, 2 and 3)
                                        netlist (354 s); the final
                                        netlist's runs failed, since the
                                        database did not exist yet
+``--only gatesim`` at ``a84f3e2``      24 of 24 on the synthesized and
+                                       the flow's final netlist
+                                       (``base``, before the change
+                                       stage), 564 s
+``make xcheck`` at ``a84f3e2``         pass: 17,133 samples, no unknown,
+                                       1,536 of 1,536 stream words
+``make scan-flush`` on ``base``        pass: 16 chains, no memory enable
+                                       raised in the shift
 =====================================  ==================================
 
 Three mutants of the wrapper were tried by hand on the new bench:

@@ -12,97 +12,106 @@ specification.
 
 ![routed chip](runs/layout_routed.png)
 
-The change stage's fifth round's final database, the one signed (RTL of
-`0eb56bf`, flow of `7eef5d8`; `make runs/layout_routed.png FLOW_VARIANT=eco5`): pad ring,
+The fifth pass's signed database (RTL of `0eb56bf`, flow of `7eef5d8`;
+`make runs/layout_routed.png FLOW_VARIANT=eco5` at that commit): pad ring,
 ten SRAMs, the balance FIFOs and rate buffers stacked on the east side,
-57.6% utilization of the core at the floorplan.
+57.6% utilization of the core at the floorplan. The sixth pass has the
+same floorplan.
 
 ## Status
 
-Sign-off's whole run of the change stage's fifth round gives **SIGNOFF
-PASS** (`signoff run signoff/dsc_chip.toml -j 6 -D
-results=build/flow/results/ihp-sg13g2/dsc_chip/eco5 --record` at
-`7eef5d8`, `runs/eco_fifth.rst`): 29 checks pass, among them setup
-(+0.0044 ns) and hold (+0.0612 ns) in func, shift and bist at every
-corner, electrical, clocks, the final netlist against the RTL, DRC with
-the density rules (0 violations), LVS (24 of 24), the gate-level bench on
-the final netlist with the memory BIST and its fault injection (24 of
-24), power (188.5 mW) and IR drop (VDD 12.3 mV, VSS 9.98 mV).
-`runs/signoff.csv` holds its figures. The project's own checks pass on
-the same database: the clock report (insertion at most 3.019 ns, skew
-0.543, 0.408 and 0.319 ns at the slow, typical and fast corners), the
-scan flush, the four-state reset check and the density rules.
+**Not signed off.** The RTL of `7f20c71` mends the memory wrappers' BIST
+command register: a chip reset in the middle of a memory BIST run used to
+drop `*_BIST_EN` together with the BIST operation enables, so the edge
+before the change of `*_BIST_EN` carried an operation, which the macros'
+datasheets forbid. The SRAM models' datasheet check is in force across
+`rst_n` again, and `test=reset_chip` resets the chip at six drawn points
+of BIST runs; it fails on the old RTL and passes on the new one
+(`runs/sixth_pass.rst`).
 
-**Release 1.0 is not signed off and not recorded.** The signed databases
-were built across sessions, and the post-route setup session of the
-routed database under them ran with a setup margin of 0 ns before
-`9bf96c8` set it to 0.15 ns; `make` from the committed files therefore
-builds a different routed database, as the clean-checkout run shows
-(`runs/release.rst`: identical through detailed routing, different from
-the post-route setup repair on). That run has finished the flow to the
-routed GDS; its first change round was stopped unfinished at the end of
-a session, and its other rounds and whole run have not been made. Open
-items:
+The layout signed off earlier (the fifth pass's fifth change round, SIGNOFF
+PASS at `7eef5d8`, `runs/eco_fifth.rst`) holds the old register, so it is
+no longer the design. The table below gives its figures where it names
+that run; they are history. The mended RTL is in the sixth pass
+(`runs/sixth_pass.rst`), made by `make finish` from an empty build folder
+at `2156037`:
 
-- release 1.0: `make signoff` from a clean checkout, not complete
-  (`runs/release.rst`);
+- function (`make function` at `2156037`): bench 17 of 17, coverage
+  99.72% of lines and 98.77% of branches, mutants 29 of 30 and control 19
+  of 20; the gate-level bench passes all 24 runs, 12 on the synthesized
+  netlist and 12 on the final netlist of the flow before the change stage
+  (`signoff run --only gatesim`, 564 s);
+- sign-off's timing groups on the routed database before the change
+  stage: setup -0.495 ns (206 endpoints), hold -0.104 ns (func and bist)
+  and -0.041 ns (shift), port skew in shift 1.734 ns, clock slew 545 ps
+  on two registers at the typical corner, 60 SRAM input pins over their
+  slew limit and 13 nets over capacitance; the project's clock report
+  reads skew 0.893 ns at the slow corner;
+- the change stage's first round on it (`make eco`): ECO_ROUND_RESULT;
+- no whole sign-off run of the sixth pass has been made, so DRC, LVS, IR
+  drop, power and the final netlist's proofs are not known for it.
+
+Open items:
+
+- setup, hold, clocks and electrical on the sixth pass (pending rows
+  `dsc_chip:slack`, `dsc_chip:clocks`, `dsc_chip:electrical`) and the
+  project's clock report (`clock_report`), then a whole sign-off run;
+- release 1.0: `make signoff` from a clean checkout, not made
+  (`runs/release.rst` records the clean-checkout run of the fifth pass's
+  flow, which showed that its signed databases could not be rebuilt);
 - utilization at the floorplan: 57.6% against 53% (`floorplan_utilization`
   on the pending list);
 - sign-off's `rtl` check gave different results on the third and fourth
-  rounds' whole runs (4,000 of 9,754 registers differing, then a pass)
-  while it passes alone on each, and passed in the fifth round's whole
-  run; it stays as a `tool:` row;
+  rounds' whole runs of the fifth pass while it passed alone on each; it
+  stays as a `tool:` row;
 - the virus power's comparison with every other bench run stands on the
-  synthesized netlist; it has not been run on the final netlist with its
-  delays.
+  synthesized netlist of `0eb56bf`; it has not been run on a final
+  netlist with its delays, nor on the sixth pass.
 
-The fifth pass took the frozen RTL through the whole flow to a GDS
-(`runs/fifth_pass.rst`); a change stage on its routed database
-(`flow/eco.tcl`, `runs/eco_fifth.rst`) then mended the last violations on
-sign-off's own extraction, in five rounds, each on the one before:
-buffers and stronger cells on the failing paths' slow stages, driver
-fixes for each net over a limit, clock buffers for slow clock pins and
-hold delay cells (`make eco`); tied SRAM pins joined to a neighbour's tie
-net (`make eco2`); one delay cell for the last hold endpoint (`make
-eco3`); the ring clock multiplexer's core_clk input moved from two levels
-down the core tree to the pad's net, and the drivers of SRAM inputs near
-their slew limit mended (`make eco4`); and three clock tree edits for the
-project's clock report, which had read 3.526 ns of insertion and 1.050 ns
-of skew on the fourth round (`make eco5`, `flow/eco5_clock.tcl`, the
-database that `make signoff` signs): a buffer behind the div_clk test
-multiplexer, three input-FIFO leaf buffers one level up, and one clock
-buffer beside the div_clk reset synchronizer and `stream_valid`.
+The change stage (`flow/eco.tcl`, `make eco`) mends the last violations
+on the routed database at sign-off's own extraction: buffers and stronger
+cells on the failing paths' slow stages, driver fixes for each net over a
+limit or near an SRAM input's slew limit, tied SRAM pins joined to a
+neighbour's tie net, clock buffers for slow clock pins, clock pins moved
+to another clock net, clock tree edits, and hold delay cells. Its lists of
+hold pins and clock edits name cells of one layout: `flow/eco_hold_pins.tcl`
+and `flow/eco_clock.tcl` are the sixth pass's. The fifth pass's five rounds
+(`make eco` to `make eco5`) are kept in `flow/fifth_pass/`; the Makefile of
+`54b0996` runs them.
 
 The `rtl` check had failed since the fourth round of the loop because its
 comparison reads the input pads as black boxes: the hold of `scan_en = 0`
 at the port left the scan enables behind the pad free. The
 functional-mode hold now also names the scan flops' SCE pins.
 
+Figures that name the fifth round's whole run (`7eef5d8`) are of the
+fifth pass's layout, whose RTL is older than the mend.
+
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| core clock, setup at the slow corner | 9.434 ns; placed WNS within 5% (-0.47 ns) | met: +0.004396 ns (fifth round), +0.004345 ns (fourth round); first round -0.0146 ns (3 endpoints); fifth pass before the change stage -0.255 ns (184 of 20,394 endpoints), placed -0.251 ns. Fourth round of the loop: -2.860 ns. Serial loop (second pass): -4.854 ns | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); whole run of the fourth round (`62daa56`) | met |
-| other clocks and bounds, setup | met in every mode | met in every mode at every corner | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); `runs/timing_*.rst` | met |
-| hold | no violation in any mode or corner | met: +0.061152 ns (fifth round), +0.053737 ns (fourth round); second round -0.000244 ns on one endpoint, fifth pass -0.073 ns in shift | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); whole run of the fourth round (`62daa56`) | met |
-| electrical | Liberty's slew, capacitance and fanout | fifth round: 28 of 28 items pass (its first run, which moved a whole tree level, read fanout 9 against 8 on one clock buffer); third round: one SRAM input at 0.6571 ns against 0.5952 ns; fifth pass 32 slew and 8 capacitance misses | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); `runs/eco_fifth.rst` | met |
-| clock insertion and skew | 3.5 ns, 0.6 ns at every corner; leaf slew 150 ps; divider within 1.2 ns of the port registers in shift | project's clock report on the fifth round, over the core_clk and div_clk sinks together: insertion at most 3.019 ns (slow), skew 0.543 ns slow, 0.408 typical, 0.319 fast (fourth round: 3.526 ns and 1.050 ns at the slow corner). Sign-off's clocks check passes (port skew in shift 0.447 ns at the slow corner; the divider register listed as an offset register, since it is clocked at the root for the divided clock's insertion) | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); whole run of the fourth round (`62daa56`); `make clock-report` on the fifth round with that run's extraction (`build/clock_report_eco5`) | met |
-| scan chains | 16, balanced within one flop | 16 chains of 606 or 607 flops; flush passes, no memory enable raised in the shift | `make scan-flush` on the fifth round's final netlist | met |
+| core clock, setup at the slow corner | 9.434 ns; placed WNS within 5% (-0.47 ns) | met: +0.004396 ns (fifth round), +0.004345 ns (fourth round); first round -0.0146 ns (3 endpoints); fifth pass before the change stage -0.255 ns (184 of 20,394 endpoints), placed -0.251 ns. Fourth round of the loop: -2.860 ns. Serial loop (second pass): -4.854 ns | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); whole run of the fourth round (`62daa56`) | met on the fifth pass; open: sixth pass -0.495 ns before the change stage |
+| other clocks and bounds, setup | met in every mode | met in every mode at every corner | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); `runs/timing_*.rst` | met on the fifth pass; not run on the sixth |
+| hold | no violation in any mode or corner | met: +0.061152 ns (fifth round), +0.053737 ns (fourth round); second round -0.000244 ns on one endpoint, fifth pass -0.073 ns in shift | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); whole run of the fourth round (`62daa56`) | met on the fifth pass; open: sixth pass -0.104 ns before the change stage |
+| electrical | Liberty's slew, capacitance and fanout | fifth round: 28 of 28 items pass (its first run, which moved a whole tree level, read fanout 9 against 8 on one clock buffer); third round: one SRAM input at 0.6571 ns against 0.5952 ns; fifth pass 32 slew and 8 capacitance misses | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); `runs/eco_fifth.rst` | met on the fifth pass; open: sixth pass 60 slew and 13 capacitance pins over before the change stage |
+| clock insertion and skew | 3.5 ns, 0.6 ns at every corner; leaf slew 150 ps; divider within 1.2 ns of the port registers in shift | project's clock report on the fifth round, over the core_clk and div_clk sinks together: insertion at most 3.019 ns (slow), skew 0.543 ns slow, 0.408 typical, 0.319 fast (fourth round: 3.526 ns and 1.050 ns at the slow corner). Sign-off's clocks check passes (port skew in shift 0.447 ns at the slow corner; the divider register listed as an offset register, since it is clocked at the root for the divided clock's insertion) | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); whole run of the fourth round (`62daa56`); `make clock-report` on the fifth round with that run's extraction (`build/clock_report_eco5`) | met on the fifth pass; open: sixth pass skew 0.893 ns, port skew in shift 1.734 ns before the change stage |
+| scan chains | 16, balanced within one flop | 16 chains of 606 or 607 flops (both passes); flush passes on the sixth pass's final netlist before the change stage and on the fifth round's, no memory enable raised in the shift | `make scan-flush` on the sixth pass's `base` and the fifth round's final netlists | met |
 | engine rate | at most 2.0 core cycles a group | 2.000 | bench `test=throughput`, `0eb56bf` | met |
-| bench on RTL | every run bit-exact against the model | 17 of 17 items | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) | met |
-| gate-level bench, memory BIST on the final netlist | every run on the final netlist | 24 of 24: 12 runs on the synthesized and 12 on the final netlist, `test=bist` and `test=bist_fault` among them | sign-off's gatesim in the whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) | met |
-| equivalence, structure, crossings | proved, clean, listed | pass (equiv: 9,706 of 9,706 registers proved against the synthesized netlist) | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) | met |
+| bench on RTL | every run bit-exact against the model | 17 of 17 items, `test=reset_chip` with six chip resets in BIST runs | `make function` at `2156037` (`runs/sixth_pass.rst`) | met |
+| gate-level bench, memory BIST on the final netlist | every run on the final netlist | sixth pass: 24 of 24, 12 runs on the synthesized netlist and 12 on the flow's final netlist before the change stage (`--only gatesim` at `a84f3e2`). Fifth pass: 24 of 24, `test=bist` and `test=bist_fault` among them | sign-off's gatesim in the whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) | met on the fifth pass; met on the sixth before the change stage |
+| equivalence, structure, crossings | proved, clean, listed | pass (equiv: 9,706 of 9,706 registers proved against the synthesized netlist) | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) | met on the fifth pass; not run on the sixth |
 | final netlist against the RTL | matches | pass: 9,907 of 10,014 registers proved, 107 on 64 random runs of 20,000 cycles with no difference, 2,646 of 2,646 macro inputs. In the third round's whole run the same check read 4,000 of 9,754 registers as differing while it passed alone on that database. Cause of the earlier failures: the scan enables behind the black-box `scan_en` pad were free | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); `--only rtl` on the third round (`build/signoff/rtl_eco3`) | met; `tool:` row for the run-to-run difference |
-| coverage | 90% of lines and branches | lines 99.72%, branches 98.77% | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) | met |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30 (96.7%), control 19 of 20 (95%); the scan output tie and `line_cycles_toggle` survive, the second with no difference at the ports (`runs/function.rst`) | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) | met |
-| four-state reset check | no control output unknown after reset | passes on the synthesized netlist (17,133 samples, no unknown); Icarus cannot elaborate the frozen RTL itself | `make xcheck`, `0eb56bf` | met on the netlist |
+| coverage | 90% of lines and branches | lines 99.72%, branches 98.77% | `make function` at `2156037`; whole run of the fifth round (`7eef5d8`) | met |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30 (96.7%), control 19 of 20 (95%); the scan output tie and `line_cycles_toggle` survive, the second with no difference at the ports (`runs/function.rst`) | `make function` at `2156037`; whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) | met |
+| four-state reset check | no control output unknown after reset | passes on the sixth pass's synthesized netlist (17,133 samples, no unknown, 1,536 of 1,536 stream words); Icarus cannot elaborate the RTL itself | `make xcheck` at `a84f3e2` | met on the netlist |
 | virus power above every bench run | workload at or above all | workload 139.148 mW, burst run 138.549 mW, throughput 132.843 mW, every other run below (synthesized netlist of `0eb56bf`, typical corner, no wire load); sign-off's power of the workload on the fifth round's final netlist with its parasitics 188.5 mW | `make power-compare FLOW_VARIANT=eco3` at `fd6d922`; sign-off's power in the whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) | met on the synthesized netlist; the routed netlist's comparison not run |
-| size | about 33,000 cells (estimate) | 123,954 cells in the synthesized netlist (116,093 logic cells, buffers and ties aside; plan 100,000) | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) (`size`) | size check passes; far over the estimate |
+| size | about 33,000 cells (estimate) | 123,899 cells in the sixth pass's synthesized netlist (fifth pass 123,954, of them 116,093 logic cells, buffers and ties aside; plan 100,000) | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) (`size`) | size check passes; far over the estimate |
 | utilization at floorplan | 53% | 57.6% in the frozen 2,315 um core | `make floorplan`, `0eb56bf` | open |
-| global route, detailed routing | no overflow; no violation | none; none (8.146 m of wire on the third round), and none after the change routing of each round | fifth pass; `runs/eco_fifth.rst` | met |
-| routing check | no violation, signals on Metal2 to Metal5 | pass (0 of 151,986 signal nets open, 0 violations, 0 nets above Metal5) | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) | met |
-| antennas | none | none | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) | met |
-| static IR drop | 19.2 mV (1.6%) per rail at virus power; 24 mV at 1.25 times it | fifth round at 188.5 mW: VDD 12.3 mV (1.025%), VSS 9.98 mV (0.832%). At 1.25 times the core's power (186.51 mW, pads aside): VDD 15.38 mV after and 18.32 mV before the hot-spot straps, VSS 12.48 and 14.63 mV (`runs/ir_eco5_*.png`) | sign-off's ir in the whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); `make ir-compare FLOW_VARIANT=eco5` | met |
-| LVS | clean | 24 of 24 | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) | met |
-| DRC | clean, with the kit's density rules | clean: 863 KLayout rules with the density deck, 0 violations (1,045 markers inside the kit's black-box pad cells, where a bond pad meets its I/O cell, not counted) | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) | met |
+| global route, detailed routing | no overflow; no violation | sixth pass: no overflow (25.8% of the resources), 0 violations after detailed routing (8.37 m of wire) and after the post-route change routing; fifth pass: the same, and none after the change routing of each round | `runs/sixth_pass.rst`; fifth pass; `runs/eco_fifth.rst` | met |
+| routing check | no violation, signals on Metal2 to Metal5 | pass (0 of 151,986 signal nets open, 0 violations, 0 nets above Metal5) | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) | met on the fifth pass; not run on the sixth |
+| antennas | none | none | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) | met on the fifth pass; not run on the sixth |
+| static IR drop | 19.2 mV (1.6%) per rail at virus power; 24 mV at 1.25 times it | fifth round at 188.5 mW: VDD 12.3 mV (1.025%), VSS 9.98 mV (0.832%). At 1.25 times the core's power (186.51 mW, pads aside): VDD 15.38 mV after and 18.32 mV before the hot-spot straps, VSS 12.48 and 14.63 mV (`runs/ir_eco5_*.png`) | sign-off's ir in the whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); `make ir-compare FLOW_VARIANT=eco5` | met on the fifth pass; not run on the sixth |
+| LVS | clean | 24 of 24 | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) | met on the fifth pass; not run on the sixth |
+| DRC | clean, with the kit's density rules | clean: 863 KLayout rules with the density deck, 0 violations (1,045 markers inside the kit's black-box pad cells, where a bond pad meets its I/O cell, not counted) | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) | met on the fifth pass; not run on the sixth |
 
 The pending list holds each open item with its figures and the attempts
 made; `runs/index.rst` lists every run and record.
@@ -129,10 +138,10 @@ Weaknesses found and not yet mended:
   net, which the flow before it does not do.
 - The project's post-route sessions read setup and hold about 0.1 ns
   better than sign-off's extraction; both sessions now keep a margin for
-  it. The signed databases were routed before the setup session's margin
-  (0.15 ns, `9bf96c8`) was set, so `make` from the committed files builds
-  another routed database than the signed one; only the clean-checkout
-  run, not yet complete, stands on the committed flow (`runs/release.rst`).
+  it. The fifth pass's signed databases were routed before the setup
+  session's margin (0.15 ns, `9bf96c8`) was set, so `make` could not
+  rebuild them (`runs/release.rst`); the sixth pass was made by `make`
+  from an empty build folder with the margin in place.
 - The fitted layer capacitance comes from one routed database and leaves
   11% of the total capacitance as absolute error per net.
 - Icarus cannot elaborate the frozen RTL (`dsc_ich`, `dsc_history_select`),
@@ -153,8 +162,8 @@ Weaknesses found and not yet mended:
   `line_cycles_toggle` never reset, which no test at the ports can tell
   apart (`runs/function.rst`).
 - The whole flow, the change rounds and the whole sign-off run together
-  take longer than one working session (the clean checkout took 3 hours
-  from synthesis to GDS, each change round about 40 minutes with its finish,
+  take longer than one working session (the sixth pass took 3 h 39 min
+  from synthesis to GDS from an empty build folder, each change round about 40 minutes with its finish,
   the whole sign-off run 1 h 45 min at `-j 6`), so `make signoff` from a
   clean checkout has not completed in one go. A whole run beside the
   change stage's sessions and another DRC was ended by the kernel's
@@ -168,15 +177,21 @@ Weaknesses found and not yet mended:
   cause is not removed.
 - Sign-off's `rtl` check reads the same database differently in a whole
   run and alone (a `tool:` row); the check alone stands in.
-- The fifth round's clock edits name cells of the clock tree that the
-  flow built for the signed chain (`flow/eco5_clock.tcl`); on another
-  routed database a name may be missing (the stage then stops) or the
-  branch may no longer be the late one, and its skew margin at the slow
-  corner is 57 ps.
+- The change stage's hold pins and clock edits name cells and pins of one
+  routed database; on another a name may be missing (the stage then
+  stops) or the branch may no longer be the late one. The fifth pass's
+  lists (`flow/fifth_pass/`) do not fit the sixth pass.
 - The clock tree builder left the input FIFOs' registers a level deeper
-  and the gearbox's tree 600 um from its registers; the fifth round
-  balances them by edits on the routed database, and the tree builder's
-  settings that caused them have not been changed.
+  on both passes (13 buffers, up to 3.345 ns on the sixth) and, on the
+  fifth, the gearbox's tree 600 um from its registers; the fifth pass's
+  fifth round balanced them by edits on the routed database, and the tree
+  builder's settings that cause them have not been changed.
+- The chip resets in BIST runs are checked at clock edges only, at six
+  points of one seed in sign-off's runs (other seeds by `+seed=N`), never
+  close to a clock edge and never with `core_clk` stopped while `rst_n` is
+  low, which the specification excludes; the four-state check's own
+  package never lowers `rst_n_low`, so the models' reset checks do not act
+  there (their datasheet check does).
 
 ## Hand-off
 
@@ -187,14 +202,15 @@ each corner and the SDC of each mode, from the final database and its whole
 sign-off run. `make ir-compare` draws the drop maps of both rails before and
 after the hot-spot straps, and `make timing-excerpts` writes the timing
 excerpts of every mode and corner. The integration guide is
-`doc/integration.rst`. From the fifth round's whole run: the timing
+`doc/integration.rst`. The views, excerpts and drop maps in the tree are
+of the fifth pass, whose RTL is older than the mend; none has been made of
+the sixth. From the fifth round's whole run: the timing
 excerpts (`runs/timing_func.rst`, `runs/timing_shift.rst`,
 `runs/timing_bist.rst`), and `make views FLOW_VARIANT=eco5`, which builds
 every view from its final database and that run's extraction
 (`build/views`); and `make ir-compare FLOW_VARIANT=eco5`, the drop maps
 before and after the hot-spot straps at 1.25 times the virus power
-(`runs/ir_eco5_*.png`). No whole run has been made from a clean
-checkout, so release 1.0 is not recorded.
+(`runs/ir_eco5_*.png`). Release 1.0 is not recorded.
 
 ## Tools
 
@@ -215,11 +231,11 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
 | `make route-timing` | the kit's extraction of the detailed route and setup and hold per path group in every mode at each corner alone, before any post-route change |
 | `make layer-rc` | fits the per-layer wire capacitance of the estimates to the kit's extraction of a detailed route (`LAYER_RC_ROUND`), into `flow/layer_rc.tcl`, which `LAYER_RC = fit` (the default) uses |
 | `make grt-probe` | the first global route of a variant's tree and its setup and hold at the slow corner, without repair, to judge a routing setting |
-| `make eco`, `make eco2`, `make eco3`, `make eco4`, `make eco5` | the change stage on the routed database (`flow/eco.tcl`), in five rounds, each a variant on the one before and on sign-off's extraction of it (`make eco-parasitics`): buffers and stronger cells on the failing paths' slow stages, a driver fix for each net over slew or capacitance (with `ECO_MACRO_SLEW_NEAR`, also for SRAM inputs near their limit), tied SRAM pins joined to a neighbour's tie net, clock buffers for pins over the slew limit, clock pins moved to another clock net and clock tree edits (a buffer behind a clock cell, pins one level up, a new branch; `ECO_CLOCK_EDITS_FILE`, `flow/clock_edits.tcl`), delay cells on the hold pins of `flow/eco*_hold_pins.tcl`; the changes routed from the existing wires, then the final report, GDS, seal ring and fill |
-| `make clock-trial` | the clock report with a change round's clock edits applied to a routed database (`CLOCK_TRIAL_EDITS`, default `flow/eco5_clock.tcl`), the changed nets on the placement estimate: a trial before the round |
+| `make eco` | the change stage on the routed database (`flow/eco.tcl`), a variant of its own on sign-off's extraction of the routed database (`make eco-parasitics`): buffers and stronger cells on the failing paths' slow stages, a driver fix for each net over slew or capacitance (with `ECO_MACRO_SLEW_NEAR`, also for SRAM inputs near their limit), tied SRAM pins joined to a neighbour's tie net, clock buffers for pins over the slew limit, clock pins moved to another clock net and clock tree edits (a buffer behind a clock cell, pins one level up, a new branch; `ECO_CLOCK_EDITS_FILE`, `flow/clock_edits.tcl`), delay cells on the hold pins of `flow/eco_hold_pins.tcl`; the changes routed from the existing wires, then the final report, GDS, seal ring and fill |
+| `make clock-trial` | the clock report with a change round's clock edits applied to a routed database (`CLOCK_TRIAL_EDITS`, default `flow/eco_clock.tcl`; clock pin moves are not tried), the changed nets on the placement estimate: a trial before the round |
 | `make scan-flush`, `make clock-report`, `make xcheck`, `make power-compare`, `make density GDS=...`, `make fill-rules GDS=...`, `make check-floorplan` | the project's own checks: scan flush through every chain with the memory enables watched, clock insertion and skew at every corner on sign-off's SPEF, four-state reset check in Icarus, virus power against every bench run, the kit's density, fill and grid rules, the floorplan and scan targets |
 | `make views`, `make ir-compare`, `make timing-excerpts` | the hand-off views, the drop maps before and after the hot-spot straps, the timing excerpts of the whole run |
-| `make signoff` | every level from a clean checkout through GDS and the five change rounds (`make eco5`), the whole `signoff run` of the fifth round's variant, then the project's checks, the views and the drop maps (`make signoff-results FLOW_VARIANT=... SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` runs the same on another variant, with `--record`) |
+| `make signoff` | every level from a clean checkout through GDS and the change stage (`make eco`), the whole `signoff run` of its variant, then the project's checks, the views and the drop maps (`make signoff-results FLOW_VARIANT=... SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` runs the same on another variant, with `--record`) |
 
 `build/` may be a link to a scratch folder; CI starts with it empty.
 
