@@ -24,7 +24,7 @@ ORFS12 = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=12
 
 .PHONY: synth floorplan place place-timing ci-flow check-placed check-floorplan clean-flow
-.PHONY: cts route finish layout cts-timing route-timing eco eco-edit eco-parasitics grt-probe layer-rc
+.PHONY: cts route finish layout cts-timing route-timing eco eco2 eco-edit eco-parasitics grt-probe layer-rc
 
 synth:
 	$(ORFS) synth
@@ -111,7 +111,8 @@ eco-edit: eco-parasitics
 	  ECO_ROUTE=$(ECO_ROUTE) ECO_OUT=$(ECO_OUT) ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
 	  $(if $(ECO_HOLD_PINS_FILE),ECO_HOLD_PINS_FILE=$(ECO_HOLD_PINS_FILE)) $(if $(ECO_STAGE_DELAY_3),ECO_STAGE_DELAY_3=$(ECO_STAGE_DELAY_3)) \
 	  $(if $(ECO_CLOCK_EDITS_FILE),ECO_CLOCK_EDITS_FILE=$(ECO_CLOCK_EDITS_FILE)) \
-	  $(if $(ECO_MACRO_SLEW_NEAR),ECO_MACRO_SLEW_NEAR=$(ECO_MACRO_SLEW_NEAR))
+	  $(if $(ECO_MACRO_SLEW_NEAR),ECO_MACRO_SLEW_NEAR=$(ECO_MACRO_SLEW_NEAR)) \
+	  $(if $(ECO_NET_LENGTH),ECO_NET_LENGTH=$(ECO_NET_LENGTH))
 
 # the change stage's lists for this layout: hold pins (flow/eco_hold_pins.tcl),
 # a clock move (flow/eco_clock.tcl), and the drivers of SRAM inputs within
@@ -120,6 +121,20 @@ eco:
 	test -f $(ECO_RESULTS)/5_route.odb || $(MAKE) eco-edit \
 	  ECO_CLOCK_EDITS_FILE=$(CURDIR)/flow/eco_clock.tcl ECO_MACRO_SLEW_NEAR=0.54
 	$(MAKE) finish FLOW_VARIANT=$(ECO_VARIANT)
+
+# a second round on the first round's database and sign-off's extraction
+# of it, for setup: sign-off read weak gates on the failing paths with
+# slow stages on nets shorter than the first round's 100 um (a nand4_1 at
+# 0.88 ns on 54 fF), so a gate's stage is buffered from 40 um of net on
+ECO2_VARIANT = eco2
+ECO2_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/dsc_chip/$(ECO2_VARIANT)
+
+eco2:
+	test -f $(ECO_RESULTS)/6_final.odb || $(MAKE) eco
+	test -f $(ECO2_RESULTS)/5_route.odb || $(MAKE) eco-edit FLOW_VARIANT=$(ECO_VARIANT) ECO_VARIANT=$(ECO2_VARIANT) \
+	  ECO_SIGNOFF_OUT=build/signoff/eco2_input ECO_HOLD_PINS_FILE=$(CURDIR)/flow/eco2_hold_pins.tcl \
+	  ECO_NET_LENGTH=40 ECO_MACRO_SLEW_NEAR=0.54
+	$(MAKE) finish FLOW_VARIANT=$(ECO2_VARIANT)
 
 # setup slack at the slow corner in the modes that run the core at speed
 place-timing:

@@ -114,6 +114,23 @@ the slow corner, div_clk sinks at 3.070 to 3.076 ns, skew 0.893 ns against
 registers, 13 buffers deep; the causes are those that the fifth pass's
 fourth and fifth rounds mended (``runs/eco_fifth.rst``).
 
+The late core_clk sinks by leaf buffer, slow corner::
+
+    clkbuf_leaf_431, 432, 440, 443, 448   3.302 to 3.345 ns   all five
+                                          children of clkbuf_8_186__f
+    clkbuf_leaf_429, 430                  3.269 to 3.276 ns   under
+                                          clkbuf_8_174__f
+    input FIFO macros' clock buffers      3.004 and 3.043 ns
+    clkbuf_leaf_743, 748, 749, 750        3.009 to 3.016 ns
+
+For a skew of 0.6 ns the latest sink must come to about 3.05 ns. The fifth
+pass's remedy, moving leaves up to their grandparent's net, does not fit
+clkbuf_8_186__f's children here: all five are late, and its parent
+(clkbuf_6_46_0) drives five loads already, so moving them would give it
+nine against the fanout limit of 8. The div_clk sinks (3.070 to
+3.076 ns) would take the fifth pass's buffer behind the test
+multiplexer. No clock tree edit has been tried on this layout yet.
+
 The change stage's first round
 ------------------------------
 
@@ -138,3 +155,56 @@ The stage's own timer, on sign-off's SPEF (``make eco``)::
 Its hold figure (-4.694 ns before and after the edits, one scene of its
 session) has not been traced; sign-off's hold misses on the same database
 are the two above.
+
+The change routing ended with 0 violations and, after one antenna round,
+0 antenna nets.
+
+Sign-off's timing groups on the first round's routed database
+(``signoff run --only parasitics,slack,clocks,electrical -D results=.../eco
+-D layout=5_route.odb -j 6``, ``build/signoff/eco_timing``)::
+
+    OPEN  slack   setup/func/slow  -0.30177 ns, held_over_choice[10] to
+                  sym[35]; 262 of 20,392 endpoints miss, 23 ns in all
+                  hold met everywhere (+0.027326 ns)
+    PASS  clocks  27 of 27 (the pending row has nothing left under it)
+    OPEN  electrical  one pin: u_ss_fifo_co A_BIST_DIN[3] 0.6698 ns
+                  against 0.5952 at the slow corner
+
+=======================  ===============  ===============
+Figure                   before the stage first round
+=======================  ===============  ===============
+setup WNS, slow          -0.495 ns        -0.302 ns
+setup endpoints missing  206              262
+setup TNS                -17.62 ns        -23 ns
+hold WNS                 -0.104 ns        +0.027 ns
+port skew in shift       1.734 ns         within 1.2 ns
+slew pins over (slow)    60               1
+capacitance pins over    13               0
+=======================  ===============  ===============
+
+The stage's own timer had ended its setup rounds at -0.222 ns on 140
+endpoints; sign-off read the routed result 0.08 ns worse and on more
+endpoints, because the change routing lays again the changed nets and
+every net that reaches an SRAM pin. The worst path runs through a
+nand4_1 whose stage takes 0.88 ns on 54 fF, a net shorter than the 100 um
+from which the stage buffers a gate; on the five reported paths there are
+also three hold delay cells of the post-route hold session
+(dlygate4sd3_1, 0.78 to 0.98 ns each) and buffers of the tree's wire
+repair at 0.47 to 1.05 ns.
+
+The second round
+----------------
+
+``make eco2`` on the first round and sign-off's extraction of it, with no
+hold pins, and gate stages buffered from 40 um of net
+(``ECO_NET_LENGTH``). The stage's timer::
+
+    before                 setup -0.302 ns (262 endpoints)
+    after setup round 1    setup -0.219 ns (135)
+    after setup round 2    setup -0.188 ns (86)
+    after setup round 3    setup -0.185 ns (72)
+
+Buffering alone does not reach zero. The delay cells that the post-route
+hold session put on paths that now miss setup are the next cause to
+mend: each can take a shorter delay cell where the fast corner's hold
+slack allows it.

@@ -47,15 +47,21 @@ at `2156037`:
   on two registers at the typical corner, 60 SRAM input pins over their
   slew limit and 13 nets over capacitance; the project's clock report
   reads skew 0.893 ns at the slow corner;
-- the change stage's first round on it (`make eco`): ECO_ROUND_RESULT;
+- the change stage's first round on it (`make eco`, at `a84f3e2`), read by
+  the same groups: setup -0.302 ns (262 endpoints), hold met (+0.027 ns),
+  clocks 27 of 27 (the ring multiplexer's clock input moved to the pad's
+  net), one SRAM input over its slew limit (0.670 ns against 0.595 ns);
+- a second round for setup (`make eco2`) was started and is not read yet
+  (`runs/sixth_pass.rst`);
 - no whole sign-off run of the sixth pass has been made, so DRC, LVS, IR
   drop, power and the final netlist's proofs are not known for it.
 
 Open items:
 
-- setup, hold, clocks and electrical on the sixth pass (pending rows
-  `dsc_chip:slack`, `dsc_chip:clocks`, `dsc_chip:electrical`) and the
-  project's clock report (`clock_report`), then a whole sign-off run;
+- setup and one SRAM input's slew on the sixth pass (pending rows
+  `dsc_chip:slack`, `dsc_chip:electrical`) and the project's clock report
+  (`clock_report`, skew 0.893 ns before the change stage), then a whole
+  sign-off run;
 - release 1.0: `make signoff` from a clean checkout, not made
   (`runs/release.rst` records the clean-checkout run of the fifth pass's
   flow, which showed that its signed databases could not be rebuilt);
@@ -89,11 +95,11 @@ fifth pass's layout, whose RTL is older than the mend.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| core clock, setup at the slow corner | 9.434 ns; placed WNS within 5% (-0.47 ns) | met: +0.004396 ns (fifth round), +0.004345 ns (fourth round); first round -0.0146 ns (3 endpoints); fifth pass before the change stage -0.255 ns (184 of 20,394 endpoints), placed -0.251 ns. Fourth round of the loop: -2.860 ns. Serial loop (second pass): -4.854 ns | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); whole run of the fourth round (`62daa56`) | met on the fifth pass; open: sixth pass -0.495 ns before the change stage |
+| core clock, setup at the slow corner | 9.434 ns; placed WNS within 5% (-0.47 ns) | met: +0.004396 ns (fifth round), +0.004345 ns (fourth round); first round -0.0146 ns (3 endpoints); fifth pass before the change stage -0.255 ns (184 of 20,394 endpoints), placed -0.251 ns. Fourth round of the loop: -2.860 ns. Serial loop (second pass): -4.854 ns | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); whole run of the fourth round (`62daa56`) | met on the fifth pass; open on the sixth: -0.302 ns after the first change round, -0.495 ns before it |
 | other clocks and bounds, setup | met in every mode | met in every mode at every corner | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); `runs/timing_*.rst` | met on the fifth pass; not run on the sixth |
-| hold | no violation in any mode or corner | met: +0.061152 ns (fifth round), +0.053737 ns (fourth round); second round -0.000244 ns on one endpoint, fifth pass -0.073 ns in shift | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); whole run of the fourth round (`62daa56`) | met on the fifth pass; open: sixth pass -0.104 ns before the change stage |
-| electrical | Liberty's slew, capacitance and fanout | fifth round: 28 of 28 items pass (its first run, which moved a whole tree level, read fanout 9 against 8 on one clock buffer); third round: one SRAM input at 0.6571 ns against 0.5952 ns; fifth pass 32 slew and 8 capacitance misses | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); `runs/eco_fifth.rst` | met on the fifth pass; open: sixth pass 60 slew and 13 capacitance pins over before the change stage |
-| clock insertion and skew | 3.5 ns, 0.6 ns at every corner; leaf slew 150 ps; divider within 1.2 ns of the port registers in shift | project's clock report on the fifth round, over the core_clk and div_clk sinks together: insertion at most 3.019 ns (slow), skew 0.543 ns slow, 0.408 typical, 0.319 fast (fourth round: 3.526 ns and 1.050 ns at the slow corner). Sign-off's clocks check passes (port skew in shift 0.447 ns at the slow corner; the divider register listed as an offset register, since it is clocked at the root for the divided clock's insertion) | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); whole run of the fourth round (`62daa56`); `make clock-report` on the fifth round with that run's extraction (`build/clock_report_eco5`) | met on the fifth pass; open: sixth pass skew 0.893 ns, port skew in shift 1.734 ns before the change stage |
+| hold | no violation in any mode or corner | met: +0.061152 ns (fifth round), +0.053737 ns (fourth round); second round -0.000244 ns on one endpoint, fifth pass -0.073 ns in shift | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); whole run of the fourth round (`62daa56`) | met on the fifth pass; met on the sixth pass's first change round (+0.027 ns; -0.104 ns before it) in sign-off's timing groups |
+| electrical | Liberty's slew, capacitance and fanout | fifth round: 28 of 28 items pass (its first run, which moved a whole tree level, read fanout 9 against 8 on one clock buffer); third round: one SRAM input at 0.6571 ns against 0.5952 ns; fifth pass 32 slew and 8 capacitance misses | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); `runs/eco_fifth.rst` | met on the fifth pass; open on the sixth: one SRAM input at 0.670 ns against 0.595 ns after the first change round (60 slew and 13 capacitance pins before it) |
+| clock insertion and skew | 3.5 ns, 0.6 ns at every corner; leaf slew 150 ps; divider within 1.2 ns of the port registers in shift | project's clock report on the fifth round, over the core_clk and div_clk sinks together: insertion at most 3.019 ns (slow), skew 0.543 ns slow, 0.408 typical, 0.319 fast (fourth round: 3.526 ns and 1.050 ns at the slow corner). Sign-off's clocks check passes (port skew in shift 0.447 ns at the slow corner; the divider register listed as an offset register, since it is clocked at the root for the divided clock's insertion) | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); whole run of the fourth round (`62daa56`); `make clock-report` on the fifth round with that run's extraction (`build/clock_report_eco5`) | met on the fifth pass; sixth pass: sign-off's clocks check passes after the first change round (port skew in shift 1.734 ns before it); the project's clock report reads skew 0.893 ns before the change stage, open |
 | scan chains | 16, balanced within one flop | 16 chains of 606 or 607 flops (both passes); flush passes on the sixth pass's final netlist before the change stage and on the fifth round's, no memory enable raised in the shift | `make scan-flush` on the sixth pass's `base` and the fifth round's final netlists | met |
 | engine rate | at most 2.0 core cycles a group | 2.000 | bench `test=throughput`, `0eb56bf` | met |
 | bench on RTL | every run bit-exact against the model | 17 of 17 items, `test=reset_chip` with six chip resets in BIST runs | `make function` at `2156037` (`runs/sixth_pass.rst`) | met |
