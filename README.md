@@ -12,11 +12,10 @@ specification.
 
 ![routed chip](runs/layout_routed.png)
 
-The fifth pass's signed database (RTL of `0eb56bf`, flow of `7eef5d8`;
-`make runs/layout_routed.png FLOW_VARIANT=eco5` at that commit): pad ring,
-ten SRAMs, the balance FIFOs and rate buffers stacked on the east side,
-57.6% utilization of the core at the floorplan. The sixth pass has the
-same floorplan.
+The sixth pass's first change round (RTL of `7f20c71`, flow of `a84f3e2`;
+`make runs/layout_routed.png FLOW_VARIANT=eco`): pad ring, ten SRAMs, the
+balance FIFOs and rate buffers stacked on the east side, 57.6%
+utilization of the core at the floorplan. It is not signed off.
 
 ## Status
 
