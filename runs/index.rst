@@ -477,6 +477,24 @@ ideal clocks before the clock tree; area is standard-cell area.
      - not read
      - not run
      - not read
+   * - sixth pass (``base``, ``7f20c71`` to ``2156037``)
+     - ``7f20c71``
+     - ``make finish`` from an empty build folder (3 h 39 min), routed GDS; sign-off's timing groups on the routed database; gate-level bench 24 of 24, scan flush and four-state check pass
+     - -0.495 (sign-off)
+     - -17.6
+     - -0.104
+     - 0
+     - 0 (detailed routing)
+     - not read
+   * - sixth pass, change stage's first round (``eco``, ``a84f3e2``)
+     - ``7f20c71``
+     - hold pins, ring multiplexer's clock move, electrical fixes, change routing, GDS; sign-off's timing groups: clocks pass, hold met
+     - -0.302 (sign-off)
+     - -23
+     - +0.027
+     - 0
+     - 0 (change routing)
+     - not read
 
 Records: ``loop_trial.rst`` (where the loop's middle register goes, and why
 the loop misses), ``loop_trial_mmap.rst`` (the loop of the group prediction
@@ -499,4 +517,5 @@ with the fitted layer capacitance, the fill trial, the rtl check on the
 floorplan's netlist), ``eco_fifth.rst`` (the change stage on the fifth
 pass's routed database, its trials and five rounds, and the whole
 sign-off runs of the third, fourth and fifth rounds), ``release.rst``
-(the clean-checkout run of release 1.0).
+(the clean-checkout run of release 1.0), ``sixth_pass.rst`` (the mended
+BIST command register through the flow, and its change rounds).

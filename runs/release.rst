@@ -75,12 +75,14 @@ it wrote the variant's ``5_route.odb``; the variant's folder holds only
 the copied netlist, SDC and scan chains, so ``make eco`` starts the edit
 again from the existing extraction.
 
-Next
-----
+The release after the mend
+--------------------------
 
-``git pull`` the clone to the last commit, then ``make signoff
-SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record``, which runs the five change rounds
-on the existing ``base`` variant and then the whole run and the project's
-checks (the rounds about 4 hours, the whole run 1 h 35 min, alone for its
-35 GB); compare its figures with the README and correct
-every one that differs.
+The RTL changed at ``7f20c71`` (the BIST command register), so release 1.0
+can no longer stand on the fifth pass's layout, and this clone's run was
+not continued (its build folder was lost between sessions). The sixth
+pass (``runs/sixth_pass.rst``) was itself made by ``make finish`` from an
+empty build folder on the committed flow, so the databases that its
+change rounds and whole run sign will be rebuilt by ``make signoff`` from
+a clean checkout at the same thread counts. Release 1.0 is recorded only
+on such a run that gives SIGNOFF PASS and agrees with the README.
