@@ -192,6 +192,14 @@ also three hold delay cells of the post-route hold session
 (dlygate4sd3_1, 0.78 to 0.98 ns each) and buffers of the tree's wire
 repair at 0.47 to 1.05 ns.
 
+The project's clock report on the first round, with the same extraction
+(``build/clock_report_eco``)::
+
+    corner   insertion min / max (ns)   skew (ns)   result
+    slow     2.461 / 3.296              0.835       FAIL
+    typical  1.595 / 2.221              0.626       FAIL
+    fast     1.102 / 1.602              0.500       pass
+
 The second round
 ----------------
 
