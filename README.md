@@ -229,7 +229,7 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants under `signoff`, beside the flow through global placement (without the placer's timing and routability modes; the checks legalize in their own session), `signoff run --early` on that database, and the floorplan check; 12 minutes in a clean clone of `03b2633` on this machine (`.ci/run`, empty `HOME`, passed, with a change round of the release run beside it; about 10 minutes at `a9efbac` alone) |
+| `make ci` | the test command: lock, design, bench, coverage and mutants under `signoff`, beside the flow through global placement (without the placer's timing and routability modes; the checks legalize in their own session), `signoff run --early` on that database, and the floorplan check; 11 min 44 s in a clean clone of `86df968` on this machine (`.ci/run`, empty `HOME`, passed, with a change round beside it) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make loop-trial` | the loop's synthesized trial at the slow corner, unplaced, with the history and the setup paths |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow, each stage restarting from the saved database of the one before, in `build/flow/`; `route` ends with the post-route repair (`scripts/post_route.mk`), `finish` with the seal ring and fill in `dsc_chip.gds` |
