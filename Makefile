@@ -246,12 +246,12 @@ ci:
 cases:
 	python3 model/gen_cases.py
 
-# the whole run on the change stage's GDS (make eco), then the project's
-# own checks; each runs whatever the one before gave, and any failure
-# fails the target
+# the whole run on the change stage's GDS (its second round, make eco2),
+# then the project's own checks; each runs whatever the one before gave,
+# and any failure fails the target
 signoff:
-	test -f $(ECO_RESULTS)/dsc_chip.gds || $(MAKE) eco
-	$(MAKE) signoff-results FLOW_VARIANT=$(ECO_VARIANT)
+	test -f $(ECO2_RESULTS)/dsc_chip.gds || $(MAKE) eco2
+	$(MAKE) signoff-results FLOW_VARIANT=$(ECO2_VARIANT)
 
 # the same on one variant's results (FLOW_VARIANT)
 signoff-results:

@@ -495,6 +495,15 @@ ideal clocks before the clock tree; area is standard-cell area.
      - 0
      - 0 (change routing)
      - not read
+   * - sixth pass, change stage's second round (``eco2``, ``aaf9f6e``)
+     - ``7f20c71``
+     - gate stages buffered from 40 um of net, change routing; sign-off's timing groups: clocks and electrical pass, hold met
+     - -0.182 (sign-off)
+     - -3.35
+     - +0.027
+     - 0
+     - 0 (change routing)
+     - not read
 
 Records: ``loop_trial.rst`` (where the loop's middle register goes, and why
 the loop misses), ``loop_trial_mmap.rst`` (the loop of the group prediction

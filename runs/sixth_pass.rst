@@ -212,7 +212,32 @@ hold pins, and gate stages buffered from 40 um of net
     after setup round 2    setup -0.188 ns (86)
     after setup round 3    setup -0.185 ns (72)
 
-Buffering alone does not reach zero. The delay cells that the post-route
-hold session put on paths that now miss setup are the next cause to
-mend: each can take a shorter delay cell where the fast corner's hold
-slack allows it.
+Its electrical fixes buffered two drivers. The change routing ended with
+0 violations and 0 antenna nets. Sign-off's timing groups on the second
+round's routed database (``build/signoff/eco2_timing``)::
+
+    OPEN  slack   setup/func/slow  -0.182 ns, held_over_choice[43] to
+                  sym[35]; 68 of 20,392 endpoints miss, 3.347 ns in all
+                  hold met everywhere (+0.027377 ns)
+    PASS  clocks  27 of 27
+    electrical    28 of 28 items pass (the check failed only because the
+                  pending row had nothing left under it)
+
+=======================  ===============  ===============
+Figure                   first round      second round
+=======================  ===============  ===============
+setup WNS, slow          -0.302 ns        -0.182 ns
+setup endpoints missing  262              68
+setup TNS                -23 ns           -3.347 ns
+hold WNS                 +0.027 ns        +0.027 ns
+electrical items         25 of 28         28 of 28
+=======================  ===============  ===============
+
+The stage's timer and sign-off agree on this round (-0.185 and -0.182 ns).
+The worst path now has no stage above 0.33 ns: it is the quantizer's
+decision, a long chain of small gates, which buffering does not shorten.
+The next causes to mend are its gate sizes and the delay cells that the
+post-route hold session put on paths that now miss setup (each can take a
+shorter delay cell where the fast corner's hold slack allows). The
+project's clock report and the whole sign-off run have not been run on
+this round.

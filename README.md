@@ -50,15 +50,17 @@ at `2156037`:
   the same groups: setup -0.302 ns (262 endpoints), hold met (+0.027 ns),
   clocks 27 of 27 (the ring multiplexer's clock input moved to the pad's
   net), one SRAM input over its slew limit (0.670 ns against 0.595 ns);
-- a second round for setup (`make eco2`) was started and is not read yet
+- the second round (`make eco2`, at `aaf9f6e`: gate stages buffered from
+  40 um of net), read by the same groups: setup -0.182 ns (68
+  endpoints), hold met (+0.027 ns), clocks 27 of 27, electrical 28 of 28
   (`runs/sixth_pass.rst`);
 - no whole sign-off run of the sixth pass has been made, so DRC, LVS, IR
   drop, power and the final netlist's proofs are not known for it.
 
 Open items:
 
-- setup and one SRAM input's slew on the sixth pass (pending rows
-  `dsc_chip:slack`, `dsc_chip:electrical`) and the project's clock report
+- setup on the sixth pass (pending row `dsc_chip:slack`, -0.182 ns after
+  the second change round) and the project's clock report
   (`clock_report`, skew 0.835 ns at the slow and 0.626 ns at the typical
   corner after the first change round), then a whole sign-off run;
 - release 1.0: `make signoff` from a clean checkout, not made
@@ -94,10 +96,10 @@ fifth pass's layout, whose RTL is older than the mend.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| core clock, setup at the slow corner | 9.434 ns; placed WNS within 5% (-0.47 ns) | met: +0.004396 ns (fifth round), +0.004345 ns (fourth round); first round -0.0146 ns (3 endpoints); fifth pass before the change stage -0.255 ns (184 of 20,394 endpoints), placed -0.251 ns. Fourth round of the loop: -2.860 ns. Serial loop (second pass): -4.854 ns | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); whole run of the fourth round (`62daa56`) | met on the fifth pass; open on the sixth: -0.302 ns after the first change round, -0.495 ns before it |
+| core clock, setup at the slow corner | 9.434 ns; placed WNS within 5% (-0.47 ns) | met: +0.004396 ns (fifth round), +0.004345 ns (fourth round); first round -0.0146 ns (3 endpoints); fifth pass before the change stage -0.255 ns (184 of 20,394 endpoints), placed -0.251 ns. Fourth round of the loop: -2.860 ns. Serial loop (second pass): -4.854 ns | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); whole run of the fourth round (`62daa56`) | met on the fifth pass; open on the sixth: -0.182 ns (68 endpoints) after the second change round, -0.302 ns after the first, -0.495 ns before the stage |
 | other clocks and bounds, setup | met in every mode | met in every mode at every corner | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); `runs/timing_*.rst` | met on the fifth pass; not run on the sixth |
-| hold | no violation in any mode or corner | met: +0.061152 ns (fifth round), +0.053737 ns (fourth round); second round -0.000244 ns on one endpoint, fifth pass -0.073 ns in shift | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); whole run of the fourth round (`62daa56`) | met on the fifth pass; met on the sixth pass's first change round (+0.027 ns; -0.104 ns before it) in sign-off's timing groups |
-| electrical | Liberty's slew, capacitance and fanout | fifth round: 28 of 28 items pass (its first run, which moved a whole tree level, read fanout 9 against 8 on one clock buffer); third round: one SRAM input at 0.6571 ns against 0.5952 ns; fifth pass 32 slew and 8 capacitance misses | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); `runs/eco_fifth.rst` | met on the fifth pass; open on the sixth: one SRAM input at 0.670 ns against 0.595 ns after the first change round (60 slew and 13 capacitance pins before it) |
+| hold | no violation in any mode or corner | met: +0.061152 ns (fifth round), +0.053737 ns (fourth round); second round -0.000244 ns on one endpoint, fifth pass -0.073 ns in shift | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); whole run of the fourth round (`62daa56`) | met on the fifth pass; met on the sixth pass's first and second change rounds (+0.027 ns; -0.104 ns before the stage) in sign-off's timing groups |
+| electrical | Liberty's slew, capacitance and fanout | fifth round: 28 of 28 items pass (its first run, which moved a whole tree level, read fanout 9 against 8 on one clock buffer); third round: one SRAM input at 0.6571 ns against 0.5952 ns; fifth pass 32 slew and 8 capacitance misses | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); `runs/eco_fifth.rst` | met on the fifth pass; met on the sixth pass's second change round (28 of 28 in sign-off's timing groups; 60 slew and 13 capacitance pins before the stage) |
 | clock insertion and skew | 3.5 ns, 0.6 ns at every corner; leaf slew 150 ps; divider within 1.2 ns of the port registers in shift | project's clock report on the fifth round, over the core_clk and div_clk sinks together: insertion at most 3.019 ns (slow), skew 0.543 ns slow, 0.408 typical, 0.319 fast (fourth round: 3.526 ns and 1.050 ns at the slow corner). Sign-off's clocks check passes (port skew in shift 0.447 ns at the slow corner; the divider register listed as an offset register, since it is clocked at the root for the divided clock's insertion) | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); whole run of the fourth round (`62daa56`); `make clock-report` on the fifth round with that run's extraction (`build/clock_report_eco5`) | met on the fifth pass; sixth pass: sign-off's clocks check passes after the first change round (port skew in shift 1.734 ns before it); the project's clock report reads skew 0.835 ns (slow) and 0.626 ns (typical) after the first change round, open |
 | scan chains | 16, balanced within one flop | 16 chains of 606 or 607 flops (both passes); flush passes on the sixth pass's final netlist before the change stage and on the fifth round's, no memory enable raised in the shift | `make scan-flush` on the sixth pass's `base` and the fifth round's final netlists | met |
 | engine rate | at most 2.0 core cycles a group | 2.000 | bench `test=throughput`, `0eb56bf` | met |
@@ -236,11 +238,11 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
 | `make route-timing` | the kit's extraction of the detailed route and setup and hold per path group in every mode at each corner alone, before any post-route change |
 | `make layer-rc` | fits the per-layer wire capacitance of the estimates to the kit's extraction of a detailed route (`LAYER_RC_ROUND`), into `flow/layer_rc.tcl`, which `LAYER_RC = fit` (the default) uses |
 | `make grt-probe` | the first global route of a variant's tree and its setup and hold at the slow corner, without repair, to judge a routing setting |
-| `make eco` | the change stage on the routed database (`flow/eco.tcl`), a variant of its own on sign-off's extraction of the routed database (`make eco-parasitics`): buffers and stronger cells on the failing paths' slow stages, a driver fix for each net over slew or capacitance (with `ECO_MACRO_SLEW_NEAR`, also for SRAM inputs near their limit), tied SRAM pins joined to a neighbour's tie net, clock buffers for pins over the slew limit, clock pins moved to another clock net and clock tree edits (a buffer behind a clock cell, pins one level up, a new branch; `ECO_CLOCK_EDITS_FILE`, `flow/clock_edits.tcl`), delay cells on the hold pins of `flow/eco_hold_pins.tcl`; the changes routed from the existing wires, then the final report, GDS, seal ring and fill |
+| `make eco`, `make eco2` | the change stage on the routed database (`flow/eco.tcl`), in two rounds, each a variant on the one before and on sign-off's extraction of it (`make eco-parasitics`): buffers and stronger cells on the failing paths' slow stages, a driver fix for each net over slew or capacitance (with `ECO_MACRO_SLEW_NEAR`, also for SRAM inputs near their limit), tied SRAM pins joined to a neighbour's tie net, clock buffers for pins over the slew limit, clock pins moved to another clock net and clock tree edits (a buffer behind a clock cell, pins one level up, a new branch; `ECO_CLOCK_EDITS_FILE`, `flow/clock_edits.tcl`), delay cells on the hold pins of `flow/eco_hold_pins.tcl` (none in the second round, `flow/eco2_hold_pins.tcl`); the changes routed from the existing wires, then the final report, GDS, seal ring and fill |
 | `make clock-trial` | the clock report with a change round's clock edits applied to a routed database (`CLOCK_TRIAL_EDITS`, default `flow/eco_clock.tcl`; clock pin moves are not tried), the changed nets on the placement estimate: a trial before the round |
 | `make scan-flush`, `make clock-report`, `make xcheck`, `make power-compare`, `make density GDS=...`, `make fill-rules GDS=...`, `make check-floorplan` | the project's own checks: scan flush through every chain with the memory enables watched, clock insertion and skew at every corner on sign-off's SPEF, four-state reset check in Icarus, virus power against every bench run, the kit's density, fill and grid rules, the floorplan and scan targets |
 | `make views`, `make ir-compare`, `make timing-excerpts` | the hand-off views, the drop maps before and after the hot-spot straps, the timing excerpts of the whole run |
-| `make signoff` | every level from a clean checkout through GDS and the change stage (`make eco`), the whole `signoff run` of its variant, then the project's checks, the views and the drop maps (`make signoff-results FLOW_VARIANT=... SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` runs the same on another variant, with `--record`) |
+| `make signoff` | every level from a clean checkout through GDS and the change stage's two rounds (`make eco2`), the whole `signoff run` of the second round's variant, then the project's checks, the views and the drop maps (`make signoff-results FLOW_VARIANT=... SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` runs the same on another variant, with `--record`) |
 
 `build/` may be a link to a scratch folder; CI starts with it empty.
 
