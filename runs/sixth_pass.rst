@@ -239,5 +239,7 @@ decision, a long chain of small gates, which buffering does not shorten.
 The next causes to mend are its gate sizes and the delay cells that the
 post-route hold session put on paths that now miss setup (each can take a
 shorter delay cell where the fast corner's hold slack allows). The
-project's clock report and the whole sign-off run have not been run on
-this round.
+project's clock report on this round reads the first round's figures
+(``build/clock_report_eco2``: skew 0.835, 0.626 and 0.500 ns), since the
+round changed no clock net. The whole sign-off run has not been made on
+it.

@@ -62,7 +62,8 @@ Open items:
 - setup on the sixth pass (pending row `dsc_chip:slack`, -0.182 ns after
   the second change round) and the project's clock report
   (`clock_report`, skew 0.835 ns at the slow and 0.626 ns at the typical
-  corner after the first change round), then a whole sign-off run;
+  corner after the first and the second change round), then a whole
+  sign-off run;
 - release 1.0: `make signoff` from a clean checkout, not made
   (`runs/release.rst` records the clean-checkout run of the fifth pass's
   flow, which showed that its signed databases could not be rebuilt);
@@ -100,7 +101,7 @@ fifth pass's layout, whose RTL is older than the mend.
 | other clocks and bounds, setup | met in every mode | met in every mode at every corner | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); `runs/timing_*.rst` | met on the fifth pass; not run on the sixth |
 | hold | no violation in any mode or corner | met: +0.061152 ns (fifth round), +0.053737 ns (fourth round); second round -0.000244 ns on one endpoint, fifth pass -0.073 ns in shift | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); whole run of the fourth round (`62daa56`) | met on the fifth pass; met on the sixth pass's first and second change rounds (+0.027 ns; -0.104 ns before the stage) in sign-off's timing groups |
 | electrical | Liberty's slew, capacitance and fanout | fifth round: 28 of 28 items pass (its first run, which moved a whole tree level, read fanout 9 against 8 on one clock buffer); third round: one SRAM input at 0.6571 ns against 0.5952 ns; fifth pass 32 slew and 8 capacitance misses | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); `runs/eco_fifth.rst` | met on the fifth pass; met on the sixth pass's second change round (28 of 28 in sign-off's timing groups; 60 slew and 13 capacitance pins before the stage) |
-| clock insertion and skew | 3.5 ns, 0.6 ns at every corner; leaf slew 150 ps; divider within 1.2 ns of the port registers in shift | project's clock report on the fifth round, over the core_clk and div_clk sinks together: insertion at most 3.019 ns (slow), skew 0.543 ns slow, 0.408 typical, 0.319 fast (fourth round: 3.526 ns and 1.050 ns at the slow corner). Sign-off's clocks check passes (port skew in shift 0.447 ns at the slow corner; the divider register listed as an offset register, since it is clocked at the root for the divided clock's insertion) | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); whole run of the fourth round (`62daa56`); `make clock-report` on the fifth round with that run's extraction (`build/clock_report_eco5`) | met on the fifth pass; sixth pass: sign-off's clocks check passes after the first change round (port skew in shift 1.734 ns before it); the project's clock report reads skew 0.835 ns (slow) and 0.626 ns (typical) after the first change round, open |
+| clock insertion and skew | 3.5 ns, 0.6 ns at every corner; leaf slew 150 ps; divider within 1.2 ns of the port registers in shift | project's clock report on the fifth round, over the core_clk and div_clk sinks together: insertion at most 3.019 ns (slow), skew 0.543 ns slow, 0.408 typical, 0.319 fast (fourth round: 3.526 ns and 1.050 ns at the slow corner). Sign-off's clocks check passes (port skew in shift 0.447 ns at the slow corner; the divider register listed as an offset register, since it is clocked at the root for the divided clock's insertion) | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); whole run of the fourth round (`62daa56`); `make clock-report` on the fifth round with that run's extraction (`build/clock_report_eco5`) | met on the fifth pass; sixth pass: sign-off's clocks check passes after the first change round (port skew in shift 1.734 ns before it); the project's clock report reads skew 0.835 ns (slow) and 0.626 ns (typical) after the first and the second change round, open |
 | scan chains | 16, balanced within one flop | 16 chains of 606 or 607 flops (both passes); flush passes on the sixth pass's final netlist before the change stage and on the fifth round's, no memory enable raised in the shift | `make scan-flush` on the sixth pass's `base` and the fifth round's final netlists | met |
 | engine rate | at most 2.0 core cycles a group | 2.000 | bench `test=throughput`, `0eb56bf` | met |
 | bench on RTL | every run bit-exact against the model | 17 of 17 items, `test=reset_chip` with six chip resets in BIST runs | `make function` at `2156037` (`runs/sixth_pass.rst`) | met |
