@@ -33,7 +33,7 @@ PASS at `7eef5d8`, `runs/eco_fifth.rst`) holds the old register, so it is
 no longer the design. The table below gives its figures where it names
 that run; they are history. The mended RTL is in the sixth pass
 (`runs/sixth_pass.rst`), made by `make finish` from an empty build folder
-at `2156037`:
+at `7f20c71` (the flow's inputs are the same at `2156037`):
 
 - function (`make function` at `2156037`): bench 17 of 17, coverage
   99.72% of lines and 98.77% of branches, mutants 29 of 30 and control 19
@@ -82,8 +82,8 @@ cells on the failing paths' slow stages, driver fixes for each net over a
 limit or near an SRAM input's slew limit, tied SRAM pins joined to a
 neighbour's tie net, clock buffers for slow clock pins, clock pins moved
 to another clock net, clock tree edits, and hold delay cells. Its lists of
-hold pins and clock edits name cells of one layout: `flow/eco_hold_pins.tcl`
-and `flow/eco_clock.tcl` are the sixth pass's. The fifth pass's five rounds
+hold pins and clock edits name cells of one layout: `flow/eco_hold_pins.tcl`,
+`flow/eco_clock.tcl` and `flow/eco2_hold_pins.tcl` are the sixth pass's. The fifth pass's five rounds
 (`make eco` to `make eco5`) are kept in `flow/fifth_pass/`; the Makefile of
 `54b0996` runs them.
 
