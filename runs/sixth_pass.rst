@@ -243,3 +243,8 @@ project's clock report on this round reads the first round's figures
 (``build/clock_report_eco2``: skew 0.835, 0.626 and 0.500 ns), since the
 round changed no clock net. The whole sign-off run has not been made on
 it.
+
+A sign-off run of DRC and LVS alone on the second round (``--only drc,lvs
+-j 6``, ``build/signoff/eco2_physical``) was started at 05:29 UTC and
+stopped unfinished at 06:01 UTC at the end of the session; it gave no
+result.
