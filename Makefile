@@ -24,7 +24,7 @@ ORFS12 = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=12
 
 .PHONY: synth floorplan place place-timing ci-flow check-placed check-floorplan clean-flow
-.PHONY: cts route finish layout cts-timing route-timing eco eco2 eco-edit eco-parasitics grt-probe layer-rc
+.PHONY: cts route finish layout cts-timing route-timing eco eco2 eco3 eco-edit eco-parasitics grt-probe layer-rc
 
 synth:
 	$(ORFS) synth
@@ -112,7 +112,10 @@ eco-edit: eco-parasitics
 	  $(if $(ECO_HOLD_PINS_FILE),ECO_HOLD_PINS_FILE=$(ECO_HOLD_PINS_FILE)) $(if $(ECO_STAGE_DELAY_3),ECO_STAGE_DELAY_3=$(ECO_STAGE_DELAY_3)) \
 	  $(if $(ECO_CLOCK_EDITS_FILE),ECO_CLOCK_EDITS_FILE=$(ECO_CLOCK_EDITS_FILE)) \
 	  $(if $(ECO_MACRO_SLEW_NEAR),ECO_MACRO_SLEW_NEAR=$(ECO_MACRO_SLEW_NEAR)) \
-	  $(if $(ECO_NET_LENGTH),ECO_NET_LENGTH=$(ECO_NET_LENGTH))
+	  $(if $(ECO_NET_LENGTH),ECO_NET_LENGTH=$(ECO_NET_LENGTH)) \
+	  $(if $(ECO_STAGE_DELAY_4),ECO_STAGE_DELAY_4=$(ECO_STAGE_DELAY_4)) \
+	  $(if $(ECO_TRIAL),ECO_TRIAL=$(ECO_TRIAL)) \
+	  $(if $(ECO_SETUP_EDITS_FILE),ECO_SETUP_EDITS_FILE=$(ECO_SETUP_EDITS_FILE))
 
 # the change stage's lists for this layout: hold pins (flow/eco_hold_pins.tcl),
 # a clock move (flow/eco_clock.tcl), and the drivers of SRAM inputs within
@@ -135,6 +138,20 @@ eco2:
 	  ECO_SIGNOFF_OUT=build/signoff/eco2_input ECO_HOLD_PINS_FILE=$(CURDIR)/flow/eco2_hold_pins.tcl \
 	  ECO_NET_LENGTH=40 ECO_MACRO_SLEW_NEAR=0.54
 	$(MAKE) finish FLOW_VARIANT=$(ECO2_VARIANT)
+
+# a third round on the second round's database and sign-off's extraction
+# of it: clock tree edits for the clock report's skew (flow/eco3_clock.tcl)
+# and data path edits for setup (flow/eco3_setup.tcl)
+ECO3_VARIANT = eco3
+ECO3_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/dsc_chip/$(ECO3_VARIANT)
+
+eco3:
+	test -f $(ECO2_RESULTS)/6_final.odb || $(MAKE) eco2
+	test -f $(ECO3_RESULTS)/5_route.odb || $(MAKE) eco-edit FLOW_VARIANT=$(ECO2_VARIANT) ECO_VARIANT=$(ECO3_VARIANT) \
+	  ECO_SIGNOFF_OUT=build/signoff/eco3_input ECO_HOLD_PINS_FILE=$(CURDIR)/flow/eco3_hold_pins.tcl \
+	  ECO_NET_LENGTH=40 ECO_MACRO_SLEW_NEAR=0.54 ECO_CLOCK_EDITS_FILE=$(CURDIR)/flow/eco3_clock.tcl \
+	  ECO_SETUP_EDITS_FILE=$(CURDIR)/flow/eco3_setup.tcl
+	$(MAKE) finish FLOW_VARIANT=$(ECO3_VARIANT)
 
 # setup slack at the slow corner in the modes that run the core at speed
 place-timing:

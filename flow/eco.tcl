@@ -120,6 +120,61 @@ puts "eco clock moves: $moves"
 # --- clock tree edits for insertion and skew (flow/clock_edits.tcl) ---
 apply_clock_tree_edits
 
+# --- setup edits on the data path (ECO_SETUP_EDITS_FILE), before any
+# parasitics, for stages that the rounds below cannot mend:
+# - ::eco_setup_lifts {instance pin}: an input moves to the input net of
+#   the buffer that drives it, and that buffer, left without a load, goes
+# - ::eco_setup_moves {instance x_um y_um}: a cell moves to a new place
+#   (the placement then makes it legal)
+# Every net that an edit changes loses its wire and its sign-off
+# parasitics, as the clock edits' nets do
+set setup_edits 0
+if {[info exists ::env(ECO_SETUP_EDITS_FILE)]} {
+  source $::env(ECO_SETUP_EDITS_FILE)
+  foreach edit $::eco_setup_lifts {
+    lassign $edit inst_name pin
+    set iterm [eco_find_iterm $inst_name $pin]
+    set net [$iterm getNet]
+    set parent [[$net getFirstOutput] getInst]
+    if {![regexp {^sg13g2_buf_} [[$parent getMaster] getName]]} {
+      error "setup lift: [$parent getName] is no buffer"
+    }
+    set up [[eco_buffer_input $parent] getNet]
+    eco_reconnect $iterm $up
+    eco_changed_net $up
+    puts "eco setup lift: $inst_name/$pin from [$net getName] to [$up getName]"
+    drop_unloaded_buffers $net 1
+    incr setup_edits
+  }
+  foreach edit $::eco_setup_moves {
+    lassign $edit inst_name x y
+    set inst [eco_find_inst $inst_name]
+    lassign [$inst getLocation] old_x old_y
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    # no longer the cell that the placement keeps where it was
+    dict unset ::placed [$inst getName]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        eco_changed_net $net
+      }
+    }
+    puts [format "eco setup move: %s from (%.1f, %.1f) to (%.1f, %.1f) um" $inst_name \
+      [expr {double($old_x) / $dbu}] [expr {double($old_y) / $dbu}] $x $y]
+    incr setup_edits
+  }
+  set rerouted 0
+  dict for {name flag} $::eco_changed_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "eco setup edits: $setup_edits; $rerouted more nets routed again"
+}
+
 # sign-off's parasitics over the placement estimate, which the nets that
 # this stage makes keep
 estimate_parasitics -placement
@@ -152,6 +207,10 @@ proc eco_report {stage} {
     [count_violators max_slew] [count_violators max_capacitance] [count_violators max_fanout]]
 }
 eco_report before
+if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
+  report_checks -path_delay max -group_path_count 1 -sort_by_slack -format full_clock_expanded \
+    -fields {cap fanout slew} -digits 3
+}
 
 proc location_um {iterm} {
   lassign [$iterm getAvgXY] found x y
@@ -238,6 +297,10 @@ proc setup_round {round stage_delay} {
 setup_round 1 $::env(ECO_STAGE_DELAY)
 setup_round 2 $::env(ECO_STAGE_DELAY_2)
 setup_round 3 $::env(ECO_STAGE_DELAY_3)
+# a fourth round only where a round's settings ask for it
+if {[info exists ::env(ECO_STAGE_DELAY_4)]} {
+  setup_round 4 $::env(ECO_STAGE_DELAY_4)
+}
 
 # --- clock pins over the slew limit: a buffer half way to them ---------
 set over {}
@@ -520,6 +583,19 @@ dict for {name driver} $drivers {
 }
 puts "eco electrical: $joined tied pins joined to a neighbour, $resized drivers resized, $count buffered"
 eco_report "after the electrical fixes"
+
+# a trial (ECO_TRIAL=1) ends here, before placement and routing, with the
+# worst setup path at each corner in the log and no database written
+if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
+  foreach corner $::env(CORNERS) {
+    report_checks -path_delay max -group_path_count 1 -sort_by_slack -format full_clock_expanded \
+      -fields {cap fanout slew} -digits 3 -corner $corner
+  }
+  report_checks -path_delay max -group_path_count 30 -sort_by_slack -format end
+  report_checks -path_delay min -group_path_count 30 -sort_by_slack -format end
+  puts "eco trial: no database written"
+  exit
+}
 
 place_changed_cells
 eco_report "placed"
