@@ -24,7 +24,7 @@ ORFS12 = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=12
 
 .PHONY: synth floorplan place place-timing ci-flow check-placed check-floorplan clean-flow
-.PHONY: cts route finish layout cts-timing route-timing eco eco2 eco3 eco-edit eco-parasitics grt-probe layer-rc
+.PHONY: cts route finish layout cts-timing route-timing eco eco2 eco3 eco4 eco-edit eco-parasitics grt-probe layer-rc
 
 synth:
 	$(ORFS) synth
@@ -152,6 +152,19 @@ eco3:
 	  ECO_NET_LENGTH=40 ECO_MACRO_SLEW_NEAR=0.54 ECO_CLOCK_EDITS_FILE=$(CURDIR)/flow/eco3_clock.tcl \
 	  ECO_SETUP_EDITS_FILE=$(CURDIR)/flow/eco3_setup.tcl
 	$(MAKE) finish FLOW_VARIANT=$(ECO3_VARIANT)
+
+# a fourth round on the third round's database and sign-off's extraction
+# of it: data path edits for setup (flow/eco4_setup.tcl) and hold cells on
+# three SRAM BIST inputs (flow/eco4_hold_pins.tcl)
+ECO4_VARIANT = eco4
+ECO4_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/dsc_chip/$(ECO4_VARIANT)
+
+eco4:
+	test -f $(ECO3_RESULTS)/6_final.odb || $(MAKE) eco3
+	test -f $(ECO4_RESULTS)/5_route.odb || $(MAKE) eco-edit FLOW_VARIANT=$(ECO3_VARIANT) ECO_VARIANT=$(ECO4_VARIANT) \
+	  ECO_SIGNOFF_OUT=build/signoff/eco4_input ECO_HOLD_PINS_FILE=$(CURDIR)/flow/eco4_hold_pins.tcl \
+	  ECO_NET_LENGTH=40 ECO_MACRO_SLEW_NEAR=0.54 ECO_SETUP_EDITS_FILE=$(CURDIR)/flow/eco4_setup.tcl
+	$(MAKE) finish FLOW_VARIANT=$(ECO4_VARIANT)
 
 # setup slack at the slow corner in the modes that run the core at speed
 place-timing:

@@ -126,6 +126,8 @@ apply_clock_tree_edits
 #   the buffer that drives it, and that buffer, left without a load, goes
 # - ::eco_setup_moves {instance x_um y_um}: a cell moves to a new place
 #   (the placement then makes it legal)
+# - ::eco_setup_sizes {instance cell}: a cell takes another size of its
+#   kind (the placement then makes it legal), its nets keep their wires
 # Every net that an edit changes loses its wire and its sign-off
 # parasitics, as the clock edits' nets do
 set setup_edits 0
@@ -163,6 +165,22 @@ if {[info exists ::env(ECO_SETUP_EDITS_FILE)]} {
     puts [format "eco setup move: %s from (%.1f, %.1f) to (%.1f, %.1f) um" $inst_name \
       [expr {double($old_x) / $dbu}] [expr {double($old_y) / $dbu}] $x $y]
     incr setup_edits
+  }
+  if {[info exists ::eco_setup_sizes]} {
+    foreach edit $::eco_setup_sizes {
+      lassign $edit inst_name cell
+      set inst [eco_find_inst $inst_name]
+      set old_master [[$inst getMaster] getName]
+      set master [[ord::get_db] findMaster $cell]
+      if {$master eq "NULL"} {
+        error "setup size: no cell $cell"
+      }
+      if {![$inst swapMaster $master]} {
+        error "setup size: $inst_name cannot take $cell"
+      }
+      puts "eco setup size: $inst_name $old_master to $cell"
+      incr setup_edits
+    }
   }
   set rerouted 0
   dict for {name flag} $::eco_changed_nets {
