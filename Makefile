@@ -276,12 +276,12 @@ ci:
 cases:
 	python3 model/gen_cases.py
 
-# the whole run on the change stage's GDS (its second round, make eco2),
+# the whole run on the change stage's GDS (its fourth round, make eco4),
 # then the project's own checks; each runs whatever the one before gave,
 # and any failure fails the target
 signoff:
-	test -f $(ECO2_RESULTS)/dsc_chip.gds || $(MAKE) eco2
-	$(MAKE) signoff-results FLOW_VARIANT=$(ECO2_VARIANT)
+	test -f $(ECO4_RESULTS)/dsc_chip.gds || $(MAKE) eco4
+	$(MAKE) signoff-results FLOW_VARIANT=$(ECO4_VARIANT)
 
 # the same on one variant's results (FLOW_VARIANT)
 signoff-results:

@@ -248,3 +248,89 @@ A sign-off run of DRC and LVS alone on the second round (``--only drc,lvs
 -j 6``, ``build/signoff/eco2_physical``) was started at 05:29 UTC and
 stopped unfinished at 06:01 UTC at the end of the session; it gave no
 result.
+
+The whole sign-off run on the second round
+------------------------------------------
+
+``make signoff-results FLOW_VARIANT=eco2 SIGNOFF_JOBS=4
+SIGNOFF_FLAGS=--record`` was started at 06:14 UTC (session of 2026-12-24,
+second half). The sign-off command passed lock, design, size, structure,
+equiv, placement, crossings, antenna, bench (17 of 17), coverage, grid,
+power, parasitics, electrical (28 of 28), corners and ir (VDD worst 12.3
+mV, 1.02%; VSS 9.9 mV, 0.83%), and read slack open (-0.182 ns, the
+figure above). After 2 h 13 min it was killed by the kernel's
+out-of-memory killer (13.7 GB resident) while the third round's change
+stage and its trials shared the machine; drc, lvs and the groups after
+them gave no result and no record was written. Of the project's checks
+behind it, the scan flush passed (16 chains, no memory enable raised in
+the shift) and the clock report read the figures above; the rest were
+stopped. The lesson is the one of earlier passes: the whole run goes
+alone.
+
+The third round
+---------------
+
+Read on the second round's database with sign-off's extraction of it, at
+the slow corner in func:
+
+* All 833 failing paths (every path to each of the 68 failing endpoints)
+  start at 18 registers of the quantizer's third pixel and run through the
+  decision logic; every one passes ``u_decision/_6294_`` (a nor2_2 driving
+  42 fF to its buffer ``place49957``, 188 um away beside the loads: 0.268
+  and 0.222 ns) and a chain of a buf_2, a buf_8 and a buf_16 in a row on
+  the chosen value's select lines (0.16, 0.13 and 0.13 ns), which carries
+  them some 600 um west. A second chain of the same form follows
+  ``u_decision/_7165_``.
+* Gate sizing does not reach the decision's stages: a trial that sized up
+  every weak gate and buffer above 0.10 ns on the paths within 0.05 ns of
+  failing (131 cells) read -0.243 ns after its first pass and -0.182 ns
+  after its third, since the stronger cells load the stages before them;
+  one at a time, keeping a change only where the worst slack grew, found a
+  single buf_2 worth 0.008 ns before the session crashed. These trials and
+  the path listings above were one-off OpenROAD sessions on the database
+  and its SPEF, not kept in the repository; the stage's own trial mode
+  below is.
+* Moving the worst path's launch register one clock level up (to the
+  level-8 buffer's net, 0.13 ns earlier) gained 0.005 ns: the next
+  register's paths into the same endpoints were within that.
+* The clock report's skew: the input FIFOs' registers (3.25 to 3.30 ns)
+  under seven leaf buffers 230 to 290 um from their level-8 buffers, and
+  the div_clk sinks (3.08 ns) behind the test multiplexer, which drives the
+  gearbox tree's root over 0.195 pF with a 0.63 ns slew.
+
+The round's lists (``flow/eco3_clock.tcl``, ``flow/eco3_setup.tcl``; no
+hold pins): five leaf buffers move up one level within the fanout limit,
+a buf_16 goes behind the div_clk multiplexer, the buffer behind ``_6294_``
+moves next to it, and the buf_2 at the head of each select-line chain
+goes. ``make clock-trial`` with the clock list read skew 0.564 ns slow,
+0.441 typical, 0.367 fast; the stage's trial (``ECO_TRIAL=1``) read setup
++0.023 ns. ``make eco3``: the change routing ended with 0 violations and,
+after two antenna rounds, 0 antenna nets.
+
+Sign-off's timing groups on the third round's routed database
+(``signoff run --only parasitics,slack,clocks,electrical -D
+results=.../eco3 -j 4``, ``build/signoff/eco3_timing``)::
+
+    OPEN  slack   setup/func/slow  -0.081 ns, held_over_choice[19] to
+                  sym[35]; 9 of 20,392 endpoints miss, 0.196 ns in all
+                  hold met (+0.0002 ns, fast, an input FIFO's
+                  A_BIST_DIN[10])
+    PASS  clocks       27 of 27
+    PASS  electrical   28 of 28
+
+The project's clock report on it (``build/clock_report_eco3``, the same
+extraction)::
+
+    corner   insertion min / max (ns)   skew (ns)   result
+    slow     2.461 / 3.025              0.564       pass
+    typical  1.595 / 2.037              0.441       pass
+    fast     1.102 / 1.469              0.367       pass
+
+Sign-off read the routed round 0.10 ns below the stage's trial: the same
+stages of the decision logic near the moved buffer take 0.02 to 0.05 ns
+more each after the change routing. All 38 failing paths now pass
+``u_decision/place57524``, a buf_4 driving 306 fF over 514 um to one
+inverter (0.44 ns), which the stage's own rounds would have sized up had
+its trial not met before them, and a buf_2 and two buf_1 in a row. The
+hold margin on the FIFO's BIST inputs fell by the clock lift of their
+registers (their SRAM's clock did not move).
