@@ -504,6 +504,24 @@ ideal clocks before the clock tree; area is standard-cell area.
      - 0
      - 0 (change routing)
      - not read
+   * - sixth pass, change stage's third round (``eco3``, ``130185d``)
+     - ``7f20c71``
+     - clock tree edits (FIFO leaves up, buffer behind the div_clk multiplexer), data path edits, change routing; sign-off's timing groups: clocks and electrical pass, hold met; clock report passes
+     - -0.081 (sign-off)
+     - -0.196
+     - +0.0002
+     - 0
+     - 0 (change routing)
+     - not read
+   * - sixth pass, change stage's fourth round (``eco4``, ``3eb184d``)
+     - ``7f20c71``
+     - data path edits, three SRAM hold cells, change routing; sign-off's timing groups: slack, clocks and electrical pass
+     - +0.009 (sign-off)
+     - 0
+     - +0.027
+     - 0
+     - 0 (change routing)
+     - see ``sixth_pass.rst``
 
 Records: ``loop_trial.rst`` (where the loop's middle register goes, and why
 the loop misses), ``loop_trial_mmap.rst`` (the loop of the group prediction
@@ -527,4 +545,5 @@ floorplan's netlist), ``eco_fifth.rst`` (the change stage on the fifth
 pass's routed database, its trials and five rounds, and the whole
 sign-off runs of the third, fourth and fifth rounds), ``release.rst``
 (the clean-checkout run of release 1.0), ``sixth_pass.rst`` (the mended
-BIST command register through the flow, and its change rounds).
+BIST command register through the flow, its four change rounds and their
+trials, and the whole sign-off runs of the second and fourth rounds).

@@ -334,3 +334,46 @@ inverter (0.44 ns), which the stage's own rounds would have sized up had
 its trial not met before them, and a buf_2 and two buf_1 in a row. The
 hold margin on the FIFO's BIST inputs fell by the clock lift of their
 registers (their SRAM's clock did not move).
+
+The fourth round
+----------------
+
+``make eco4`` on the third round and sign-off's extraction of it
+(``flow/eco4_setup.tcl``, ``flow/eco4_hold_pins.tcl``): the 514 um buf_4
+takes a buf_16; four buffers in series go (two buf_1 before
+``u_decision/_4175_``, a buf_1 before ``u_quant/_06683_`` and the buf_8
+that the third round left between ``u_decision/_7113_`` and the select
+lines' buf_16); a fanout chain into the history search takes buf_8 for its
+two buf_2 and buf_4 for its four buf_1; the three SRAM BIST inputs under
+0.02 ns of hold get a delay cell (setup 7.2 ns or more on them). The
+stage's trials read -0.027, +0.043 and +0.059 ns as each family of paths
+was mended in turn (the comments of ``flow/eco4_setup.tcl``); its timer
+read +0.059 ns before and after placement. The change routing ended with
+0 violations and 0 antenna nets, with no antenna round.
+
+Sign-off's timing groups on the fourth round's routed database
+(``signoff run --only parasitics,slack,clocks,electrical -D
+results=.../eco4 -j 8``, ``build/signoff/eco4_timing``)::
+
+    slack   every item passes: setup +0.0088 ns (func and bist, slow,
+            held_under_choice[43] to sym[86]), hold +0.0274 ns (fast,
+            u_line_buf_y's A_BIST_ADDR[1]); the group failed only because
+            the pending row dsc_chip:slack had nothing left under it
+    PASS  clocks       27 of 27
+    PASS  electrical   28 of 28
+
+=======================  ===========  ===========  ===========
+Figure                   second       third        fourth
+=======================  ===========  ===========  ===========
+setup WNS, slow          -0.182 ns    -0.081 ns    +0.009 ns
+setup endpoints missing  68           9            0
+hold WNS                 +0.027 ns    +0.0002 ns   +0.027 ns
+clock report skew, slow  0.835 ns     0.564 ns     (no clock net
+                                                   changed)
+=======================  ===========  ===========  ===========
+
+The setup margin is 9 ps; the stage's timer read the round 0.05 ns better
+than sign-off did, as in the third round, by the change routing's detours
+near the changed cells. The pending rows ``dsc_chip:slack`` and
+``clock_report`` were removed, and ``make signoff`` now chains base, eco,
+eco2, eco3 and eco4 and signs the fourth round.

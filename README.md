@@ -82,8 +82,9 @@ cells on the failing paths' slow stages, driver fixes for each net over a
 limit or near an SRAM input's slew limit, tied SRAM pins joined to a
 neighbour's tie net, clock buffers for slow clock pins, clock pins moved
 to another clock net, clock tree edits, and hold delay cells. Its lists of
-hold pins and clock edits name cells of one layout: `flow/eco_hold_pins.tcl`,
-`flow/eco_clock.tcl` and `flow/eco2_hold_pins.tcl` are the sixth pass's. The fifth pass's five rounds
+hold pins, clock edits and data path edits name cells of one layout:
+`flow/eco_hold_pins.tcl`, `flow/eco_clock.tcl`, `flow/eco2_hold_pins.tcl`,
+`flow/eco3_*.tcl` and `flow/eco4_*.tcl` are the sixth pass's. The fifth pass's five rounds
 (`make eco` to `make eco5`) are kept in `flow/fifth_pass/`; the Makefile of
 `54b0996` runs them.
 
@@ -239,11 +240,11 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
 | `make route-timing` | the kit's extraction of the detailed route and setup and hold per path group in every mode at each corner alone, before any post-route change |
 | `make layer-rc` | fits the per-layer wire capacitance of the estimates to the kit's extraction of a detailed route (`LAYER_RC_ROUND`), into `flow/layer_rc.tcl`, which `LAYER_RC = fit` (the default) uses |
 | `make grt-probe` | the first global route of a variant's tree and its setup and hold at the slow corner, without repair, to judge a routing setting |
-| `make eco`, `make eco2` | the change stage on the routed database (`flow/eco.tcl`), in two rounds, each a variant on the one before and on sign-off's extraction of it (`make eco-parasitics`): buffers and stronger cells on the failing paths' slow stages, a driver fix for each net over slew or capacitance (with `ECO_MACRO_SLEW_NEAR`, also for SRAM inputs near their limit), tied SRAM pins joined to a neighbour's tie net, clock buffers for pins over the slew limit, clock pins moved to another clock net and clock tree edits (a buffer behind a clock cell, pins one level up, a new branch; `ECO_CLOCK_EDITS_FILE`, `flow/clock_edits.tcl`), delay cells on the hold pins of `flow/eco_hold_pins.tcl` (none in the second round, `flow/eco2_hold_pins.tcl`); the changes routed from the existing wires, then the final report, GDS, seal ring and fill |
-| `make clock-trial` | the clock report with a change round's clock edits applied to a routed database (`CLOCK_TRIAL_EDITS`, default `flow/eco_clock.tcl`; clock pin moves are not tried), the changed nets on the placement estimate: a trial before the round |
+| `make eco` to `make eco4` | the change stage on the routed database (`flow/eco.tcl`), in four rounds, each a variant on the one before and on sign-off's extraction of it (`make eco-parasitics`): buffers and stronger cells on the failing paths' slow stages, a driver fix for each net over slew or capacitance (with `ECO_MACRO_SLEW_NEAR`, also for SRAM inputs near their limit), tied SRAM pins joined to a neighbour's tie net, clock buffers for pins over the slew limit, clock pins moved to another clock net and clock tree edits (a buffer behind a clock cell, pins one level up, a new branch; `ECO_CLOCK_EDITS_FILE`, `flow/clock_edits.tcl`), data path edits (an input moved up past the buffer that drives it, a cell moved or resized; `ECO_SETUP_EDITS_FILE`, `flow/eco3_setup.tcl`, `flow/eco4_setup.tcl`), delay cells on the hold pins of each round's list (`flow/eco*_hold_pins.tcl`); with `ECO_TRIAL=1` the stage stops before placement with its worst paths in the log, a trial of a round; the changes routed from the existing wires, then the final report, GDS, seal ring and fill |
+| `make clock-trial` | the clock report with a change round's clock edits applied to a routed database (`CLOCK_TRIAL_EDITS`, default `flow/eco_clock.tcl`; clock pin moves are not tried, so pass a file of tree edits such as `flow/eco3_clock.tcl`), the changed nets on the placement estimate: a trial before the round |
 | `make scan-flush`, `make clock-report`, `make xcheck`, `make power-compare`, `make density GDS=...`, `make fill-rules GDS=...`, `make check-floorplan` | the project's own checks: scan flush through every chain with the memory enables watched, clock insertion and skew at every corner on sign-off's SPEF, four-state reset check in Icarus, virus power against every bench run, the kit's density, fill and grid rules, the floorplan and scan targets |
 | `make views`, `make ir-compare`, `make timing-excerpts` | the hand-off views, the drop maps before and after the hot-spot straps, the timing excerpts of the whole run |
-| `make signoff` | every level from a clean checkout through GDS and the change stage's two rounds (`make eco2`), the whole `signoff run` of the second round's variant, then the project's checks, the views and the drop maps (`make signoff-results FLOW_VARIANT=... SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` runs the same on another variant, with `--record`) |
+| `make signoff` | every level from a clean checkout through GDS and the change stage's four rounds (`make eco4`), the whole `signoff run` of the fourth round's variant, then the project's checks, the views and the drop maps (`make signoff-results FLOW_VARIANT=... SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` runs the same on another variant, with `--record`) |
 
 `build/` may be a link to a scratch folder; CI starts with it empty.
 
