@@ -12,69 +12,71 @@ specification.
 
 ![routed chip](runs/layout_routed.png)
 
-The sixth pass's first change round (RTL of `7f20c71`, flow of `a84f3e2`;
-`make runs/layout_routed.png FLOW_VARIANT=eco`): pad ring, ten SRAMs, the
+The sixth pass's fourth change round (RTL of `7f20c71`, flow of `3eb184d`;
+`make runs/layout_routed.png FLOW_VARIANT=eco4`): pad ring, ten SRAMs, the
 balance FIFOs and rate buffers stacked on the east side, 57.6%
-utilization of the core at the floorplan. It is not signed off.
+utilization of the core at the floorplan. This is the signed-off layout.
 
 ## Status
 
-**Not signed off.** The RTL of `7f20c71` mends the memory wrappers' BIST
-command register: a chip reset in the middle of a memory BIST run used to
-drop `*_BIST_EN` together with the BIST operation enables, so the edge
-before the change of `*_BIST_EN` carried an operation, which the macros'
-datasheets forbid. The SRAM models' datasheet check is in force across
-`rst_n` again, and `test=reset_chip` resets the chip at six drawn points
-of BIST runs; it fails on the old RTL and passes on the new one
-(`runs/sixth_pass.rst`).
+**SIGNOFF PASS** on the sixth pass's fourth change round: `make
+signoff-results FLOW_VARIANT=eco4 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`
+on the tree of `34a53f2`, 6,147 s for the sign-off command, 29 groups
+passed, frozen, rebuilt, levels, faults and record not applicable
+(`runs/signoff.csv`, `runs/sixth_pass.rst`). Every figure in this section
+and in the table below that names "the whole run of the fourth round"
+comes from that run.
 
-The layout signed off earlier (the fifth pass's fifth change round, SIGNOFF
-PASS at `7eef5d8`, `runs/eco_fifth.rst`) holds the old register, so it is
-no longer the design. The table below gives its figures where it names
-that run; they are history. The mended RTL is in the sixth pass
-(`runs/sixth_pass.rst`), made by `make finish` from an empty build folder
-at `7f20c71` (the flow's inputs are the same at `2156037`):
+The RTL of `7f20c71` mends the memory wrappers' BIST command register: a
+chip reset in the middle of a memory BIST run used to drop `*_BIST_EN`
+together with the BIST operation enables, so the edge before the change of
+`*_BIST_EN` carried an operation, which the macros' datasheets forbid. The
+SRAM models' datasheet check is in force across `rst_n` again, and
+`test=reset_chip` resets the chip at six drawn points of BIST runs; it
+fails on the old RTL and passes on the new one. The mended RTL was taken
+through the whole flow from an empty build folder (`make finish`, variant
+`base`) and then through four change rounds on the routed database:
 
-- function (`make function` at `2156037`): bench 17 of 17, coverage
-  99.72% of lines and 98.77% of branches, mutants 29 of 30 and control 19
-  of 20; the gate-level bench passes all 24 runs, 12 on the synthesized
-  netlist and 12 on the final netlist of the flow before the change stage
-  (`signoff run --only gatesim`, 564 s);
-- sign-off's timing groups on the routed database before the change
-  stage: setup -0.495 ns (206 endpoints), hold -0.104 ns (func and bist)
-  and -0.041 ns (shift), port skew in shift 1.734 ns, clock slew 545 ps
-  on two registers at the typical corner, 60 SRAM input pins over their
-  slew limit and 13 nets over capacitance; the project's clock report
-  reads skew 0.893 ns at the slow corner;
-- the change stage's first round on it (`make eco`, at `a84f3e2`), read by
-  the same groups: setup -0.302 ns (262 endpoints), hold met (+0.027 ns),
-  clocks 27 of 27 (the ring multiplexer's clock input moved to the pad's
-  net), one SRAM input over its slew limit (0.670 ns against 0.595 ns);
-- the second round (`make eco2`, at `aaf9f6e`: gate stages buffered from
-  40 um of net), read by the same groups: setup -0.182 ns (68
-  endpoints), hold met (+0.027 ns), clocks 27 of 27, electrical 28 of 28
-  (`runs/sixth_pass.rst`);
-- no whole sign-off run of the sixth pass has been made, so DRC, LVS, IR
-  drop, power and the final netlist's proofs are not known for it.
+| Round | What it changed | Sign-off's timing groups |
+|---|---|---|
+| before (`base`) | - | setup -0.495 ns (206 endpoints), hold -0.104 ns, port skew in shift 1.734 ns, 60 slew and 13 capacitance pins |
+| `make eco` | hold pins, ring multiplexer's clock input to the pad's net, electrical fixes | setup -0.302 ns (262), hold +0.027 ns, clocks and electrical pass but one pin |
+| `make eco2` | gate stages buffered from 40 um of net | setup -0.182 ns (68), hold +0.027 ns, clocks 27/27, electrical 28/28 |
+| `make eco3` | five FIFO leaf buffers one level up, a buffer behind the div_clk multiplexer, a buffer moved, two buffers dropped | setup -0.081 ns (9), hold +0.0002 ns; clock report skew 0.564 ns slow (0.835 before) |
+| `make eco4` | a long buffer sized up, four buffers dropped, a fanout chain sized up, three SRAM hold cells | setup +0.009 ns, hold +0.027 ns: met |
+
+From the whole run of the fourth round: setup +0.0088 ns and hold
++0.0274 ns over every mode and corner; DRC clean (863 KLayout rules with
+the density deck); LVS 24 of 24; routing 0 of 152,781 signal nets open, 0
+violations; static IR drop VDD 12.2 mV (1.02%), VSS 9.85 mV (0.82%) at
+189.6 mW; the final netlist against the RTL 9,907 of 10,014 registers
+proved and the rest on random runs with no difference; gate-level bench 24
+of 24; bench 17 of 17; mutants pass. The project's checks on the same
+database: clock report skew 0.564 ns slow, 0.441 ns typical, 0.367 ns fast
+(`build/clock_report_eco4`), scan flush and four-state check pass.
+
+The fifth pass's signed layout (`7eef5d8`, `runs/eco_fifth.rst`) holds the
+old register and is history.
 
 Open items:
 
-- setup on the sixth pass (pending row `dsc_chip:slack`, -0.182 ns after
-  the second change round) and the project's clock report
-  (`clock_report`, skew 0.835 ns at the slow and 0.626 ns at the typical
-  corner after the first and the second change round), then a whole
-  sign-off run;
 - release 1.0: `make signoff` from a clean checkout, not made
   (`runs/release.rst` records the clean-checkout run of the fifth pass's
-  flow, which showed that its signed databases could not be rebuilt);
+  flow); the sixth pass was made by `make` from an empty build folder,
+  but in several steps across one session with trials between them;
 - utilization at the floorplan: 57.6% against 53% (`floorplan_utilization`
   on the pending list);
 - sign-off's `rtl` check gave different results on the third and fourth
   rounds' whole runs of the fifth pass while it passed alone on each; it
-  stays as a `tool:` row;
-- the virus power's comparison with every other bench run stands on the
-  synthesized netlist of `0eb56bf`; it has not been run on a final
-  netlist with its delays, nor on the sixth pass.
+  passed in the whole run of the sixth pass's fourth round, and stays as
+  a `tool:` row until the difference is explained;
+- the virus power's comparison with every other bench run (`make
+  power-compare`) stands on the synthesized netlist of `0eb56bf`; on the
+  sixth pass it was started behind the whole run and stopped at the end
+  of the session (see `runs/sixth_pass.rst`);
+- the hand-off views, the timing excerpts and the drop maps in the tree
+  are of the fifth pass; none has been made of the sixth;
+- the setup margin of the signed layout is 9 ps at the slow corner.
 
 The change stage (`flow/eco.tcl`, `make eco`) mends the last violations
 on the routed database at sign-off's own extraction: buffers and stronger
