@@ -515,13 +515,13 @@ ideal clocks before the clock tree; area is standard-cell area.
      - not read
    * - sixth pass, change stage's fourth round (``eco4``, ``3eb184d``)
      - ``7f20c71``
-     - data path edits, three SRAM hold cells, change routing; sign-off's timing groups: slack, clocks and electrical pass
+     - data path edits, three SRAM hold cells, change routing, GDS; whole sign-off run with ``--record`` at ``34a53f2``: SIGNOFF PASS; project's clock report PASS (skew 0.564 ns slow)
      - +0.009 (sign-off)
      - 0
      - +0.027
      - 0
-     - 0 (change routing)
-     - see ``sixth_pass.rst``
+     - 0 (whole DRC deck with density)
+     - 2.006
 
 Records: ``loop_trial.rst`` (where the loop's middle register goes, and why
 the loop misses), ``loop_trial_mmap.rst`` (the loop of the group prediction

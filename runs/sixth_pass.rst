@@ -377,3 +377,58 @@ than sign-off did, as in the third round, by the change routing's detours
 near the changed cells. The pending rows ``dsc_chip:slack`` and
 ``clock_report`` were removed, and ``make signoff`` now chains base, eco,
 eco2, eco3 and eco4 and signs the fourth round.
+
+The whole sign-off run on the fourth round
+------------------------------------------
+
+``make signoff-results FLOW_VARIANT=eco4 SIGNOFF_JOBS=6
+SIGNOFF_FLAGS=--record`` on the tree of ``34a53f2``, alone on the machine,
+started at 09:02 UTC on 2026-12-24; the sign-off command took 6,147 s
+(its longest check, drc) and ended with **SIGNOFF PASS**: 29 groups pass,
+and frozen, rebuilt, levels, faults and record have nothing to judge. Its
+figures (``runs/signoff.csv``, ``build/signoff/dsc_chip/report.json``):
+
+======================  ===================================================
+Group                   Result
+======================  ===================================================
+slack                   63 of 63 items; setup +0.008766 ns (func and bist,
+                        slow, ``held_under_choice[43]`` to ``sym[86]``),
+                        hold +0.027389 ns (func and bist, fast,
+                        ``u_line_buf_y``'s BIST address); shift: setup
+                        23.6 ns, hold +0.0486 ns
+clocks, electrical      27 of 27, 28 of 28
+equiv                   9,706 of 9,706 registers and 2,646 of 2,646 macro
+                        inputs proved against the synthesized netlist
+rtl                     9,907 of 10,014 registers proved against the RTL,
+                        the other 107 with no difference in 64 random runs
+                        of 20,000 cycles; 2,646 of 2,646 macro inputs
+                        (4,463 s)
+bench, gatesim          17 of 17; 24 of 24
+coverage, mutants       lines 99.72%; 29 of 30, control 19 of 20 (the
+                        survivors named in ``function.rst``)
+routing                 0 of 152,781 signal nets open, 0 violations, 0
+                        shorts, 0 nets above Metal5
+antenna                 0 nets
+power                   189.6 mW, test=workload, typical corner, 100% of
+                        469,682 pins annotated
+ir                      VDD 12.2 mV (1.015%), VSS 9.85 mV (0.821%) against
+                        1.6%
+lvs                     24 of 24
+drc                     863 KLayout rules with the density deck, clean;
+                        1,045 markers inside the kit's black-box pad cells
+                        not counted
+======================  ===================================================
+
+The project's checks behind it on the same database: scan flush PASS (16
+chains), clock report PASS (``build/clock_report_eco4``: skew 0.564 ns
+slow, 0.441 ns typical, 0.367 ns fast, insertion at most 3.025 ns), the
+four-state reset check PASS. The virus power's comparison was still
+running when the session ended and gave no result; density, views and
+the IR comparison behind it did not run. They were run alone on the same
+database in the next session (below).
+
+The ``rtl`` check passed here as in the whole runs of the fifth pass's
+fourth and fifth rounds; its note read that nothing failed under the
+pending row ``dsc_chip:rtl``, and the row was removed. The third round of
+the fifth pass is still the only run in which the check read the same
+database differently; no cause was found.
