@@ -66,10 +66,6 @@ Open items:
   but in several steps across one session with trials between them;
 - utilization at the floorplan: 57.6% against 53% (`floorplan_utilization`
   on the pending list);
-- sign-off's `rtl` check gave different results on the third and fourth
-  rounds' whole runs of the fifth pass while it passed alone on each; it
-  passed in the whole run of the sixth pass's fourth round, and stays as
-  a `tool:` row until the difference is explained;
 - the virus power's comparison with every other bench run (`make
   power-compare`) stands on the synthesized netlist of `0eb56bf`; on the
   sixth pass it was started behind the whole run and stopped at the end
@@ -95,34 +91,35 @@ comparison reads the input pads as black boxes: the hold of `scan_en = 0`
 at the port left the scan enables behind the pad free. The
 functional-mode hold now also names the scan flops' SCE pins.
 
-Figures that name the fifth round's whole run (`7eef5d8`) are of the
-fifth pass's layout, whose RTL is older than the mend.
+Every figure below comes from the run that its row names; the fifth
+pass's figures (its signed layout at `7eef5d8`, `runs/eco_fifth.rst`) are
+history and appear only where a row says so.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| core clock, setup at the slow corner | 9.434 ns; placed WNS within 5% (-0.47 ns) | met: +0.004396 ns (fifth round), +0.004345 ns (fourth round); first round -0.0146 ns (3 endpoints); fifth pass before the change stage -0.255 ns (184 of 20,394 endpoints), placed -0.251 ns. Fourth round of the loop: -2.860 ns. Serial loop (second pass): -4.854 ns | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); whole run of the fourth round (`62daa56`) | met on the fifth pass; open on the sixth: -0.182 ns (68 endpoints) after the second change round, -0.302 ns after the first, -0.495 ns before the stage |
-| other clocks and bounds, setup | met in every mode | met in every mode at every corner | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); `runs/timing_*.rst` | met on the fifth pass; not run on the sixth |
-| hold | no violation in any mode or corner | met: +0.061152 ns (fifth round), +0.053737 ns (fourth round); second round -0.000244 ns on one endpoint, fifth pass -0.073 ns in shift | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); whole run of the fourth round (`62daa56`) | met on the fifth pass; met on the sixth pass's first and second change rounds (+0.027 ns; -0.104 ns before the stage) in sign-off's timing groups |
-| electrical | Liberty's slew, capacitance and fanout | fifth round: 28 of 28 items pass (its first run, which moved a whole tree level, read fanout 9 against 8 on one clock buffer); third round: one SRAM input at 0.6571 ns against 0.5952 ns; fifth pass 32 slew and 8 capacitance misses | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); `runs/eco_fifth.rst` | met on the fifth pass; met on the sixth pass's second change round (28 of 28 in sign-off's timing groups; 60 slew and 13 capacitance pins before the stage) |
-| clock insertion and skew | 3.5 ns, 0.6 ns at every corner; leaf slew 150 ps; divider within 1.2 ns of the port registers in shift | project's clock report on the fifth round, over the core_clk and div_clk sinks together: insertion at most 3.019 ns (slow), skew 0.543 ns slow, 0.408 typical, 0.319 fast (fourth round: 3.526 ns and 1.050 ns at the slow corner). Sign-off's clocks check passes (port skew in shift 0.447 ns at the slow corner; the divider register listed as an offset register, since it is clocked at the root for the divided clock's insertion) | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); whole run of the fourth round (`62daa56`); `make clock-report` on the fifth round with that run's extraction (`build/clock_report_eco5`) | met on the fifth pass; sixth pass: sign-off's clocks check passes after the first change round (port skew in shift 1.734 ns before it); the project's clock report reads skew 0.835 ns (slow) and 0.626 ns (typical) after the first and the second change round, open |
-| scan chains | 16, balanced within one flop | 16 chains of 606 or 607 flops (both passes); flush passes on the sixth pass's final netlist before the change stage and on the fifth round's, no memory enable raised in the shift | `make scan-flush` on the sixth pass's `base` and the fifth round's final netlists | met |
-| engine rate | at most 2.0 core cycles a group | 2.000 | bench `test=throughput`, `0eb56bf` | met |
-| bench on RTL | every run bit-exact against the model | 17 of 17 items, `test=reset_chip` with six chip resets in BIST runs | `make function` at `2156037` (`runs/sixth_pass.rst`) | met |
-| gate-level bench, memory BIST on the final netlist | every run on the final netlist | sixth pass: 24 of 24, 12 runs on the synthesized netlist and 12 on the flow's final netlist before the change stage (`--only gatesim` at `a84f3e2`). Fifth pass: 24 of 24, `test=bist` and `test=bist_fault` among them | sign-off's gatesim in the whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) | met on the fifth pass; met on the sixth before the change stage |
-| equivalence, structure, crossings | proved, clean, listed | pass (equiv: 9,706 of 9,706 registers proved against the synthesized netlist) | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) | met on the fifth pass; not run on the sixth |
-| final netlist against the RTL | matches | pass: 9,907 of 10,014 registers proved, 107 on 64 random runs of 20,000 cycles with no difference, 2,646 of 2,646 macro inputs. In the third round's whole run the same check read 4,000 of 9,754 registers as differing while it passed alone on that database. Cause of the earlier failures: the scan enables behind the black-box `scan_en` pad were free | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); `--only rtl` on the third round (`build/signoff/rtl_eco3`) | met; `tool:` row for the run-to-run difference |
-| coverage | 90% of lines and branches | lines 99.72%, branches 98.77% | `make function` at `2156037`; whole run of the fifth round (`7eef5d8`) | met |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30 (96.7%), control 19 of 20 (95%); the scan output tie and `line_cycles_toggle` survive, the second with no difference at the ports (`runs/function.rst`) | `make function` at `2156037`; whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) | met |
-| four-state reset check | no control output unknown after reset | passes on the sixth pass's synthesized netlist (17,133 samples, no unknown, 1,536 of 1,536 stream words); Icarus cannot elaborate the RTL itself | `make xcheck` at `a84f3e2` | met on the netlist |
-| virus power above every bench run | workload at or above all | workload 139.148 mW, burst run 138.549 mW, throughput 132.843 mW, every other run below (synthesized netlist of `0eb56bf`, typical corner, no wire load); sign-off's power of the workload on the fifth round's final netlist with its parasitics 188.5 mW | `make power-compare FLOW_VARIANT=eco3` at `fd6d922`; sign-off's power in the whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) | met on the synthesized netlist; the routed netlist's comparison not run |
-| size | about 33,000 cells (estimate) | 123,899 cells in the sixth pass's synthesized netlist (fifth pass 123,954, of them 116,093 logic cells, buffers and ties aside; plan 100,000) | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) (`size`) | size check passes; far over the estimate |
+| core clock, setup at the slow corner | 9.434 ns; placed WNS within 5% (-0.47 ns) | +0.008766 ns (func and bist). Before the change stage -0.495 ns (206 endpoints); the fifth pass's signed layout +0.0044 ns | whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`) | met |
+| other clocks and bounds, setup | met in every mode | met in every mode at every corner (63 of 63 slack items); shift setup 23.6 ns | whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`) | met |
+| hold | no violation in any mode or corner | +0.027389 ns (func and bist, fast corner); shift +0.0486 ns; before the change stage -0.104 ns | whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`) | met |
+| electrical | Liberty's slew, capacitance and fanout | 28 of 28 items pass; before the change stage 60 slew and 13 capacitance pins over | whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`) | met |
+| clock insertion and skew | 3.5 ns, 0.6 ns at every corner; leaf slew 150 ps; divider within 1.2 ns of the port registers in shift | project's clock report over the core_clk and div_clk sinks together: insertion at most 3.025 ns (slow), skew 0.564 ns slow, 0.441 typical, 0.367 fast (0.893 ns slow before the change stage). Sign-off's clocks check 27 of 27: leaf slew at most 128.8 ps, port skew in shift 0.705 ns at the slow corner | `make clock-report` on the fourth round with the whole run's extraction (`build/clock_report_eco4`); whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`) | met |
+| scan chains | 16, balanced within one flop | 16 chains of 606 or 607 flops; the flush passes on the fourth round's final netlist, no memory enable raised in the shift | `make scan-flush` in the chain of the whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`) | met |
+| engine rate | at most 2.0 core cycles a group | 2 (sign-off's goal) | whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`); bench `test=throughput` | met |
+| bench on RTL | every run bit-exact against the model | 17 of 17 items, `test=reset_chip` with six chip resets in BIST runs | whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`); `make function` at `2156037` | met |
+| gate-level bench, memory BIST on the final netlist | every run on the final netlist | 24 of 24: 12 runs on the synthesized netlist and 12 on the fourth round's final netlist, `test=bist` and `test=bist_fault` among them | whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`) | met |
+| equivalence, structure, crossings | proved, clean, listed | pass (equiv: 9,706 of 9,706 registers and 2,646 of 2,646 macro inputs proved against the synthesized netlist) | whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`) | met |
+| final netlist against the RTL | matches | pass: 9,907 of 10,014 registers proved, 107 on 64 random runs of 20,000 cycles with no difference, 2,646 of 2,646 macro inputs. In one whole run of the fifth pass (its third round) the same check read 4,000 of 9,754 registers as differing while it passed alone on that database; no cause found | whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`) | met |
+| coverage | 90% of lines and branches | lines 99.72%, branches 98.77% | whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`) | met |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30 (96.7%), control 19 of 20 (95%); the scan output tie and `line_cycles_toggle` survive, the second with no difference at the ports (`runs/function.rst`) | whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`) | met |
+| four-state reset check | no control output unknown after reset | passes on the sixth pass's synthesized netlist (17,133 samples, no unknown, 1,536 of 1,536 stream words); Icarus cannot elaborate the RTL itself | `make xcheck` in the chain of the whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`) | met on the netlist |
+| virus power above every bench run | workload at or above all | workload 139.148 mW, burst run 138.549 mW, throughput 132.843 mW, every other run below (synthesized netlist of `0eb56bf`, typical corner, no wire load); sign-off's power of the workload on the fourth round's final netlist with its parasitics 189.6 mW | `make power-compare` at `fd6d922`; whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`) | met on the fifth pass's synthesized netlist; the sixth pass's and the routed netlist's comparison not run |
+| size | about 33,000 cells (estimate) | 123,873 cells in the sixth pass's synthesized netlist, 116,031 of them logic cells, buffers and ties aside (plan 100,000) | whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`) (`size`) | size check passes; far over the estimate |
 | utilization at floorplan | 53% | 57.6% in the frozen 2,315 um core | `make floorplan`, `0eb56bf` | open |
-| global route, detailed routing | no overflow; no violation | sixth pass: no overflow (25.8% of the resources), 0 violations after detailed routing (8.37 m of wire) and after the post-route change routing; fifth pass: the same, and none after the change routing of each round | `runs/sixth_pass.rst`; fifth pass; `runs/eco_fifth.rst` | met |
-| routing check | no violation, signals on Metal2 to Metal5 | pass (0 of 151,986 signal nets open, 0 violations, 0 nets above Metal5) | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) | met on the fifth pass; not run on the sixth |
-| antennas | none | none | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) | met on the fifth pass; not run on the sixth |
-| static IR drop | 19.2 mV (1.6%) per rail at virus power; 24 mV at 1.25 times it | fifth round at 188.5 mW: VDD 12.3 mV (1.025%), VSS 9.98 mV (0.832%). At 1.25 times the core's power (186.51 mW, pads aside): VDD 15.38 mV after and 18.32 mV before the hot-spot straps, VSS 12.48 and 14.63 mV (`runs/ir_eco5_*.png`) | sign-off's ir in the whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`); `make ir-compare FLOW_VARIANT=eco5` | met on the fifth pass; not run on the sixth |
-| LVS | clean | 24 of 24 | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) | met on the fifth pass; not run on the sixth |
-| DRC | clean, with the kit's density rules | clean: 863 KLayout rules with the density deck, 0 violations (1,045 markers inside the kit's black-box pad cells, where a bond pad meets its I/O cell, not counted) | whole run of the fifth round (`7eef5d8`, `runs/eco_fifth.rst`) | met on the fifth pass; not run on the sixth |
+| global route, detailed routing | no overflow; no violation | no overflow (25.8% of the resources), 0 violations after detailed routing and after each change round's routing | `runs/sixth_pass.rst` | met |
+| routing check | no violation, signals on Metal2 to Metal5 | pass (0 of 152,781 signal nets open, 0 violations, 0 shorts, 0 nets above Metal5) | whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`) | met |
+| antennas | none | none | whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`) | met |
+| static IR drop | 19.2 mV (1.6%) per rail at virus power; 24 mV at 1.25 times it | at 189.6 mW: VDD 12.2 mV (1.015%), VSS 9.85 mV (0.821%). At 1.25 times the core's power: fifth pass VDD 15.38 mV, VSS 12.48 mV (`runs/ir_eco5_*.png`) | sign-off's ir in the whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`); `make ir-compare FLOW_VARIANT=eco5` on the fifth pass | met at virus power; the 1.25 times comparison is of the fifth pass |
+| LVS | clean | 24 of 24 | whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`) | met |
+| DRC | clean, with the kit's density rules | clean: 863 KLayout rules with the density deck, 0 violations (1,045 markers inside the kit's black-box pad cells, where a bond pad meets its I/O cell, not counted) | whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`) | met |
 
 The pending list holds each open item with its figures and the attempts
 made; `runs/index.rst` lists every run and record.
@@ -186,8 +183,16 @@ Weaknesses found and not yet mended:
   one SRAM input went over its slew limit in the third round. The fourth
   round mends SRAM inputs within about 10% of their limit beforehand; the
   cause is not removed.
-- Sign-off's `rtl` check reads the same database differently in a whole
-  run and alone (a `tool:` row); the check alone stands in.
+- Sign-off's `rtl` check once read a database differently in a whole run
+  (the fifth pass's third round: 4,000 registers differing) from the
+  check alone on it (pass); it has passed in every whole run since,
+  the sixth pass's included, and its pending row was removed. The cause
+  was not found.
+- The signed layout's setup margin is 9 ps at the slow corner. The change
+  stage's own timer read its third and fourth rounds 0.05 to 0.10 ns
+  better than sign-off did after the change routing, whose detours near
+  the changed cells slow the stages around them; a round is judged only
+  by sign-off's timing groups on its routed database.
 - The change stage's hold pins and clock edits name cells and pins of one
   routed database; on another a name may be missing (the stage then
   stops) or the branch may no longer be the late one. The fifth pass's
