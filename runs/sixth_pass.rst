@@ -422,10 +422,24 @@ drc                     863 KLayout rules with the density deck, clean;
 The project's checks behind it on the same database: scan flush PASS (16
 chains), clock report PASS (``build/clock_report_eco4``: skew 0.564 ns
 slow, 0.441 ns typical, 0.367 ns fast, insertion at most 3.025 ns), the
-four-state reset check PASS. The virus power's comparison was still
-running when the session ended and gave no result; density, views and
-the IR comparison behind it did not run. They were run alone on the same
-database in the next session (below).
+four-state reset check PASS, the virus power's comparison PASS (on the
+synthesized netlist, typical corner: test=workload 139.152 mW, test=bursts
+138.553 mW, test=throughput 132.846 mW, every other run at 118.8 mW or
+less), the kit's density rules PASS (0 markers; Activ 39.26%, GatPoly
+15.25%, Metal1 to Metal5 40.5 to 49.9%), the views built, and the drop
+maps at 1.25 times the virus power (188.01 mW, pads aside):
+
+====  ===================  ==================
+Rail  before the hot-spot  after (the signed
+      straps               layout)
+====  ===================  ==================
+VDD   18.37 mV             15.24 mV
+VSS   14.72 mV             12.32 mV
+====  ===================  ==================
+
+against 24 mV (``runs/ir_sixth_*.png``). The chain ended with status 0 at
+12:51 UTC. The timing excerpts (``runs/timing_*.rst``) were written from
+this run's report by ``make timing-excerpts`` in the next session.
 
 The ``rtl`` check passed here as in the whole runs of the fifth pass's
 fourth and fifth rounds; its note read that nothing failed under the

@@ -67,11 +67,8 @@ Open items:
 - utilization at the floorplan: 57.6% against 53% (`floorplan_utilization`
   on the pending list);
 - the virus power's comparison with every other bench run (`make
-  power-compare`) stands on the synthesized netlist of `0eb56bf`; on the
-  sixth pass it was started behind the whole run and stopped at the end
-  of the session (see `runs/sixth_pass.rst`);
-- the hand-off views, the timing excerpts and the drop maps in the tree
-  are of the fifth pass; none has been made of the sixth;
+  power-compare`) stands on the synthesized netlist, without cell delays
+  or wires; it has not been run on the final netlist;
 - the setup margin of the signed layout is 9 ps at the slow corner.
 
 The change stage (`flow/eco.tcl`, `make eco`) mends the last violations
@@ -111,13 +108,13 @@ history and appear only where a row says so.
 | coverage | 90% of lines and branches | lines 99.72%, branches 98.77% | whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`) | met |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30 (96.7%), control 19 of 20 (95%); the scan output tie and `line_cycles_toggle` survive, the second with no difference at the ports (`runs/function.rst`) | whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`) | met |
 | four-state reset check | no control output unknown after reset | passes on the sixth pass's synthesized netlist (17,133 samples, no unknown, 1,536 of 1,536 stream words); Icarus cannot elaborate the RTL itself | `make xcheck` in the chain of the whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`) | met on the netlist |
-| virus power above every bench run | workload at or above all | workload 139.148 mW, burst run 138.549 mW, throughput 132.843 mW, every other run below (synthesized netlist of `0eb56bf`, typical corner, no wire load); sign-off's power of the workload on the fourth round's final netlist with its parasitics 189.6 mW | `make power-compare` at `fd6d922`; whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`) | met on the fifth pass's synthesized netlist; the sixth pass's and the routed netlist's comparison not run |
+| virus power above every bench run | workload at or above all | workload 139.152 mW, burst run 138.553 mW, throughput 132.846 mW, every other run at 118.8 mW or less (the sixth pass's synthesized netlist, typical corner, no wire load); sign-off's power of the workload on the fourth round's final netlist with its parasitics 189.6 mW | `make power-compare` in the chain of the whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`) | met on the synthesized netlist; the routed netlist's comparison not run |
 | size | about 33,000 cells (estimate) | 123,873 cells in the sixth pass's synthesized netlist, 116,031 of them logic cells, buffers and ties aside (plan 100,000) | whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`) (`size`) | size check passes; far over the estimate |
 | utilization at floorplan | 53% | 57.6% in the frozen 2,315 um core | `make floorplan`, `0eb56bf` | open |
 | global route, detailed routing | no overflow; no violation | no overflow (25.8% of the resources), 0 violations after detailed routing and after each change round's routing | `runs/sixth_pass.rst` | met |
 | routing check | no violation, signals on Metal2 to Metal5 | pass (0 of 152,781 signal nets open, 0 violations, 0 shorts, 0 nets above Metal5) | whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`) | met |
 | antennas | none | none | whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`) | met |
-| static IR drop | 19.2 mV (1.6%) per rail at virus power; 24 mV at 1.25 times it | at 189.6 mW: VDD 12.2 mV (1.015%), VSS 9.85 mV (0.821%). At 1.25 times the core's power: fifth pass VDD 15.38 mV, VSS 12.48 mV (`runs/ir_eco5_*.png`) | sign-off's ir in the whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`); `make ir-compare FLOW_VARIANT=eco5` on the fifth pass | met at virus power; the 1.25 times comparison is of the fifth pass |
+| static IR drop | 19.2 mV (1.6%) per rail at virus power; 24 mV at 1.25 times it | at 189.6 mW: VDD 12.2 mV (1.015%), VSS 9.85 mV (0.821%). At 1.25 times the core's power (188.01 mW, pads aside): VDD 15.24 mV after and 18.37 mV before the hot-spot straps, VSS 12.32 and 14.72 mV (`runs/ir_sixth_*.png`) | sign-off's ir in the whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`); `make ir-compare` in its chain | met |
 | LVS | clean | 24 of 24 | whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`) | met |
 | DRC | clean, with the kit's density rules | clean: 863 KLayout rules with the density deck, 0 violations (1,045 markers inside the kit's black-box pad cells, where a bond pad meets its I/O cell, not counted) | whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`) | met |
 
@@ -218,15 +215,12 @@ each corner and the SDC of each mode, from the final database and its whole
 sign-off run. `make ir-compare` draws the drop maps of both rails before and
 after the hot-spot straps, and `make timing-excerpts` writes the timing
 excerpts of every mode and corner. The integration guide is
-`doc/integration.rst`. The views, excerpts and drop maps in the tree are
-of the fifth pass, whose RTL is older than the mend; none has been made of
-the sixth. From the fifth round's whole run: the timing
-excerpts (`runs/timing_func.rst`, `runs/timing_shift.rst`,
-`runs/timing_bist.rst`), and `make views FLOW_VARIANT=eco5`, which builds
-every view from its final database and that run's extraction
-(`build/views`); and `make ir-compare FLOW_VARIANT=eco5`, the drop maps
-before and after the hot-spot straps at 1.25 times the virus power
-(`runs/ir_eco5_*.png`). Release 1.0 is not recorded.
+`doc/integration.rst`. The timing excerpts in the tree
+(`runs/timing_func.rst`, `runs/timing_shift.rst`, `runs/timing_bist.rst`)
+and the drop maps (`runs/ir_sixth_*.png`) come from the whole run of the
+sixth pass's fourth round; `make views FLOW_VARIANT=eco4` built every view
+from its final database and that run's extraction (`build/views`, not
+committed). Release 1.0 is not recorded.
 
 ## Tools
 
