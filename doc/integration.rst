@@ -11,13 +11,10 @@ serial register ring on ``ring_clk`` carries the configuration, the soft
 resets, memory BIST control and status. Scan test shares the pixel and
 stream pins.
 
-The chip is not signed off. Figures that depend on the layout come from
-the whole sign-off run of the fifth pass's fifth change round (the README
-names the run and its commit), unless a paragraph names an older run; the
-pad current split below is still the second pass's. That layout holds the
-BIST command register before the mend of the chip reset in a BIST run
-(specification, section Memory BIST); the layout of the mended RTL has no
-whole sign-off run yet, and its figures may differ.
+Figures that depend on the layout come from the whole sign-off run of
+the signed layout, the sixth pass's fourth change round (SIGNOFF PASS; the
+README names the run and its commit), unless a paragraph names an older
+run; the pad current split below is still the second pass's.
 
 Die and pad ring
 ----------------
@@ -128,7 +125,7 @@ Supplies
      - 1.2 V
      - 1.08 to 1.32 V
      - west 1, north 21, east 21, south 21 and 22
-     - 110 mA at the power-virus load, 137 mA at 1.25 times it
+     - 125 mA at the power-virus load, 157 mA at 1.25 times it
    * - ``VSS``
      - 0 V
      -
@@ -145,18 +142,19 @@ Supplies
      - west 14, north 24, east 24
      - as ``IOVDD``
 
-The core current is the core's 149.3 mW at the typical corner over the
+The core current is the core's 150.4 mW at the typical corner over the
 virus workload's pixel window (24 back-to-back lines of full-scale random
-pixels at 148.5 Mpixel/s) divided by 1.2 V, in the third round's whole
-run (188.6 mW with the pads' 39.3 mW). The static drop there is 12.3 mV
-on ``VDD`` and 9.99 mV on ``VSS``, against
+pixels at 148.5 Mpixel/s) divided by 1.2 V, in the signed layout's whole
+run (189.6 mW with the pads' 39.2 mW). The static drop there is 12.2 mV
+on ``VDD`` and 9.85 mV on ``VSS``, against
 the specification's 19.2 mV at virus power, fed only from the ten core
-pads. The I/O figure takes the pad cells' 39.3 mW from the same analysis,
+pads; at 1.25 times the core's power it is 15.2 mV and 12.3 mV, against
+24 mV. The I/O figure takes the pad cells' 39.2 mW from the same analysis,
 which includes the 10 pF board loads, as drawn from ``IOVDD``. The I/O
 supply is not analysed for drop.
 
 Sign-off's drop solution of the second pass shared the core current
-between the pads as follows; the third round's solution has not been
+between the pads as follows; the signed layout's solution has not been
 split by pad.
 
 .. list-table::
@@ -182,7 +180,7 @@ split by pad.
      - 0.22, 5.7
 
 These pad currents add up to 77.5 mA on ``VDD`` and 77.9 mA on ``VSS``,
-about 70% of the 110 mA that the power figure gives. The difference has
+about 70% of the 110 mA that the second pass's power figure gave. The difference has
 not been explained, so the split is given as the solution's and the total
 from the power figure.
 
@@ -201,33 +199,30 @@ Clocks
      - in
      - 9.434 ns (106 MHz), 40 ns in scan shift
      - asynchronous to ``pix_clk`` and ``ring_clk``
-     - 2.51 / 1.63 / 1.12 ns (in scan shift, where the core's port registers are timed)
+     - 2.52 / 1.63 / 1.13 ns (in scan shift, where the core's port registers are timed)
    * - ``pix_clk``
      - in, forwarded with the pixel bus
      - 13.468 ns (74.25 MHz)
      - asynchronous
-     - 1.50 / 0.97 / 0.65 ns
+     - 1.78 / 1.20 / 0.85 ns
    * - ``ring_clk``
      - in
      - 40 ns (25 MHz)
      - asynchronous
-     - 2.50 / 1.62 / 1.12 ns
+     - 2.41 / 1.57 / 1.08 ns
    * - ``div_clk``
      - internal
      - 18.868 ns
      - ``core_clk`` divided by 2 at the clock root
-     - 2.59 / 1.67 / 1.14 ns
+     - 2.52 / 1.61 / 1.10 ns
    * - ``stream_clk``
      - out, forwarded ``div_clk``
      - 18.868 ns (53 MHz)
      - generated on its own pin
      -
 
-The arrivals are sign-off's figures of the whole run of the change stage's
-fifth round; ``pix_clk`` and ``ring_clk`` lie within 10 ps of the third
-round's. The fifth round moved the ``div_clk`` registers 0.35 ns earlier at
-the slow corner (a buffer behind the test multiplexer), and the forwarded
-``stream_clk`` with them. A clock may run slower than its timed period,
+The arrivals are sign-off's figures of the signed layout's whole run.
+A clock may run slower than its timed period,
 never faster. ``stream_clk`` follows ``core_clk``, so a slower core clock
 slows the output link with it. The divider is held by the core domain's
 reset, so ``stream_clk`` stays low while ``rst_n`` is low and starts
@@ -257,7 +252,7 @@ The source launches ``pix_de``, ``pix_vs`` and ``pix_data`` on the rising
 edge of ``pix_clk``, and the chip captures them on the next rising edge.
 The specification's budget at the pins is that the bus changes no earlier
 than 1.0 ns and settles no later than 5.4 ns after a rising edge. The
-chip's own window at its pins in the change stage's third round is:
+chip's own window at its pins in the signed layout is:
 
 .. list-table::
    :header-rows: 1
@@ -266,18 +261,18 @@ chip's own window at its pins in the change stage's third round is:
      - Settled before the capturing edge
      - Held after the capturing edge
    * - slow
-     - 3.99 ns
-     - 0.92 ns
+     - 3.54 ns
+     - 0.90 ns
    * - typical
-     - 2.50 ns
-     - 0.64 ns
+     - 2.24 ns
+     - 0.73 ns
    * - fast
-     - 1.71 ns
-     - 0.48 ns
+     - 1.53 ns
+     - 0.59 ns
 
 The window is derived from sign-off's worst slacks on the bus in that
-whole run (setup 4.076, 5.565 and 6.363 ns, hold 0.085, 0.361 and
-0.518 ns at the slow, typical and fast corners) and keeps the 0.28 ns
+whole run (setup 4.531, 5.824 and 6.542 ns, hold 0.098, 0.272 and
+0.408 ns at the slow, typical and fast corners) and keeps the 0.28 ns
 setup and 0.05 ns hold uncertainty: settled before = 13.468 - 5.4 - setup
 slack, held after = 1.0 - hold slack. It lies inside the specification's
 budget at every corner.
@@ -300,21 +295,21 @@ to the rising edge of ``stream_clk`` at the pins, within:
      - Earliest change
      - Latest change
    * - slow
-     - 0.80 ns
-     - 3.68 ns
+     - 0.79 ns
+     - 3.91 ns
    * - typical
-     - 0.33 ns
-     - 2.24 ns
+     - 0.31 ns
+     - 2.34 ns
    * - fast
-     - 0.13 ns
-     - 1.42 ns
+     - 0.11 ns
+     - 1.48 ns
 
 The window is derived from sign-off's output slacks of ``stream_data`` in
-the fifth round's whole run (setup 6.407, 7.853 and 8.669 ns, hold 0.748,
-0.278 and 0.076 ns) with the uncertainty taken out: latest = 18.868 - 8.5
+the signed layout's whole run (setup 6.183, 7.744 and 8.605 ns, hold 0.736,
+0.260 and 0.060 ns) with the uncertainty taken out: latest = 18.868 - 8.5
 - setup slack - 0.28, earliest = hold slack + 0.05. ``stream_valid`` lies
-inside it. It leaves at least 15.1 ns of the 18.868 ns period for the
-receiver's setup, and the bus holds at least 0.13 ns after ``stream_clk``
+inside it. It leaves at least 14.9 ns of the 18.868 ns period for the
+receiver's setup, and the bus holds at least 0.11 ns after ``stream_clk``
 rises at the pins. Board traces must not delay ``stream_clk`` against its
 bus.
 
@@ -498,10 +493,10 @@ bypassed, so ``rst_n`` drives each register's reset directly.
 
 Chains 0 to 9 hold 607 flip-flops and chains 10 to 15 hold 606 (9,706 in
 all). The tester drives inputs between 0 and 10 ns after the rising edge
-of ``core_clk`` and needs outputs 10 ns before the next one. In the third
-round's whole run the chain outputs change between 3.46 ns (fast corner,
-hold slack 3.411 ns plus the 0.05 ns uncertainty) and 12.83 ns (slow
-corner, 40 - 10 - setup slack 16.889 - 0.28) after the rising edge at the
+of ``core_clk`` and needs outputs 10 ns before the next one. In the signed
+layout's whole run the chain outputs change between 3.38 ns (fast corner,
+hold slack 3.327 ns plus the 0.05 ns uncertainty) and 12.09 ns (slow
+corner, 40 - 10 - setup slack 17.634 - 0.28) after the rising edge at the
 pins, and the flush simulation on the final netlist
 strobes them at 35 ns. The project has simulated a flush through every
 chain on the final netlist, but no capture cycle, and it delivers no test
@@ -572,20 +567,16 @@ because the two modes differ only in what the ring starts.
 Open items
 ----------
 
-Sign-off's whole run of the fifth pass's fifth change round gave SIGNOFF
-PASS: setup and hold met in every mode at every
-corner (+0.004 ns and +0.061 ns), electrical, clocks, DRC with the
+Sign-off's whole run of the signed layout (the sixth pass's fourth change
+round) gave SIGNOFF PASS: setup and hold met in every mode at every
+corner (+0.009 ns and +0.027 ns), electrical, clocks, DRC with the
 density rules, LVS, antennas, routing layers, the final netlist against
 the RTL, the gate-level bench with the memory BIST and its fault
-injection on the final netlist, power (188.5 mW on the virus workload)
-and the static drop (VDD 12.3 mV, VSS 9.99 mV); the README names the run.
+injection on the final netlist, power (189.6 mW on the virus workload)
+and the static drop (VDD 12.2 mV, VSS 9.85 mV); the README names the run.
 Release 1.0 has not been recorded. An integrator must know:
 
-- That layout holds the RTL before the mend of the chip reset in a BIST
-  run. The mended RTL has been laid out again and is not signed off: its
-  routed database misses setup, hold, clock and electrical limits before
-  the change stage, which is still being closed (the README gives the
-  figures).
+- The setup margin at the slow corner is 9 ps.
 - The floorplan's utilization is 57.6% against the planned 53%.
 - The core pad currents of the second pass's drop solution fall about
   30% short of the power figure (section Supplies).
