@@ -27,15 +27,13 @@ passed, frozen, rebuilt, levels, faults and record not applicable
 and in the table below that names "the whole run of the fourth round"
 comes from that run.
 
-The RTL of `7f20c71` mends the memory wrappers' BIST command register: a
-chip reset in the middle of a memory BIST run used to drop `*_BIST_EN`
-together with the BIST operation enables, so the edge before the change of
-`*_BIST_EN` carried an operation, which the macros' datasheets forbid. The
-SRAM models' datasheet check is in force across `rst_n` again, and
-`test=reset_chip` resets the chip at six drawn points of BIST runs; it
-fails on the old RTL and passes on the new one. The mended RTL was taken
-through the whole flow from an empty build folder (`make finish`, variant
-`base`) and then through four change rounds on the routed database:
+The signed layout holds the RTL of `7f20c71`, whose memory wrappers keep
+the macros' idle cycles around `*_BIST_EN` when a chip reset ends a BIST
+run (specification, section Memory BIST); `test=reset_chip` resets the
+chip at six drawn points of BIST runs with the SRAM models' datasheet
+check in force. `make signoff` builds it from an empty build folder: the
+flow to GDS (variant `base`), then four change rounds on the routed
+database (`runs/sixth_pass.rst` holds their trials and causes):
 
 | Round | What it changed | Sign-off's timing groups |
 |---|---|---|
@@ -55,8 +53,8 @@ of 24; bench 17 of 17; mutants pass. The project's checks on the same
 database: clock report skew 0.564 ns slow, 0.441 ns typical, 0.367 ns fast
 (`build/clock_report_eco4`), scan flush and four-state check pass.
 
-The fifth pass's signed layout (`7eef5d8`, `runs/eco_fifth.rst`) holds the
-old register and is history.
+The records of earlier passes (`runs/index.rst`) are of layouts whose RTL
+predates `7f20c71`.
 
 Open items:
 
