@@ -86,3 +86,25 @@ empty build folder on the committed flow, so the databases that its
 change rounds and whole run sign will be rebuilt by ``make signoff`` from
 a clean checkout at the same thread counts. Release 1.0 is recorded only
 on such a run that gives SIGNOFF PASS and agrees with the README.
+
+The clean-checkout run of the sixth pass
+----------------------------------------
+
+A clean clone of ``a1642d5`` in its own folder, its ``build/`` a link to
+an empty folder under ``/var/cache``, ran ``make signoff SIGNOFF_JOBS=6
+SIGNOFF_FLAGS=--record`` from 15:14 UTC on 2026-12-24, at the Makefile's
+pinned thread counts, beside smaller runs of the project's checks on the
+signed databases (never the whole sign-off run). Later commits change
+only documents, run records and the project's own checks, none of the
+flow's inputs.
+
+Against the databases that the signed chain was built on (the sixth
+pass's ``base``, made by ``make finish`` from an empty build folder at
+``7f20c71``), file by file (MD5 of the result files):
+
+==========================  =========================================
+Result                      clean checkout against the signed chain
+==========================  =========================================
+``1_synth.odb`` to          identical, and ``scan_chains.tsv``
+``4_cts.odb``
+==========================  =========================================
