@@ -446,3 +446,49 @@ fourth and fifth rounds; its note read that nothing failed under the
 pending row ``dsc_chip:rtl``, and the row was removed. The third round of
 the fifth pass is still the only run in which the check read the same
 database differently; no cause was found.
+
+The virus power on the final netlist
+------------------------------------
+
+``make power-compare-final`` (added for this run: ``scripts/checks.mk``)
+runs the project's power comparison on the signed layout's final netlist
+without physical cells (``build/views/dsc_chip.v`` from ``make views
+FLOW_VARIANT=eco4``) with sign-off's typical extraction of it
+(``build/signoff/dsc_chip/parasitics/typ_1p20V_25C.spef``): every bench run
+in Verilator on that netlist, traced over its busy window, then OpenSTA's
+power at the typical corner with the SPEF. Its first run (16:14 to 17:55
+UTC, two simulations at a time) simulated all twelve runs and stopped at
+the power analysis: OpenSTA's SAIF reader takes no '/' or backslash in a
+name, and the flat netlist names every cell and net by its path. The
+analysis now reads a copy of the netlist, the traces and the SPEF's name
+map with those names made plain (``scripts/power_names.py``, which stops on
+two names that would become one and on a path name that it cannot map;
+it stopped once on a bit of an escaped vector before it learned that
+form), and the func mode's clocks on the renamed divider pin
+(``scripts/power_compare_flat.sdc``). ``POWER_REUSE=activity make
+power-compare-final`` then ran the analysis on the first run's traces
+(18:31 to 18:34 UTC). The script fails on a named SPEF that does not exist
+(tried) and on any warning on the SPEF other than the antenna diodes that
+the netlist without physical cells lacks (the filter was tried on a line
+naming another net)::
+
+    run                   window_us   power_mw    core_mw  annotated_%
+    test=workload             350.7    150.715    143.376         98.4
+    test=throughput            60.7    144.533    137.528         98.4
+    test=frames               573.1    119.459    114.976         98.4
+    test=ich                  261.7    126.140    121.252         98.4
+    test=reset_chip          2788.2    105.242    103.745         98.4
+    test=reset_core           875.5    104.667    102.618         98.4
+    test=reset_pix            652.1     95.065     92.658         98.4
+    test=reset_ring           864.1    110.077    107.655         98.4
+    test=bist                 869.6    109.749    107.313         98.4
+    test=bist_fault          1205.2    108.259    107.026         98.4
+    test=bursts               756.4    149.868    142.524         98.4
+    test=input_error         1469.2    131.468    125.611         98.4
+    virus run test=workload: 150.715 mW
+    POWER COMPARE PASS
+
+The workload stays the highest, 0.85 mW (0.6%) above the burst run. The
+pads here drive no board load, so the totals lie below sign-off's 189.6
+mW, whose pads carry 10 pF each; the activity comes from simulation
+without cell delays, as sign-off's does, so glitch power is left out.

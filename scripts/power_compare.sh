@@ -19,6 +19,10 @@ for tool in verilator yosys sta python3; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
 test -f "$netlist" || fail "missing netlist $netlist"
+spef=${POWER_SPEF:-}
+if [ -n "$spef" ]; then
+  test -f "$spef" || fail "missing parasitics $spef"
+fi
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 
 # bench runs, named as sign-off names them
@@ -37,8 +41,14 @@ files.sort(key=lambda name: not name.endswith("_pkg.sv"))
 print(" ".join(files))')
 
 # POWER_REUSE=1 keeps the activity and power of the last run and only
-# compares again
-if [ "${POWER_REUSE:-0}" != 1 ]; then
+# compares again; POWER_REUSE=activity keeps the activity and runs the
+# power analysis again
+reuse=${POWER_REUSE:-0}
+case "$reuse" in
+  0|1|activity) ;;
+  *) fail "POWER_REUSE is 0, 1 or activity, not $reuse" ;;
+esac
+if [ "$reuse" = 0 ]; then
   rm -rf "$out/rtl" "$out/netlist" "$out/saif" "$out/sta"
   mkdir -p "$out/saif" "$out/sta"
 
@@ -76,7 +86,10 @@ if [ "${POWER_REUSE:-0}" != 1 ]; then
   done < "$out/runs.txt"
 
   # netlist runs, traced over the window alone, two at a time
-  verilate netlist --trace-saif --trace-underscore $bench_packages tb/sram/*.v "$out/cells.v" "$netlist" \
+  # a flat netlist (the flow's final one) has no module hierarchy
+  flat=""
+  [ "${POWER_FLAT:-0}" = 1 ] && flat=+define+POWER_FLAT_NETLIST
+  verilate netlist --trace-saif --trace-underscore $flat $bench_packages tb/sram/*.v "$out/cells.v" "$netlist" \
     scripts/power_compare.sv $bench
   while IFS=$'\t' read -r name plusargs; do
     read -r from_ns to_ns < "$out/window.$name"
@@ -103,12 +116,52 @@ if [ "${POWER_REUSE:-0}" != 1 ]; then
       || fail "cannot trim the activity of $name"
     rm -f "$out/saif/$name.raw.saif"
   done < "$out/runs.txt"
+fi
+
+if [ "$reuse" != 1 ]; then
+  netlist=$out/netlist.v
+  test -f "$netlist" || fail "no netlist copy in $out; run without POWER_REUSE"
+  rm -rf "$out/sta"
+  mkdir -p "$out/sta"
+  sta_netlist=$netlist
+  sta_spef=$spef
+  sta_sdc=flow/constraints/dsc_chip.sdc
+  saif_dir=$out/saif
+  # OpenSTA's SAIF reader takes no '/' or backslash in a name, and a flat
+  # netlist names its cells by their paths: the analysis reads plain names
+  if [ "${POWER_FLAT:-0}" = 1 ]; then
+    rm -rf "$out/plain"
+    mkdir -p "$out/plain/saif"
+    python3 scripts/power_names.py netlist "$netlist" "$out/plain/netlist.v" "$out/plain/names.tsv" \
+      || fail "cannot make the netlist's names plain"
+    sta_netlist=$out/plain/netlist.v
+    sta_sdc=scripts/power_compare_flat.sdc
+    saif_dir=$out/plain/saif
+    while IFS=$'\t' read -r name plusargs; do
+      python3 scripts/power_names.py saif "$out/saif/$name.saif" "$saif_dir/$name.saif" "$out/plain/names.tsv" \
+        || fail "cannot make the names of $name's activity plain"
+    done < "$out/runs.txt"
+    if [ -n "$spef" ]; then
+      python3 scripts/power_names.py spef "$spef" "$out/plain/parasitics.spef" "$out/plain/names.tsv" \
+        || fail "cannot make the names of $spef plain"
+      sta_spef=$out/plain/parasitics.spef
+    fi
+  fi
 
   # power at the typical corner, every run in one session
-  POWER_NETLIST=$netlist POWER_RUNS="$(cut -f1 "$out/runs.txt" | tr '\n' ' ')" POWER_DIR=$out \
+  POWER_NETLIST=$sta_netlist POWER_SPEF=$sta_spef POWER_SDC=$sta_sdc POWER_SAIF_DIR=$saif_dir \
+    POWER_RUNS="$(cut -f1 "$out/runs.txt" | tr '\n' ' ')" POWER_DIR=$out \
     POWER_SCOPE=power_compare_top/bench/dut SIGNOFF_MODE=func \
     timeout 7200 sta -no_init -no_splash -exit scripts/power_compare.tcl > "$out/sta.log" 2>&1 \
     || fail "OpenSTA failed, log in $out/sta.log"
+  if [ -n "$spef" ]; then
+    grep -q "^parasitics: $sta_spef" "$out/sta.log" || fail "OpenSTA did not read $sta_spef, log in $out/sta.log"
+    # the netlist without physical cells lacks the antenna diodes that the
+    # extraction names; any other warning on it, or an error, stops the comparison
+    grep "^Error\|^Warning.* $sta_spef line " "$out/sta.log" | grep -v "^Warning 16[45][08]: .* \(instance\|net\) ANTENNA_[0-9]*\(:A\)\? not found\.$" \
+      > "$out/sta.warnings"
+    [ -s "$out/sta.warnings" ] && fail "OpenSTA warned on more than the missing antenna cells, see $out/sta.warnings"
+  fi
 fi
 
 # table against the run that must draw the most

@@ -9,7 +9,12 @@ module power_compare_top;
   // BIST runs, and its window spans the first to the last busy edge
   wire pixel_enable = bench.dut.pix_de;
   wire stream_valid = bench.dut.stream_valid;
+`ifdef POWER_FLAT_NETLIST
+  // a flat netlist names the busy register's output net by its path
+  wire bist_busy = bench.dut.\u_core/u_mbist/core_busy ;
+`else
   wire bist_busy = bench.dut.u_core.u_mbist.u_bist_ctrl.busy;
+`endif
 
   bit busy_seen = 1'b0;
   realtime first_busy_ns = 0.0;

@@ -9,7 +9,13 @@ foreach macro {RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist 
 
 read_verilog $::env(POWER_NETLIST)
 link_design dsc_chip
-read_sdc flow/constraints/dsc_chip.sdc
+read_sdc $::env(POWER_SDC)
+
+# wires of a routed netlist: an extraction of the same database
+if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
+  read_spef $::env(POWER_SPEF)
+  puts "parasitics: $::env(POWER_SPEF)"
+}
 
 # driver pins of the netlist
 set drivers {}
@@ -23,7 +29,7 @@ foreach pin [get_pins -hierarchical *] {
 # the run before, and tie cells are left out of the share
 foreach run $::env(POWER_RUNS) {
   set dir $::env(POWER_DIR)
-  read_saif -scope $::env(POWER_SCOPE) $dir/saif/$run.saif
+  read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF_DIR)/$run.saif
   report_power -digits 6 > $dir/sta/$run.log
   set annotated 0
   set counted 0

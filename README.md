@@ -64,9 +64,6 @@ Open items:
   but in several steps across one session with trials between them;
 - utilization at the floorplan: 57.6% against 53% (`floorplan_utilization`
   on the pending list);
-- the virus power's comparison with every other bench run (`make
-  power-compare`) stands on the synthesized netlist, without cell delays
-  or wires; it has not been run on the final netlist;
 - the setup margin of the signed layout is 9 ps at the slow corner.
 
 The change stage (`flow/eco.tcl`, `make eco`) mends the last violations
@@ -106,7 +103,7 @@ history and appear only where a row says so.
 | coverage | 90% of lines and branches | lines 99.72%, branches 98.77% | whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`) | met |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30 (96.7%), control 19 of 20 (95%); the scan output tie and `line_cycles_toggle` survive, the second with no difference at the ports (`runs/function.rst`) | whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`) | met |
 | four-state reset check | no control output unknown after reset | passes on the sixth pass's synthesized netlist (17,133 samples, no unknown, 1,536 of 1,536 stream words); Icarus cannot elaborate the RTL itself | `make xcheck` in the chain of the whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`) | met on the netlist |
-| virus power above every bench run | workload at or above all | workload 139.152 mW, burst run 138.553 mW, throughput 132.846 mW, every other run at 118.8 mW or less (the sixth pass's synthesized netlist, typical corner, no wire load); sign-off's power of the workload on the fourth round's final netlist with its parasitics 189.6 mW | `make power-compare` in the chain of the whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`) | met on the synthesized netlist; the routed netlist's comparison not run |
+| virus power above every bench run | workload at or above all | final netlist with sign-off's typical extraction: workload 150.715 mW, burst run 149.868 mW, throughput 144.533 mW, every other run at 131.5 mW or less. Synthesized netlist, no wire load: workload 139.152 mW, burst run 138.553 mW. Sign-off's power of the workload with the pads' board loads 189.6 mW | `make power-compare-final` on the views of the fourth round (`runs/sixth_pass.rst`); `make power-compare` in the chain of the whole run of the sixth pass's fourth round (`34a53f2`) | met |
 | size | about 33,000 cells (estimate) | 123,873 cells in the sixth pass's synthesized netlist, 116,031 of them logic cells, buffers and ties aside (plan 100,000) | whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`) (`size`) | size check passes; far over the estimate |
 | utilization at floorplan | 53% | 57.6% in the frozen 2,315 um core | `make floorplan`, `0eb56bf` | open |
 | global route, detailed routing | no overflow; no violation | no overflow (25.8% of the resources), 0 violations after detailed routing and after each change round's routing | `runs/sixth_pass.rst` | met |
@@ -183,6 +180,9 @@ Weaknesses found and not yet mended:
   check alone on it (pass); it has passed in every whole run since,
   the sixth pass's included, and its pending row was removed. The cause
   was not found.
+- The virus workload draws only 0.6% more than the burst run on the final
+  netlist (150.715 against 149.868 mW), from activity simulated without
+  cell delays.
 - The signed layout's setup margin is 9 ps at the slow corner. The change
   stage's own timer read its third and fourth rounds 0.05 to 0.10 ns
   better than sign-off did after the change routing, whose detours near
@@ -241,7 +241,7 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
 | `make grt-probe` | the first global route of a variant's tree and its setup and hold at the slow corner, without repair, to judge a routing setting |
 | `make eco` to `make eco4` | the change stage on the routed database (`flow/eco.tcl`), in four rounds, each a variant on the one before and on sign-off's extraction of it (`make eco-parasitics`): buffers and stronger cells on the failing paths' slow stages, a driver fix for each net over slew or capacitance (with `ECO_MACRO_SLEW_NEAR`, also for SRAM inputs near their limit), tied SRAM pins joined to a neighbour's tie net, clock buffers for pins over the slew limit, clock pins moved to another clock net and clock tree edits (a buffer behind a clock cell, pins one level up, a new branch; `ECO_CLOCK_EDITS_FILE`, `flow/clock_edits.tcl`), data path edits (an input moved up past the buffer that drives it, a cell moved or resized; `ECO_SETUP_EDITS_FILE`, `flow/eco3_setup.tcl`, `flow/eco4_setup.tcl`), delay cells on the hold pins of each round's list (`flow/eco*_hold_pins.tcl`); with `ECO_TRIAL=1` the stage stops before placement with its worst paths in the log, a trial of a round; the changes routed from the existing wires, then the final report, GDS, seal ring and fill |
 | `make clock-trial` | the clock report with a change round's clock edits applied to a routed database (`CLOCK_TRIAL_EDITS`, default `flow/eco_clock.tcl`; clock pin moves are not tried, so pass a file of tree edits such as `flow/eco3_clock.tcl`), the changed nets on the placement estimate: a trial before the round |
-| `make scan-flush`, `make clock-report`, `make xcheck`, `make power-compare`, `make density GDS=...`, `make fill-rules GDS=...`, `make check-floorplan` | the project's own checks: scan flush through every chain with the memory enables watched, clock insertion and skew at every corner on sign-off's SPEF, four-state reset check in Icarus, virus power against every bench run, the kit's density, fill and grid rules, the floorplan and scan targets |
+| `make scan-flush`, `make clock-report`, `make xcheck`, `make power-compare`, `make power-compare-final`, `make density GDS=...`, `make fill-rules GDS=...`, `make check-floorplan` | the project's own checks: scan flush through every chain with the memory enables watched, clock insertion and skew at every corner on sign-off's SPEF, four-state reset check in Icarus, virus power against every bench run (on the synthesized netlist, or on the views' final netlist with sign-off's typical extraction), the kit's density, fill and grid rules, the floorplan and scan targets |
 | `make views`, `make ir-compare`, `make timing-excerpts` | the hand-off views, the drop maps before and after the hot-spot straps, the timing excerpts of the whole run |
 | `make signoff` | every level from a clean checkout through GDS and the change stage's four rounds (`make eco4`), the whole `signoff run` of the fourth round's variant, then the project's checks, the views and the drop maps (`make signoff-results FLOW_VARIANT=... SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` runs the same on another variant, with `--record`) |
 
