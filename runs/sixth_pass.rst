@@ -492,3 +492,11 @@ The workload stays the highest, 0.85 mW (0.6%) above the burst run. The
 pads here drive no board load, so the totals lie below sign-off's 189.6
 mW, whose pads carry 10 pF each; the activity comes from simulation
 without cell delays, as sign-off's does, so glitch power is left out.
+
+With the changed script, ``POWER_REUSE=activity`` on the synthesized
+netlist's traces of the chain behind the whole run (``build/xcheck/power``)
+gave the same table as that chain, to the last digit (workload 139.152 mW,
+bursts 138.553 mW; POWER COMPARE PASS). The flat netlist's analysis reads
+only the clocks (``scripts/power_compare_flat.sdc``), not the flow's port
+loads, which is why its pad power is lower than on the synthesized
+netlist.
