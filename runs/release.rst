@@ -107,4 +107,12 @@ Result                      clean checkout against the signed chain
 ==========================  =========================================
 ``1_synth.odb`` to          identical, and ``scan_chains.tsv``
 ``4_cts.odb``
+``1_2_yosys.v``             differs only in the source paths of its
+                            ``src`` attributes (the checkout's folder)
+``5_1_grt.odb``             differs (the detailed routing read from it
+                            is identical), as in the fifth pass's run
+``5_2_1_drt.odb``           identical (detailed routing)
+``post_route_*.spef``       identical but for the ``*DATE`` line
+``5_2_2_setup_slow.odb``,   identical (the post-route setup and hold
+``5_2_3_hold_slow.odb``     sessions, where the fifth pass's run parted)
 ==========================  =========================================
