@@ -116,3 +116,25 @@ Result                      clean checkout against the signed chain
 ``5_2_2_setup_slow.odb``,   identical (the post-route setup and hold
 ``5_2_3_hold_slow.odb``     sessions, where the fifth pass's run parted)
 ==========================  =========================================
+
+The end of that run
+-------------------
+
+The run was in the post-route stage (``5_2_2_post_route``, after the
+setup and hold sessions above) at about 18:30 UTC, and was expected to
+end near 19:55 UTC. The machine was shut down at about 19:10 UTC with the
+run still going; its build folder, its log and the signed chain's build
+folder went with it, so how far it came past the hold session is not
+known, and the file-by-file comparison above cannot be extended. It gave
+no sign-off result.
+
+The clean-checkout run on the new machine
+-----------------------------------------
+
+A clean clone of ``d8b6007`` (the flow's inputs as at ``a1642d5``), its
+``build/`` a link to an empty folder under ``/var/cache``, runs ``make
+signoff SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` from 19:21 UTC on
+2026-12-24 on the replaced machine. With no database of the signed chain
+left to compare, its stages are compared with the figures that the sixth
+pass's record gives for the signed chain (``runs/sixth_pass.rst``, section
+Flow and after).
