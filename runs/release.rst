@@ -138,3 +138,36 @@ signoff SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` from 19:21 UTC on
 left to compare, its stages are compared with the figures that the sixth
 pass's record gives for the signed chain (``runs/sixth_pass.rst``, section
 Flow and after).
+
+Its stages against the signed chain's recorded figures, slow corner unless
+named (logs in the clone's ``build/flow/logs``, not committed):
+
+==============================  =====================  ==================
+Stage                           clean checkout         signed chain
+==============================  =====================  ==================
+synthesis                       123,899 cells          123,899
+floorplan                       1,654,862 um2, 57.6%   57.6%
+placement repair                setup -0.47 ns,        the same
+                                hold +0.03 ns
+tree, repair after (func)       setup -0.300 ns,       the same
+                                hold +0.038 ns
+global route, before repair     setup -3.366 ns        the same
+global route, after repair      setup -1.040 ns;       the same
+                                no overflow, 25.79%    (25.8%)
+detailed route                  0 violations,          0, 8.37 m
+                                8,371,940 um
+post-route setup session        -0.731, -1.026 after   the same
+                                the design repair,
+                                -0.569 ns after (296
+                                cells sized up, 594
+                                endpoints)
+post-route hold sessions        +0.150 ns fast, every  the same
+                                mode
+==============================  =====================  ==================
+
+The replaced machine runs slower: the detailed routing took 6,079 s at
+12 threads, and the post-route stage was still routing the sessions'
+changes (``5_2_2_post_route``, in its antenna rounds from 91 nets) at
+00:45 UTC on 2026-12-25, when it was stopped for the session's end, before
+``5_route.odb``. It gave no sign-off result, and release 1.0 is not
+recorded.

@@ -58,10 +58,15 @@ predates `7f20c71`.
 
 Open items:
 
-- release 1.0: `make signoff` from a clean checkout, not made
-  (`runs/release.rst` records the clean-checkout run of the fifth pass's
-  flow); the sixth pass was made by `make` from an empty build folder,
-  but in several steps across one session with trials between them;
+- release 1.0: `make signoff` from a clean checkout, not made. Two
+  clean-checkout runs of the sixth pass's flow (`runs/release.rst`) were
+  ended before the change rounds: the first, identical file by file to the
+  signed chain through the post-route setup and hold sessions, by the
+  machine's shutdown; the second, on the replaced machine, repeated every
+  recorded stage figure of the signed chain through the same sessions and
+  was stopped in the post-route stage at the session's end. The sixth pass
+  was made by `make` from an empty build folder, but in several steps
+  across one session with trials between them;
 - utilization at the floorplan: 57.6% against 53% (`floorplan_utilization`
   on the pending list);
 - the setup margin of the signed layout is 9 ps at the slow corner.
@@ -232,7 +237,7 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants under `signoff`, beside the flow through global placement (without the placer's timing and routability modes; the checks legalize in their own session), `signoff run --early` on that database, and the floorplan check; 11 min 44 s in a clean clone of `86df968` on this machine (`.ci/run`, empty `HOME`, passed, with a change round beside it) |
+| `make ci` | the test command: lock, design, bench, coverage and mutants under `signoff`, beside the flow through global placement (without the placer's timing and routability modes; the checks legalize in their own session), `signoff run --early` on that database, and the floorplan check; about 25 min in a clean clone of `d8b6007` on the replaced machine (`.ci/run`, empty `HOME`, passed, beside a clean-checkout run's synthesis and placement) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make loop-trial` | the loop's synthesized trial at the slow corner, unplaced, with the history and the setup paths |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow, each stage restarting from the saved database of the one before, in `build/flow/`; `route` ends with the post-route repair (`scripts/post_route.mk`), `finish` with the seal ring and fill in `dsc_chip.gds` |
