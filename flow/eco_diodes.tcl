@@ -16,14 +16,22 @@ clear_rows
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-add_macro_diodes
+# the diodes are placed off their nets, with every other cell locked;
+# those that came to rest within reach of their targets then join the
+# nets, whose wires go (flow/macro_diodes.tcl), and the others are removed.
+# Their targets are written to macro_diodes_far.txt: the rows between the
+# input FIFOs' SRAMs, which face each other across a 100 um channel, are
+# full, and in a trial on the base's detailed route the diodes of those
+# SRAMs' pins came to rest up to 235 um away, whose nets' incremental global
+# route had not ended after 100 minutes
+add_macro_diodes 0
 place_changed_cells
-check_macro_diodes 0
+set joined [connect_macro_diodes]
+puts "nets to route again for the diodes: [destroy_wires_of $joined]"
+check_macro_diodes 0 $::env(REPORTS_DIR)/macro_diodes_far.txt
 
-# the incremental global route of the nets at the input FIFOs' SRAMs,
-# whose diodes stand up to 235 um away beyond the full rows of their
-# channel, had not ended after 100 minutes in a trial; allowed to end with
-# its overflow, the same nets took 7 minutes
+# the global route ends with whatever overflow it leaves, for the detailed
+# route to clear; the detailed route must end clean
 route_changed_nets $drc_report 1
 source $::env(FLOW_HOOKS)/antennas.tcl
 if {![design_is_routed]} {

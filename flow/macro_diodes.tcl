@@ -104,15 +104,29 @@ proc macro_diode_spot {kind iterm} {
   }
 }
 
-proc add_macro_diodes {} {
+# a diode for every target without one within reach, at its first spot.
+# With connect 0 the diodes stay off their nets, listed for
+# connect_macro_diodes to join once the placement has made them legal
+proc add_macro_diodes {{connect 1}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::macro_diode_master]
   set added 0
   set targets 0
+  set ::macro_diode_pending {}
+  set waiting [dict create]
   foreach target [macro_diode_targets] {
     lassign $target kind iterm
     incr targets
     set distance [macro_diode_distance $iterm]
+    set net_name [[$iterm getNet] getName]
+    if {[dict exists $waiting $net_name]} {
+      foreach inst [dict get $waiting $net_name] {
+        set gap [macro_diode_gap $inst $iterm]
+        if {$distance < 0 || $gap < $distance} {
+          set distance $gap
+        }
+      }
+    }
     if {$distance >= 0 && $distance <= [dict get $::macro_diode_reach_um $kind]} {
       continue
     }
@@ -127,35 +141,79 @@ proc add_macro_diodes {} {
     lassign [macro_diode_spot $kind $iterm] x y
     $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
-
-    # a net kept from the resizer (dont_touch) is lifted for the
-    # connection only
-    set net [$iterm getNet]
-    set kept [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    [$inst findITerm A] connect $net
-    $net setDoNotTouch $kept
+    if {$connect} {
+      macro_diode_join $inst $iterm
+    } else {
+      lappend ::macro_diode_pending [list $kind $inst $iterm]
+      dict lappend waiting $net_name $inst
+    }
     incr added
   }
   puts "macro diodes: $targets targets, $added diodes added"
   return $added
 }
+
+# a net kept from the resizer (dont_touch) is lifted for the connection
+# only
+proc macro_diode_join {inst iterm} {
+  set net [$iterm getNet]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$inst findITerm A] connect $net
+  $net setDoNotTouch $kept
+}
+
+# distance in um from a target's pin to one diode
+proc macro_diode_gap {inst iterm} {
+  lassign [macro_diode_pin_xy $iterm] x y
+  set box [$inst getBBox]
+  set dx [expr {max([$box xMin] - $x, $x - [$box xMax], 0)}]
+  set dy [expr {max([$box yMin] - $y, $y - [$box yMax], 0)}]
+  return [macro_diode_um [expr {$dx + $dy}]]
+}
+
+# after the placement of the diodes that add_macro_diodes left off their
+# nets: each one that came to rest within reach of its target joins the
+# target's net; one that did not is removed again, since its wire would
+# run back through the rows that had no room for it (check_macro_diodes
+# then lists its target). Returns the joined diodes
+proc connect_macro_diodes {} {
+  set joined {}
+  set removed 0
+  foreach pending $::macro_diode_pending {
+    lassign $pending kind inst iterm
+    if {[macro_diode_gap $inst $iterm] <= [dict get $::macro_diode_reach_um $kind]} {
+      macro_diode_join $inst $iterm
+      lappend joined $inst
+    } else {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "macro diodes: [llength $joined] joined within reach, $removed beyond reach removed"
+  set ::macro_diode_pending {}
+  return $joined
+}
 set ::macro_diode_index 0
 
-# after legalization every target should have its diode within reach. The
-# rows between the two input FIFOs' SRAMs, which face each other across a
-# 100 um channel, hold too few free sites for their pins' diodes, and a
-# trial on the placed database put 251 of them up to 204 um away
-proc check_macro_diodes {{fatal 1}} {
+# after legalization every target should have its diode within reach.
+# The rows between the two input FIFOs' SRAMs, which face each other across
+# a 100 um channel, hold too few free sites for their pins' diodes. With
+# list_file set, every target without a diode within reach is written to it
+# (kind, pin, distance to the nearest diode on its net in um, -1 for none)
+proc check_macro_diodes {{fatal 1} {list_file ""}} {
   set far {}
   set worst [dict create sram 0 gate 0]
   set counts [dict create sram 0 gate 0]
+  set lines {}
   foreach target [macro_diode_targets] {
     lassign $target kind iterm
     dict incr counts $kind
     set distance [macro_diode_distance $iterm]
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     if {$distance < 0 || $distance > [dict get $::macro_diode_reach_um $kind]} {
-      lappend far "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] ($distance um)"
+      lappend far "$pin ($distance um)"
+      lappend lines [format "%s %s %.1f" $kind $pin $distance]
     }
     if {$distance > [dict get $worst $kind]} {
       dict set worst $kind $distance
@@ -163,6 +221,15 @@ proc check_macro_diodes {{fatal 1}} {
   }
   puts [format "macro diodes: %d SRAM inputs, farthest diode %.1f um; %d gates on SRAM outputs, farthest %.1f um" \
     [dict get $counts sram] [dict get $worst sram] [dict get $counts gate] [dict get $worst gate]]
+  if {$list_file ne ""} {
+    set out [open $list_file w]
+    puts $out "# SRAM targets without a diode within reach ([dict get $::macro_diode_reach_um sram] um for an SRAM input, [dict get $::macro_diode_reach_um gate] um for a gate):"
+    puts $out "# kind, pin, distance to the nearest diode on its net in um (-1: none)"
+    foreach line $lines {
+      puts $out $line
+    }
+    close $out
+  }
   if {[llength $far]} {
     set message "targets without a diode within reach: [llength $far], [join [lrange $far 0 9] {, }]"
     if {$fatal} {
