@@ -167,8 +167,10 @@ eco4:
 	$(MAKE) finish FLOW_VARIANT=$(ECO4_VARIANT)
 
 # a fifth round on the fourth round's database: a diode beside every SRAM
-# data input and every gate on an SRAM output (flow/eco_diodes.tcl,
-# flow/macro_diodes.tcl), with no timing edit
+# data input and every gate on an SRAM output wherever a free site lies
+# within reach (flow/eco_diodes.tcl, flow/macro_diodes.tcl), with no
+# timing edit; the targets left without one are listed in the variant's
+# reports (macro_diodes_far.txt)
 ECO5_VARIANT = eco5
 ECO5_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/dsc_chip/$(ECO5_VARIANT)
 

@@ -101,23 +101,30 @@ of each macro) and beside every gate that an SRAM output drives: 2,612
 data inputs and 320 gates on the sixth pass. The 34 SRAM clock pins get
 none, since a diode would route nets of the balanced clock tree again.
 ``make eco5`` (``flow/eco_diodes.tcl``) adds them on the fourth round's
-routed database with no timing edit, legalizes them with every other
-cell locked, and routes their nets again from the existing wires.
+routed database with no timing edit and legalizes them with every other
+cell locked, still off their nets. A diode that comes to rest within
+reach of its target (70 um of an SRAM input, 20 um of a gate) then joins
+the target's net, whose wire goes, and the nets are routed again from the
+existing wires; a diode that does not is removed, and its target is
+listed in the variant's ``macro_diodes_far.txt`` as a miss with the
+distance to the nearest diode on its net.
 
-Where they land. On the placed database with every other cell locked,
-251 diodes came to rest more than 70 um from their pin (up to 204 um).
-All of them belong to the two input FIFOs' SRAMs, which face each other
-across a 100 um channel whose rows, 20 um between the two halos, are
-nearly full of the FIFOs' logic. The placer does not push other cells
+Where they land. The rows between the two input FIFOs' SRAMs, which face
+each other across a 100 um channel, 20 um of rows between the two halos,
+are nearly full of the FIFOs' logic. The placer does not push other cells
 aside for a new one, and freeing the logic cells within 15 um of each
-diode changed nothing (4 cells moved).
+diode changed nothing in a trial (4 cells moved). The diodes of those
+SRAMs' pins therefore come to rest up to 235 um away, beyond reach, and
+those of a few pins of the rate buffer's two FIFOs (``u_ss_fifo_cg``,
+``u_ss_fifo_co``) too.
 
-Trials on the base's detailed route
------------------------------------
+Trials on the base's detailed route, every diode joined
+-------------------------------------------------------
 
-The fourth round's database was not at hand, so the diodes were tried on
-the sixth pass's ``5_2_1_drt.odb`` of this session's chain (identical in
-every recorded figure to the signed chain's).
+In these trials every diode joined its net wherever it came to rest. The
+fourth round's database was not at hand, so they ran on the sixth pass's
+``5_2_1_drt.odb`` of a chain identical in every recorded figure to the
+signed chain's.
 
 Inside the change stage (``flow/eco.tcl``, its electrical fixes active:
 63 tied SRAM pins joined to a neighbour's tie net, 11 drivers resized, 10
@@ -173,19 +180,50 @@ detailed route from the existing wires did not converge in the time left::
     4            8,254
     5            8,165
 
-It was stopped in its sixth iteration at the session's end, with the
-count nearly flat, so no GDS and no antenna figure came of it. Where the
-violations lie was not read. The change rounds' own routing of about
-3,000 SRAM nets from their guides ends with 0 violations, so the likely
-cause is the diode nets' new global routes through the input FIFOs'
-congested channel, but that is not shown. Routing the diodes of the
-input FIFOs' SRAMs takes free sites near their pins, which their channel
-does not have; with the floorplan unchanged, a diode on those nets only
-where a site is within reach, or those nets' diodes placed before global
-routing in the flow itself, are the next trials.
+It was stopped in its sixth iteration, with the count nearly flat, so no
+GDS and no antenna figure came of it. Where the violations lay was not
+read; the likely cause, the diode nets' new global routes through the
+input FIFOs' congested channel, is not shown. The round has since joined
+only the diodes within reach (above).
+
+Trial on the second round's routed database
+-------------------------------------------
+
+The fifth round's stage as it stands (``flow/eco_diodes.tcl`` at
+``2f70351``, four threads) on the second change round's ``5_route.odb``,
+as variant ``trial6``, then the flow's finish and ``make antenna-strict``
+on its GDS:
+
+- 2,932 targets, 2,783 diodes placed, 2,380 joined within reach, 403
+  removed; 454 targets without a diode within reach (365 SRAM inputs and
+  51 gates at the input FIFOs, 38 SRAM inputs of the rate buffer's FIFOs,
+  the farthest diode that stands 102.9 um from its pin);
+- incremental global route of the 2,320 changed nets: no overflow;
+- detailed route from the existing wires, 25 minutes: 5,697, 520, 368, 4
+  and 0 violations (iterations 0 to 4), no open net;
+- ``check_antennas``: 6 nets, then 1 after the first round of
+  ``flow/antennas.tcl``, 0 after the second;
+- the stricter check, 2,878 s at four threads::
+
+    antenna: 0 markers above 220, 66 at 200 to 220, 0 on other rules, 31 of 31 rules run
+
+==========================================  ======  =======
+Gate between 200 and 220                    worst   markers
+==========================================  ======  =======
+``u_in_fifo_hi/u_sram``                     206.5   18
+``u_in_fifo_lo/u_sram``                     204.4   10
+``u_mbist/u_ring/shift[154]`` (scan flop)   200.4   30
+``u_quant/_05730_`` (nand2)                 200.3   8
+==========================================  ======  =======
+
+So on that database no net stands above 220, and the two faults of the
+base (``u_line_buf_co`` and the address pins of ``u_in_fifo_lo``) are
+gone; the input FIFOs' pins without a diode give ratios up to 206.5.
+The trial's timing was not read, since no sign-off ran on it.
 
 Not run
 -------
 
-The fifth round on the fourth round's database, its sign-off run and its
-antenna measurement; the stricter check on the fourth round's GDS.
+At this record's commit: the stricter check on the fourth round's GDS,
+and the fifth round on that database with its sign-off run and antenna
+measurement.
