@@ -13,8 +13,9 @@ Pin                                                     Ratio  Layer
 ``u_core/u_predictor/u_line_buf_co/u_sram/A_ADDR[4]``     236    Metal3
 ======================================================  =====  ======
 
-That measurement was not repeated here, since no database of the signed
-chain was left on the machine when it was read.
+The project's check (below) on the fourth round's GDS of a later chain,
+identical in every recorded figure to the signed one, found the same two
+sites (section The fourth round's GDS).
 
 Cause
 -----
@@ -91,6 +92,29 @@ net, but which pin feeds them was not traced. Between 200 and 220 stand
 a register of the BIST ring (``u_mbist/u_ring/shift[154]``, 200.4), a
 NAND gate of the quantizer (200.3), and SRAM gates of ``u_in_fifo_lo``
 (203.6) and ``u_line_buf_cg`` (206.2).
+
+The fourth round's GDS
+----------------------
+
+``make antenna-strict`` on the fourth round's GDS of the chain that
+resumed from this session's second round (``eco3`` and ``eco4`` made by
+``make eco4`` at ``1295e6c``; 2,946 s at three threads)::
+
+    antenna: 30 markers above 220, 66 at 200 to 220, 0 on other rules, 31 of 31 rules run
+
+==============================  ===========  =========================
+SRAM gate (location, um)        worst ratio  layers over 220
+==============================  ===========  =========================
+``u_in_fifo_lo``, 737.9 2378    235.5        Metal3 (230.1) to TopMetal2
+``u_in_fifo_lo``, 785.9 2378    232.6        Metal3 (227.2) to TopMetal2
+``u_line_buf_co``, 1081.2 648   235.3        Metal3 to TopMetal2
+==============================  ===========  =========================
+
+These are the sites of the base and of the measurement above (237 on
+Metal4 at the lower input FIFO's address pins, 236 on Metal3 at the co
+line buffer's); the figures differ from it by 1.5 and 0.7, and the check
+names gates, not pins, so which pin of the lower input FIFO feeds the
+gates at 737.9 and 785.9 um was not traced.
 
 The diodes
 ----------
@@ -224,6 +248,5 @@ The trial's timing was not read, since no sign-off ran on it.
 Not run
 -------
 
-At this record's commit: the stricter check on the fourth round's GDS,
-and the fifth round on that database with its sign-off run and antenna
-measurement.
+At this record's commit: the fifth round on the fourth round's database,
+its sign-off run and its antenna measurement.

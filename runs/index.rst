@@ -540,6 +540,24 @@ ideal clocks before the clock tree; area is standard-cell area.
      - 5,885 (incremental)
      - 8,165 after the sixth iteration
      - not read
+   * - stricter antenna check on the fourth round's GDS (``eco4``, this chain's, ``antenna_sram.rst``)
+     - ``7f20c71``
+     - 30 markers over 220 (three nets: 235.5 and 232.6 at ``u_in_fifo_lo``, 235.3 at ``u_line_buf_co``), 66 at 200 to 220
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - fifth round's trial on the second round's routed database (``trial6``, ``2f70351``, ``antenna_sram.rst``)
+     - ``7f20c71``
+     - 2,380 diodes joined within reach, 403 removed, 454 targets without one; stricter antenna check: 0 markers over 220, 66 at 200 to 220
+     - not read
+     - not read
+     - not read
+     - 0 (incremental)
+     - 0 (change routing)
+     - not read
 
 Records: ``loop_trial.rst`` (where the loop's middle register goes, and why
 the loop misses), ``loop_trial_mmap.rst`` (the loop of the group prediction

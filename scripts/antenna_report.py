@@ -85,14 +85,17 @@ def to_top(cell, x, y):
     return x, y
 
 
-# instance outlines from the DEF and the LEF sizes, binned for lookup
+# instance outlines from the DEF and the LEF sizes, binned for lookup; a
+# macro starts and ends at a line's start, since the property definitions
+# of the kit's cell LEF hold an indented 'MACRO CatenaDesignType STRING'
+# line
 sizes = {}
 instances = defaultdict(list)
 macros = defaultdict(list)
 if def_path:
     for lef in sorted(lef for folder in lef_folders for lef in Path(folder).glob("*.lef")):
         text = lef.read_text(errors="replace")
-        for name, body in re.findall(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\b", text, re.MULTILINE | re.DOTALL):
+        for name, body in re.findall(r"^MACRO[ \t]+(\S+)[ \t]*$(.*?)^END[ \t]+\1[ \t]*$", text, re.MULTILINE | re.DOTALL):
             size = re.search(r"\bSIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             if size:
                 sizes[name] = (float(size.group(1)), float(size.group(2)))
