@@ -576,11 +576,15 @@ injection on the final netlist, power (189.6 mW on the virus workload)
 and the static drop (VDD 12.2 mV, VSS 9.85 mV); the README names the run.
 Release 1.0 has not been recorded. An integrator must know:
 
-- The signed layout's GDS breaks the antenna rule on two SRAM input nets
-  (ratios 237 and 236 against 200) when the SRAMs' own metal and gates
-  are counted, which sign-off's antenna check does not do. The fifth
-  change round, which adds a diode at every SRAM data input and every gate on
-  an SRAM output, has not been signed off; the README gives its state.
+- The signed layout's GDS breaks the antenna rule on three SRAM input
+  nets (ratios up to 235.5 against 200, at the lower input FIFO's and the
+  co line buffer's SRAMs) when the SRAMs' own metal and gates are
+  counted, which sign-off's antenna check does not do. The fifth change
+  round, which adds a diode beside every SRAM data input and every gate
+  on an SRAM output where a free site lies within reach, fails sign-off's
+  slew limit at 41 pins of the two input FIFOs' SRAMs, whose nets it
+  routed again far longer round their full channel; the README gives its
+  state.
 - The setup margin at the slow corner is 9 ps.
 - The floorplan's utilization is 57.6% against the planned 53%.
 - The core pad currents of the second pass's drop solution fall about

@@ -245,8 +245,120 @@ base (``u_line_buf_co`` and the address pins of ``u_in_fifo_lo``) are
 gone; the input FIFOs' pins without a diode give ratios up to 206.5.
 The trial's timing was not read, since no sign-off ran on it.
 
+The fifth round on the fourth round's database
+----------------------------------------------
+
+``flow/eco_diodes.tcl`` at ``2f70351`` on this chain's fourth round
+``5_route.odb`` (the Makefile's ``eco5`` command at eight threads, started
+as soon as that database was written; then ``make eco5`` for the finish,
+16:01 UTC):
+
+- 2,932 targets, 2,782 diodes placed, 2,381 joined within reach, 401
+  removed; 452 targets without a diode within reach, listed with their
+  distances in ``macro_diodes_far_eco5.txt``:
+
+  ==============================  ==========  =====
+  SRAM                            its inputs  gates
+  ==============================  ==========  =====
+  ``u_pixel_in/u_in_fifo_hi``     200         25
+  ``u_pixel_in/u_in_fifo_lo``     164         26
+  ``u_rate/u_ss_fifo_co``         29          0
+  ``u_rate/u_ss_fifo_cg``         8           0
+  ==============================  ==========  =====
+
+- incremental global route of the 2,321 changed nets: no overflow;
+- detailed route from the existing wires: 5,905, 513, 366, 11 and 0
+  violations (iterations 0 to 4, 13 minutes), no open net;
+- ``check_antennas``: 6 nets after routing, then 2, 1 and 0 after the
+  three rounds of ``flow/antennas.tcl`` (each round's detailed route
+  again about 13 minutes, since its first iterations go over the whole
+  design); 75 minutes for the stage beside other runs.
+
+The nets routed again, measured on the two rounds' final DEFs (segment
+lengths summed by a short script, not committed): the 2,238 diode nets
+away from the input FIFOs grew from 236.9 to 251.4 mm (none to more than
+twice its length), but the 83 at the input FIFOs' SRAMs from 37.7 to
+68.6 mm, 24 of them to more than twice their length; their diodes stand in
+the channel's rows between the two SRAMs, 45 to 57 um from the pins, and
+the incremental global route, with every other net fixed, took them out
+of the full channel and back (``u_in_fifo_lo/net69751``, ``B_REN``: 575
+to 1,970 um; ``u_in_fifo_hi/net63462``, ``A_BIST_WEN``: 447 to 1,598
+um).
+
+Whole sign-off run of the fifth round
+-------------------------------------
+
+``make signoff-results FLOW_VARIANT=eco5 SIGNOFF_JOBS=6
+SIGNOFF_FLAGS=--record`` started at 16:01 UTC on the tree of ``2f70351``
+(its Makefile differed only in the comment on ``eco5``). The sign-off
+command took 5,713 s (its longest check, drc) and ended with::
+
+    SIGNOFF FAIL dsc_chip (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+======================  ===================================================
+Group                   Result
+======================  ===================================================
+slack                   63 of 63 items; setup +0.001392 ns (func and bist,
+                        slow), hold +0.018596 ns (func and bist, fast);
+                        shift: setup 1.79 ns, hold +0.0519 ns
+electrical              19 of 28: slew over the limit at 41 pins (slow
+                        corner), 32 (typical) and 28 (fast), all SRAM
+                        inputs of ``u_in_fifo_hi`` and ``u_in_fifo_lo``;
+                        worst ``u_in_fifo_hi/u_sram/A_BIST_WEN`` 1.754 ns
+                        against 0.5952 ns, then ``A_BIST_MEN`` 1.753 ns,
+                        ``A_BIST_DIN[17]`` 1.664 ns and the BIST enables of
+                        ``u_in_fifo_lo`` 2.033 ns against 1.0 ns
+clocks                  27 of 27; leaf slew at most 129.6 ps, port skew
+                        0.806 ns
+routing                 0 violations; wire 8,295,454 um
+antenna                 ``check_antennas``: 0 nets
+power, ir               189.8 mW; VDD 12.2 mV (1.016%)
+lvs, drc                24 of 24; 3 of 3, 0 violations
+bench, gatesim, rtl,    17 of 17, 24 of 24, 7 of 7, 2 of 2
+mutants
+======================  ===================================================
+
+Setup fell from +0.008766 ns on the fourth round to +0.001392 ns and
+hold from +0.027389 ns to +0.018596 ns; the paths were not read. The
+command's ``--record`` rewrote ``runs/signoff.csv``; that change was not
+kept, since the file holds the figures of the signed layout. The
+project's checks behind it: scan flush PASS (16 chains, no memory enable
+raised in the shift), clock report PASS (skew 0.554 ns slow, 0.440 ns
+typical, 0.362 ns fast, insertion at most 3.009 ns).
+
+The cause of the slew is in the section above: the 83 diode nets at the
+input FIFOs' SRAMs were routed again 1.8 times as long. The fifth round
+makes no electrical repair, and the drivers of those nets are the
+change stage's (buffers of 2 to 8 drive strengths, 300 to 700 um east of
+the pins).
+
+The stricter check on the fifth round's GDS
+------------------------------------------
+
+``make antenna-strict`` on ``eco5/dsc_chip.gds`` with its DEF (the tree
+of ``6feca27``, 2,683 s at six threads, beside the sign-off run's last
+checks)::
+
+    antenna: 0 markers above 220, 56 at 200 to 220, 0 on other rules, 31 of 31 rules run
+
+==========================================  ======  =======
+Gate between 200 and 220                    worst   markers
+==========================================  ======  =======
+``u_in_fifo_hi/u_sram``                     206.0   8
+``u_in_fifo_lo/u_sram``                     201.6   10
+``u_mbist/u_ring/shift[154]`` (scan flop)   200.4   30
+``u_quant/_05730_`` (nand2)                 200.3   8
+==========================================  ======  =======
+
+The three faults of the fourth round (235.5, 232.6, 235.3) are gone. The
+project's checks after the clock report (the four-state check, the power
+comparison, density, the in-run copy of this check, the views and the
+drop maps) were stopped in the power comparison for the session's end and
+gave no result.
+
+
 Not run
 -------
 
-At this record's commit: the fifth round on the fourth round's database,
-its sign-off run and its antenna measurement.
+The fifth round's four-state check, power comparison, density check,
+views and drop maps; any electrical repair of the fifth round.

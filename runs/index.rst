@@ -558,6 +558,15 @@ ideal clocks before the clock tree; area is standard-cell area.
      - 0 (incremental)
      - 0 (change routing)
      - not read
+   * - sixth pass, change stage's fifth round (``eco5``, ``2f70351``, ``antenna_sram.rst``)
+     - ``7f20c71``
+     - 2,381 diodes at the SRAMs, 452 targets without one, change routing, GDS; whole sign-off run: SIGNOFF FAIL (electrical: slew at 41 input FIFO SRAM pins); stricter antenna check: 0 markers over 220, 56 at 200 to 220
+     - +0.0014 (sign-off)
+     - 0
+     - +0.0186
+     - 0 (incremental)
+     - 0 (whole DRC deck with density)
+     - 2.019
 
 Records: ``loop_trial.rst`` (where the loop's middle register goes, and why
 the loop misses), ``loop_trial_mmap.rst`` (the loop of the group prediction

@@ -216,3 +216,12 @@ The second change round's stage read the same as the signed chain's
 stopped at 12:27 UTC in the third change round's antenna rounds, for the
 session's end, before that round's database was written. It gave no
 sign-off result.
+
+The build folder survived into the next session. There ``make eco4`` in
+the working tree at ``1295e6c`` (not a clean checkout) redid the third
+round's change stage and made the third and fourth rounds from it (12:58
+to 14:47 UTC), and the fifth round of ``2f70351`` followed on the fourth
+round's database; its whole sign-off run and the stricter antenna check
+of both rounds are in ``antenna_sram.rst``. So the chain of this run
+reached the fifth round, but across two sessions and two commits, and is
+not a release run.
