@@ -169,8 +169,11 @@ eco4:
 # a fifth round on the fourth round's database: a diode beside every SRAM
 # data input and every gate on an SRAM output wherever a free site lies
 # within reach (flow/eco_diodes.tcl, flow/macro_diodes.tcl), with no
-# timing edit; the targets left without one are listed in the variant's
-# reports (macro_diodes_far.txt)
+# timing edit; the diode nets lose their wires before the incremental
+# global route starts, so that it does not read their old tracks as
+# taken. The targets left without a diode are listed in the variant's
+# reports (macro_diodes_far.txt), the growth of the nets routed again in
+# macro_diodes_nets.txt
 ECO5_VARIANT = eco5
 ECO5_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/dsc_chip/$(ECO5_VARIANT)
 

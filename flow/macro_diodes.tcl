@@ -196,6 +196,40 @@ proc connect_macro_diodes {} {
 }
 set ::macro_diode_index 0
 
+# after the placement of the diodes that add_macro_diodes left off their
+# nets, and before the incremental global route starts: each one that did
+# not come to rest within reach of its target is removed (as in
+# connect_macro_diodes), and the wires of the nets that the others will
+# join go. The incremental global route counts every wire present at its
+# start as a blockage, its own net's among them, so that a net whose wire
+# goes after the start is routed again round its own old track (on a
+# small routed design, Metal2 read 6% more room with 191 of its 420 wires
+# gone before the start than after it). Returns the nets
+proc free_macro_diode_nets {} {
+  set kept {}
+  set removed 0
+  set nets [dict create]
+  foreach pending $::macro_diode_pending {
+    lassign $pending kind inst iterm
+    if {[macro_diode_gap $inst $iterm] <= [dict get $::macro_diode_reach_um $kind]} {
+      lappend kept $pending
+      set net [$iterm getNet]
+      dict set nets [$net getName] $net
+    } else {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  set ::macro_diode_pending $kept
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "macro diodes: [llength $kept] within reach, $removed beyond reach removed; wires of [dict size $nets] nets gone"
+  return [dict values $nets]
+}
+
 # after legalization every target should have its diode within reach.
 # The rows between the two input FIFOs' SRAMs, which face each other across
 # a 100 um channel, hold too few free sites for their pins' diodes. With
@@ -237,4 +271,95 @@ proc check_macro_diodes {{fatal 1} {list_file ""}} {
     }
     puts "warning: $message"
   }
+}
+
+# the signal nets at the SRAM pins, inputs and outputs
+proc macro_nets {} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![macro_diode_is_macro $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+# length in um of each given net's route, global (the global router's
+# routes of this session) or detailed (its wire), as the router reports it
+# in a file; a dict by net name, without the nets that have no such route
+proc macro_net_lengths {nets kind file} {
+  grt::create_wl_report_file $file 0
+  foreach id {237 239 240 241} {
+    utl::suppress_message GRT $id
+  }
+  foreach net $nets {
+    grt::report_net_wire_length $net [expr {$kind eq "global"}] [expr {$kind eq "detailed"}] 0 $file
+  }
+  foreach id {237 239 240 241} {
+    utl::unsuppress_message GRT $id
+  }
+  set stream [open $file r]
+  set lines [split [string trimright [read $stream] "\n"] "\n"]
+  close $stream
+  if {![regexp {^tool net total_wl #pins\s*$} [lindex $lines 0]]} {
+    error "wire length report $file: unexpected header '[lindex $lines 0]'"
+  }
+  set lengths [dict create]
+  foreach line [lrange $lines 1 end] {
+    if {![regexp {^(grt|drt): (\S+) ([0-9.eE+-]+) \d+\s*$} $line -> tool name length]} {
+      error "wire length report $file: unparsed line '$line'"
+    }
+    dict set lengths $name $length
+  }
+  return $lengths
+}
+
+# the given nets, routed again, against their wires before the round
+# (::macro_lengths_before, from macro_net_lengths): the count and total,
+# the nets grown by half and 100 um or more, the ten that grew most, and
+# with a file, every net (name, length before, after, in um). Returns the
+# number of nets so grown
+proc macro_net_growth {rerouted kind {list_file ""}} {
+  set after [macro_net_lengths $rerouted $kind $::env(REPORTS_DIR)/macro_nets_$kind.txt]
+  set total_before 0.0
+  set total_after 0.0
+  set grown {}
+  set rows {}
+  foreach net $rerouted {
+    set name [$net getName]
+    if {![dict exists $::macro_lengths_before $name] || ![dict exists $after $name]} {
+      error "net $name: no wire before the round or no $kind route after it"
+    }
+    set before [dict get $::macro_lengths_before $name]
+    set now [dict get $after $name]
+    set total_before [expr {$total_before + $before}]
+    set total_after [expr {$total_after + $now}]
+    lappend rows [list $name $before $now]
+    if {$now >= 1.5 * $before && $now - $before >= 100} {
+      lappend grown [list $name $before $now]
+    }
+  }
+  puts [format "nets routed again (%s route): %d, %.0f um before, %.0f um after; %d grown by half and 100 um or more" \
+    $kind [llength $rerouted] $total_before $total_after [llength $grown]]
+  set by_growth [lsort -real -decreasing -index 0 [lmap row $grown {
+    list [expr {[lindex $row 2] - [lindex $row 1]}] {*}$row }]]
+  foreach row [lrange $by_growth 0 9] {
+    lassign $row growth name before now
+    puts [format "  grown: %s %.1f um to %.1f um" $name $before $now]
+  }
+  if {$list_file ne ""} {
+    set out [open $list_file w]
+    puts $out "# nets at SRAM pins routed again by the diode round: name, wire length before it, $kind route length after it (um)"
+    foreach row $rows {
+      puts $out [format "%s %.2f %.2f" {*}$row]
+    }
+    close $out
+  }
+  return [llength $grown]
 }

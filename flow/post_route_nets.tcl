@@ -179,13 +179,17 @@ proc drop_extended_wires {} {
 # opened before the first change, then the detailed route from the existing
 # wires; a violation or an open net left stops the stage. With congestion
 # set, the global route ends with whatever overflow it leaves, for the
-# detailed route to clear
-proc route_changed_nets {drc_report {congestion 0}} {
+# detailed route to clear; a script given as after_global runs between the
+# global and the detailed route
+proc route_changed_nets {drc_report {congestion 0} {after_global ""}} {
   puts "nets routed again for their extended points: [drop_extended_wires]"
   if {$congestion} {
     global_route -end_incremental -allow_congestion -verbose
   } else {
     global_route -end_incremental -verbose
+  }
+  if {$after_global ne ""} {
+    uplevel #0 $after_global
   }
   report_unguided_nets
   detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1

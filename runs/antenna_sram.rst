@@ -357,6 +357,59 @@ drop maps) were stopped in the power comparison for the session's end and
 gave no result.
 
 
+The detour's cause, and the round's second form
+-----------------------------------------------
+
+On 2026-12-28 the build folder was gone, so the chain was started again
+from empty (``make eco4`` in a clean clone of ``b8faf4b``, from 14:57
+UTC), and the round was studied on that chain's base detailed route
+(``5_2_1_drt.odb``, before the post-route stages).
+
+A test on a small routed design (the flow's ``gcd`` of the kit, routed by
+the flow as installed) read the incremental global route's room: with
+191 of its 420 wires taken off before ``global_route -start_incremental``
+Metal2 read 9,029 units of room, with the same wires taken off after it
+8,485, as with every wire in place. So the router counts each wire that
+exists at its start as a blockage, its own net's among them. The first
+form of the round took the diode nets' wires off after the start (its
+placement and joins come after it), so each of them was routed again
+round its own old track, and in the full channel between the input
+FIFOs' SRAMs that meant a way out of the channel and back. The change
+rounds' flat room of 0.3 on every layer (the flow's global route keeps
+0.5, 0.25, 0.15 and 0.05 on Metal2 to Metal5) adds to it.
+
+The second form (``flow/eco_diodes.tcl``, ``flow/macro_diodes.tcl``:
+``free_macro_diode_nets``, ``flow/grt_layer_room.tcl``) places the
+diodes, removes those beyond reach and takes the wires of the nets that
+the others join off before the incremental global route starts, with the
+flow's room per layer. It reports every such net's global route and, after
+the detailed route, every net at an SRAM pin that was routed again,
+against its wire before the round (``macro_diodes_nets.txt``); with
+``ECO_TRIAL=1`` it ends after the global route.
+
+Three trials to the global route on the same database, at four threads,
+side by side (``trial7_*``; lengths in mm, the global route's against the
+detailed wires before; "grown" counts nets at half again as long and
+100 um or more longer):
+
+============================  ========  ========  ============  =======
+Form                          overflow  all 2,438 pixel input   grown
+                                        nets      unit's (101)
+============================  ========  ========  ============  =======
+before the round              -         358.7     47.0          -
+first form (wires off after)  671       628.1     162.4         171
+wires off before, room 0.3    0         442.8     75.8          52
+second form (flow's room)     0         429.8     66.5          43
+============================  ========  ========  ============  =======
+
+(The global route reads the other nets about 1.17 times their detailed
+wires: 311.6 to 363.3 mm in the second form.) All three joined 2,500
+diodes and removed 358 beyond reach; 570 nets were routed again for
+their extended points. The pixel input unit's nets (the input FIFOs' and their drivers') still read 1.4 times their
+wires, so the second form's whole trial was run on to the detailed route,
+the flow's GDS and the stricter check (``trial8``), and one more global
+route trial with no room held back on any layer (``trial7_zero``).
+
 Not run
 -------
 
