@@ -35,8 +35,15 @@ add_macro_diodes 0
 place_changed_cells
 set ::diode_nets [free_macro_diode_nets]
 
+# No room is held back on any layer: on a routed database the router
+# counts the wires present as blockages, so the room that the flow's
+# global route keeps for pin access and supply vias would count twice. In
+# global route trials on the base's detailed route the pixel input unit's
+# 101 diode nets read 50.6 mm with no room held back, 66.5 mm with the
+# flow's room per layer and 75.8 mm with the change rounds' 0.3, against
+# 47.0 mm of wire before (runs/antenna_sram.rst)
 source $::env(FASTROUTE_TCL)
-source $::env(FLOW_HOOKS)/grt_layer_room.tcl
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
 global_route -start_incremental
 set joined [connect_macro_diodes]
 check_macro_diodes 0 $::env(REPORTS_DIR)/macro_diodes_far.txt

@@ -6,12 +6,12 @@ antenna check, which is OpenROAD's ``check_antennas``. A measurement of
 its GDS with the metal and gates inside the SRAMs counted found two SRAM
 input nets over the limit of 200:
 
-======================================================  =====  ======
-Pin                                                     Ratio  Layer
-======================================================  =====  ======
+========================================================  =====  ======
+Pin                                                       Ratio  Layer
+========================================================  =====  ======
 ``u_core/u_pixel_in/u_in_fifo_lo/u_sram/A_BIST_ADDR[6]``  237    Metal4
 ``u_core/u_predictor/u_line_buf_co/u_sram/A_ADDR[4]``     236    Metal3
-======================================================  =====  ======
+========================================================  =====  ======
 
 The project's check (below) on the fourth round's GDS of a later chain,
 identical in every recorded figure to the signed one, found the same two
@@ -333,7 +333,7 @@ change stage's (buffers of 2 to 8 drive strengths, 300 to 700 um east of
 the pins).
 
 The stricter check on the fifth round's GDS
-------------------------------------------
+-------------------------------------------
 
 ``make antenna-strict`` on ``eco5/dsc_chip.gds`` with its DEF (the tree
 of ``6feca27``, 2,683 s at six threads, beside the sign-off run's last
@@ -374,41 +374,46 @@ exists at its start as a blockage, its own net's among them. The first
 form of the round took the diode nets' wires off after the start (its
 placement and joins come after it), so each of them was routed again
 round its own old track, and in the full channel between the input
-FIFOs' SRAMs that meant a way out of the channel and back. The change
-rounds' flat room of 0.3 on every layer (the flow's global route keeps
-0.5, 0.25, 0.15 and 0.05 on Metal2 to Metal5) adds to it.
+FIFOs' SRAMs that meant a way out of the channel and back. The room that
+the global router holds back on each layer (the change rounds' flat 0.3;
+the flow's global route keeps 0.5, 0.25, 0.15 and 0.05 on Metal2 to
+Metal5) counts on top of those wires, so on a routed database it counts
+twice.
 
 The second form (``flow/eco_diodes.tcl``, ``flow/macro_diodes.tcl``:
-``free_macro_diode_nets``, ``flow/grt_layer_room.tcl``) places the
-diodes, removes those beyond reach and takes the wires of the nets that
-the others join off before the incremental global route starts, with the
-flow's room per layer. It reports every such net's global route and, after
-the detailed route, every net at an SRAM pin that was routed again,
-against its wire before the round (``macro_diodes_nets.txt``); with
-``ECO_TRIAL=1`` it ends after the global route.
+``free_macro_diode_nets``) places the diodes, removes those beyond reach
+and takes the wires of the nets that the others join off before the
+incremental global route starts, with no room held back. It reports every
+such net's global route and, after the detailed route, every net at an
+SRAM pin that was routed again, against its wire before the round
+(``macro_diodes_nets.txt``); with ``ECO_TRIAL=1`` it ends after the global
+route.
 
-Three trials to the global route on the same database, at four threads,
-side by side (``trial7_*``; lengths in mm, the global route's against the
-detailed wires before; "grown" counts nets at half again as long and
-100 um or more longer):
+Four trials to the global route on the same database, at four threads
+(``trial7_*``; lengths in mm, the global route's against the detailed
+wires before; "grown" counts nets at half again as long and 100 um or
+more longer):
 
-============================  ========  ========  ============  =======
-Form                          overflow  all 2,438 pixel input   grown
-                                        nets      unit's (101)
-============================  ========  ========  ============  =======
-before the round              -         358.7     47.0          -
-first form (wires off after)  671       628.1     162.4         171
-wires off before, room 0.3    0         442.8     75.8          52
-second form (flow's room)     0         429.8     66.5          43
-============================  ========  ========  ============  =======
+======================================  ========  =========  ============  =====
+Form                                    overflow  all 2,438  pixel input   grown
+                                                  nets       unit's (101)
+======================================  ========  =========  ============  =====
+wires before the round                  -         358.7      47.0          -
+first form: wires off after, room 0.3   671       628.1      162.4         171
+wires off before, room 0.3              0         442.8      75.8          52
+wires off before, the flow's room       0         429.8      66.5          43
+second form: wires off before, no room  0         403.5      50.6          12
+======================================  ========  =========  ============  =====
 
-(The global route reads the other nets about 1.17 times their detailed
-wires: 311.6 to 363.3 mm in the second form.) All three joined 2,500
-diodes and removed 358 beyond reach; 570 nets were routed again for
-their extended points. The pixel input unit's nets (the input FIFOs' and their drivers') still read 1.4 times their
-wires, so the second form's whole trial was run on to the detailed route,
-the flow's GDS and the stricter check (``trial8``), and one more global
-route trial with no room held back on any layer (``trial7_zero``).
+All four joined 2,500 diodes and removed 358 beyond reach; 570 nets were
+routed again for their extended points. The twelve nets grown in the
+second form are short nets at the rate buffer's FIFOs (114 to 259 um the
+most), where the global route's cells count for more than the wire; none
+is at the input FIFOs. A whole trial of the form with the flow's room
+(``trial8``) was stopped in its detailed route when the form with no room
+held back had read these figures; the second form's whole trial
+(``trial9``: the detailed route, the flow's GDS and the stricter check)
+follows.
 
 Not run
 -------
