@@ -415,6 +415,33 @@ held back had read these figures; the second form's whole trial
 (``trial9``: the detailed route, the flow's GDS and the stricter check)
 follows.
 
+The second form's whole trial on the base's detailed route
+----------------------------------------------------------
+
+``trial9``: the round of ``935db90`` on the same ``5_2_1_drt.odb`` at eight
+threads from 18:19 UTC, beside the chain's post-route stage (the
+netlist, scan chains and the global route's SDC of ``base`` copied into
+the variant), then ``make finish FLOW_VARIANT=trial9`` and ``make
+antenna-strict`` on its GDS. This database is the base's before the
+post-route stages, so its timing is not the signed chain's, and no
+sign-off run was made on it.
+
+The change routing ended clean after four iterations (8,052, 1,065, 869,
+69, 0 violations), 35 minutes after the start; the global route had taken
+8 seconds. After it the 2,811 nets at SRAM pins that were routed again
+(the 2,438 diode nets and the others with extended points) came to 550.1
+mm against 562.0 mm of wire before, none of them half again as long and
+100 um longer; the pixel input unit's 224 came to 92.3 mm against 92.9 mm,
+and no net of the two input FIFOs doubled (the first form on the fourth round's database: 37.7 to 68.6
+mm for its 83 there).
+``check_antennas`` then read 74 nets (the base's detailed route had 91
+before its own post-route stage), 9 after the first antenna round and 8
+after the second; each round routed again the 2,958 nets with extended
+points besides its own and took about 38 minutes. The third round was
+still routing when the session's runs were stopped at about 20:35 UTC,
+so the trial wrote no database, and its finish and the stricter check on
+its GDS were not run.
+
 Not run
 -------
 

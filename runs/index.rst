@@ -567,6 +567,24 @@ ideal clocks before the clock tree; area is standard-cell area.
      - 0 (incremental)
      - 0 (whole DRC deck with density)
      - 2.019
+   * - global route trials of the fifth round's forms on the base's detailed route (``trial7_*``, ``935db90``, ``antenna_sram.rst``)
+     - ``7f20c71``
+     - incremental global route of the 2,438 diode nets, then stopped: 628.1 mm (wires off after the start, room 0.3) to 403.5 mm (wires off before, no room held back), 358.7 mm of wire before
+     - not read
+     - not read
+     - not read
+     - 671 to 0
+     - not run
+     - not read
+   * - fifth round's present form on the base's detailed route (``trial9``, ``935db90``, ``antenna_sram.rst``)
+     - ``7f20c71``
+     - 2,500 diodes joined, 358 targets without one; change routing clean, the 2,811 nets routed again 550.1 mm against 562.0 mm before; check_antennas 74, 9, 8 nets, stopped in the third antenna round; no GDS, stricter check not run
+     - not read
+     - not read
+     - not read
+     - 0 (incremental)
+     - 0 (change routing)
+     - not read
 
 Records: ``loop_trial.rst`` (where the loop's middle register goes, and why
 the loop misses), ``loop_trial_mmap.rst`` (the loop of the group prediction

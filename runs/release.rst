@@ -225,3 +225,18 @@ round's database; its whole sign-off run and the stricter antenna check
 of both rounds are in ``antenna_sram.rst``. So the chain of this run
 reached the fifth round, but across two sessions and two commits, and is
 not a release run.
+
+Fourth run: the chain from empty again
+--------------------------------------
+
+On 2026-12-28 the build folder was gone. A clean clone of ``b8faf4b``,
+its ``build/`` a link to an empty folder under ``/var/cache``, ran ``make
+eco4`` from 14:57 UTC, beside the fifth round's trials on its base
+(``antenna_sram.rst``). The flow reached the routed base (its detailed route at 17:23 UTC)
+and the first change round's GDS (20:19), and was stopped at 20:31 in
+sign-off's extraction for the second round, for the session's end. It gave no sign-off result, and the
+chain to the fourth round took about seven hours on the last machine
+that ran it (``antenna_sram.rst``), longer than a session, so a release
+run, which must go from an empty build folder to the verdict without a
+stop, needs a machine that runs the chain and the whole sign-off within
+one session.

@@ -28,8 +28,9 @@ passed, frozen, rebuilt, levels, faults and record not applicable
 and in the table below that names "the whole run of the fourth round"
 comes from that run. That layout is not fit for tapeout: its GDS breaks
 the antenna rule at SRAM inputs, which sign-off's antenna check does not
-see. The fifth round, which adds the diodes, fails sign-off (below), so
-no layout yet is both signed off and free of those faults.
+see. The fifth round's first form, which added the diodes, failed
+sign-off, and its present form has not yet run on that database (below),
+so no layout yet is both signed off and free of those faults.
 
 The signed layout holds the RTL of `7f20c71`, whose memory wrappers keep
 the macros' idle cycles around `*_BIST_EN` when a chip reset ends a BIST
@@ -70,35 +71,51 @@ input, in the nearest rows outside the macro's halo, and beside every
 gate that an SRAM output drives, joins those that come to rest within
 reach (70 um of an SRAM input, 20 um of a gate), removes the others, and
 routes the changed nets again. The SRAM clock pins get none, since a
-diode would route clock nets of the balanced tree again. On the fourth
-round's database it joined 2,381 diodes; 452 targets have none within
-reach (`runs/macro_diodes_far_eco5.txt`: 364 inputs and 51 gates at the
-two input FIFOs' SRAMs, whose channel's rows are full, and 37 inputs of
-the rate buffer's FIFOs). Its routing ended clean and `check_antennas`
-with 0 nets. The stricter check on its GDS (2,683 s at six threads) finds
-no net above 220 and 56 markers between 200 and 220 (worst 206.0 at the
-upper input FIFO's SRAM, then 201.6 at the lower one's, a BIST ring
-register at 200.4 and a quantizer NAND gate at 200.3), so the three
-faults of the fourth round are gone.
+diode would route clock nets of the balanced tree again. The nets that
+gain a diode lose their wires before the incremental global route
+starts, which holds back no room on any layer: the router counts every
+wire present at its start as a blockage, its own net's among them, and
+the round's first form (at `2f70351`, wires taken off after the start,
+with the change rounds' room of 0.3) routed the diode nets round their
+own old tracks. The round writes the targets left without a diode
+(`macro_diodes_far.txt`) and each net routed again against its wire
+before the round (`macro_diodes_nets.txt`) to the variant's reports.
 
-Its whole sign-off run (`make signoff-results FLOW_VARIANT=eco5
-SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`, started at 16:01 UTC on the tree
-of `2f70351`, whose Makefile differed only in the comment on `eco5`)
-ended with **SIGNOFF FAIL** after 5,713 s: 28 groups pass (setup +0.0014 ns and
-hold +0.0186 ns over every mode and corner, clocks 27 of 27, DRC clean,
-LVS 24 of 24, routing 0 violations, `check_antennas` 0 nets, static IR
-drop VDD 12.2 mV at 189.8 mW, the gate-level bench 24 of 24), frozen,
-rebuilt, levels, faults and record not applicable, and electrical fails
-(19 of 28 items). Its scan flush and clock report (skew 0.554 ns slow)
-pass; its later project checks were stopped for the session's end. The
-electrical group fails on slew at 41 SRAM input pins of the two input
-FIFOs at the slow corner (worst `u_in_fifo_hi/u_sram/A_BIST_WEN` 1.754
-ns against 0.5952 ns; 32 at the typical and 28 at the fast corner). The
-fifth round makes no electrical repair. Of the nets that gained a diode,
-the 83 at those SRAMs came out 1.8 times as long (37.7 to 68.6 mm, 24 of them more
-than twice): their diodes stand in the full channel between the two
-SRAMs, and the incremental global route, with every other net fixed,
-took them out of it and back. The other 2,238 grew by 6%.
+The round's present form has not yet run on the fourth round's
+database. Its trial on the base's detailed route (`trial9`, a chain
+started from an empty build folder on 2026-12-28 at `b8faf4b`;
+`runs/antenna_sram.rst`) joined 2,500 diodes and left 358 targets
+without one; its routing ended clean after four iterations, and the 2,811
+nets at SRAM pins routed again came to 550.1 mm against 562.0 mm of wire
+before, none half again as long, where the first form's global route had
+read the same diode nets 1.75 times as long. `check_antennas` then read
+74 nets, 9 and 8 after two antenna rounds; the trial was stopped in its
+third at the session's end, so it has no GDS, and the stricter check and
+sign-off have not been run on this form.
+
+The first form on the fourth round's database (`eco5` at `2f70351`)
+joined 2,381 diodes; 452 targets had none within reach
+(`runs/macro_diodes_far_eco5.txt`: 364 inputs and 51 gates at the two
+input FIFOs' SRAMs, whose channel's rows are full, and 37 inputs of the
+rate buffer's FIFOs). Its routing ended clean and `check_antennas` with
+0 nets. The stricter check on its GDS (2,683 s at six threads) found no
+net above 220 and 56 markers between 200 and 220 (worst 206.0 at the
+upper input FIFO's SRAM, then 201.6 at the lower one's, a BIST ring
+register at 200.4 and a quantizer NAND gate at 200.3). Its whole
+sign-off run (`make signoff-results FLOW_VARIANT=eco5 SIGNOFF_JOBS=6
+SIGNOFF_FLAGS=--record`, started at 16:01 UTC on 2026-12-26 on the tree
+of `2f70351`) ended with **SIGNOFF FAIL** after 5,713 s: 28 groups pass
+(setup +0.0014 ns and hold +0.0186 ns over every mode and corner, clocks
+27 of 27, DRC clean, LVS 24 of 24, routing 0 violations,
+`check_antennas` 0 nets, static IR drop VDD 12.2 mV at 189.8 mW, the
+gate-level bench 24 of 24), frozen, rebuilt, levels, faults and record
+not applicable, and electrical fails (19 of 28 items): slew at 41 SRAM
+input pins of the two input FIFOs at the slow corner (worst
+`u_in_fifo_hi/u_sram/A_BIST_WEN` 1.754 ns against 0.5952 ns; 32 at the
+typical and 28 at the fast corner), whose 83 diode nets had come out 1.8
+times as long (37.7 to 68.6 mm). Its scan flush and clock report (skew
+0.554 ns slow) passed; its later project checks were stopped for the
+session's end.
 
 From the whole run of the fourth round: setup +0.0088 ns and hold
 +0.0274 ns over every mode and corner; DRC clean (863 KLayout rules with
@@ -118,11 +135,13 @@ Open items:
 - antennas at the SRAMs: three nets over 220 on the fourth round's GDS by
   the stricter deck (`antenna_strict` on the pending list, whose reason
   starts with `tool:` since sign-off's own check does not see these
-  faults); the fifth round, which adds the diodes, has none above 220
-  but fails sign-off's slew limit at 41 pins of the input FIFOs' SRAMs,
-  whose diode nets it routed again round their full channel; 452 targets
-  are left without a diode within reach
-  (`runs/macro_diodes_far_eco5.txt`);
+  faults); the fifth round's first form had none above 220 but failed
+  sign-off's slew limit at 41 pins of the input FIFOs' SRAMs, whose
+  diode nets it routed again round their full channel (452 targets left
+  without a diode within reach, `runs/macro_diodes_far_eco5.txt`); its
+  present form, which keeps those nets to their length in a trial on the
+  base's route, has not run on the fourth round's database nor been
+  signed off;
 - release 1.0: `make signoff` from a clean checkout, not made. Two
   clean-checkout runs of the sixth pass's flow (`runs/release.rst`) were
   ended before the change rounds: the first, identical file by file to the
@@ -180,7 +199,7 @@ history and appear only where a row says so.
 | utilization at floorplan | 53% | 57.6% in the frozen 2,315 um core | `make floorplan`, `0eb56bf` | open |
 | global route, detailed routing | no overflow; no violation | no overflow (25.8% of the resources), 0 violations after detailed routing and after each change round's routing | `runs/sixth_pass.rst` | met |
 | routing check | no violation, signals on Metal2 to Metal5 | pass (0 of 152,781 signal nets open, 0 violations, 0 shorts, 0 nets above Metal5) | whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`) | met |
-| antennas | none | check_antennas: none. With the SRAMs' own metal and gates and a diode counted only from the metal that joins it (`make antenna-strict`, up to 220 may stand): 3 nets over 220 (235.5, 232.6, 235.3) on the fourth round; none over 220 (56 markers from 200 to 220, worst 206.0) on the fifth round, which fails sign-off's slew limit | whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`); `make antenna-strict` on the fourth and fifth rounds' GDS of the chain in `runs/antenna_sram.rst` | open |
+| antennas | none | check_antennas: none. With the SRAMs' own metal and gates and a diode counted only from the metal that joins it (`make antenna-strict`, up to 220 may stand): 3 nets over 220 (235.5, 232.6, 235.3) on the fourth round; none over 220 (56 markers from 200 to 220, worst 206.0) on the fifth round's first form (`2f70351`), which fails sign-off's slew limit; its present form not yet checked | whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`); `make antenna-strict` on the fourth and fifth rounds' GDS of the chain in `runs/antenna_sram.rst` | open |
 | static IR drop | 19.2 mV (1.6%) per rail at virus power; 24 mV at 1.25 times it | at 189.6 mW: VDD 12.2 mV (1.015%), VSS 9.85 mV (0.821%). At 1.25 times the core's power (188.01 mW, pads aside): VDD 15.24 mV after and 18.37 mV before the hot-spot straps, VSS 12.32 and 14.72 mV (`runs/ir_sixth_*.png`) | sign-off's ir in the whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`); `make ir-compare` in its chain | met |
 | LVS | clean | 24 of 24 | whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`) | met |
 | DRC | clean, with the kit's density rules | clean: 863 KLayout rules with the density deck, 0 violations (1,045 markers inside the kit's black-box pad cells, where a bond pad meets its I/O cell, not counted) | whole run of the sixth pass's fourth round (`34a53f2`, `runs/sixth_pass.rst`) | met |
@@ -315,7 +334,7 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
 | `make route-timing` | the kit's extraction of the detailed route and setup and hold per path group in every mode at each corner alone, before any post-route change |
 | `make layer-rc` | fits the per-layer wire capacitance of the estimates to the kit's extraction of a detailed route (`LAYER_RC_ROUND`), into `flow/layer_rc.tcl`, which `LAYER_RC = fit` (the default) uses |
 | `make grt-probe` | the first global route of a variant's tree and its setup and hold at the slow corner, without repair, to judge a routing setting |
-| `make eco5` | the fifth round on the fourth round's database: a diode beside every SRAM data input and every gate on an SRAM output where a free site lies within reach, the targets without one listed in the variant's `macro_diodes_far.txt` (`flow/eco_diodes.tcl`, `flow/macro_diodes.tcl`), their nets routed again, no timing edit |
+| `make eco5` | the fifth round on the fourth round's database: a diode beside every SRAM data input and every gate on an SRAM output where a free site lies within reach, the targets without one listed in the variant's `macro_diodes_far.txt` (`flow/eco_diodes.tcl`, `flow/macro_diodes.tcl`), their nets' wires taken off before the incremental global route and routed again, each net's length against its wire before in `macro_diodes_nets.txt`, no timing edit; with `ECO_TRIAL=1` it stops after the global route |
 | `make eco` to `make eco4` | the change stage on the routed database (`flow/eco.tcl`), in four rounds, each a variant on the one before and on sign-off's extraction of it (`make eco-parasitics`): buffers and stronger cells on the failing paths' slow stages, a driver fix for each net over slew or capacitance (with `ECO_MACRO_SLEW_NEAR`, also for SRAM inputs near their limit), tied SRAM pins joined to a neighbour's tie net, clock buffers for pins over the slew limit, clock pins moved to another clock net and clock tree edits (a buffer behind a clock cell, pins one level up, a new branch; `ECO_CLOCK_EDITS_FILE`, `flow/clock_edits.tcl`), data path edits (an input moved up past the buffer that drives it, a cell moved or resized; `ECO_SETUP_EDITS_FILE`, `flow/eco3_setup.tcl`, `flow/eco4_setup.tcl`), delay cells on the hold pins of each round's list (`flow/eco*_hold_pins.tcl`); with `ECO_TRIAL=1` the stage stops before placement with its worst paths in the log, a trial of a round; the changes routed from the existing wires, then the final report, GDS, seal ring and fill |
 | `make clock-trial` | the clock report with a change round's clock edits applied to a routed database (`CLOCK_TRIAL_EDITS`, default `flow/eco_clock.tcl`; clock pin moves are not tried, so pass a file of tree edits such as `flow/eco3_clock.tcl`), the changed nets on the placement estimate: a trial before the round |
 | `make scan-flush`, `make clock-report`, `make xcheck`, `make power-compare`, `make power-compare-final`, `make density GDS=...`, `make fill-rules GDS=...`, `make antenna-strict GDS=... [DEF=...]`, `make check-floorplan` | the project's own checks: scan flush through every chain with the memory enables watched, clock insertion and skew at every corner on sign-off's SPEF, four-state reset check in Icarus, virus power against every bench run (on the synthesized netlist, or on the views' final netlist with sign-off's typical extraction), the kit's density, fill and grid rules, antennas with the SRAMs' own metal and gates by a stricter copy of the kit's deck (a ratio up to 220 may stand; `make antenna-strict-cases` runs it on small cases, two of which must fail), the floorplan and scan targets |
